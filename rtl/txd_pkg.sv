@@ -25,8 +25,6 @@ package txd_pkg;
   localparam int L2_REQ_HEADER = 41;
   localparam int BEAT_W = 512;
   localparam int QTR_W = 128;
-  localparam int L2_CREDIT_MIN = 2;
-  localparam int L2_CREDIT_MAX = 6;
   localparam int LINK_SLOTS = 3;
   localparam int L2_OUTSTANDING = 64;
 

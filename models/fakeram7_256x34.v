@@ -1,0 +1,24 @@
+// 256x34 SRAM model
+
+module fakeram7_256x34 (
+  input             clk,
+  input             ce_in,
+  input             we_in,
+  input      [7:0]  addr_in,
+  input      [33:0] wd_in,
+  output reg [33:0] rd_out
+);
+
+  reg [33:0] mem [0:255];
+
+  // Read the old word, then write the new one
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

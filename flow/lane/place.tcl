@@ -1,0 +1,63 @@
+# Decode lane placement
+
+set ::env(LANE_DB) $::env(LANE_BUILD)/floorplan.odb
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/buffer_tree.tcl
+source [file dirname [info script]]/scan.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Place once without the chains, so that they can be stitched by location.
+global_placement -density 0.62 -skip_io
+stitch_scan_chains $scan_chains
+
+# Buffer scan_en as a tree of at most 32 loads a buffer.
+buffer_tree scan_en BUFx4_ASAP7_75t_R 32
+
+# Place with the chains and the tree. The routability passes are skipped because they took six minutes
+# here against five seconds without them, which is too long for every landing.
+global_placement -density 0.62 -timing_driven -incremental -skip_routability
+estimate_parasitics -placement
+repair_design
+
+# Repair setup by sizing and buffering only. Swapping pins would rebuild logic for little gain.
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# Join the supplies of the added cells, and stop on any supply pin left unconnected.
+global_connect
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [$iterm getNet] eq "")} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  error "place: $floating supply pins are unconnected"
+}
+
+# timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format summary
+report_checks -path_delay max -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 5 -format summary
+
+# Stop on an unconstrained endpoint, a port without a delay or an unclocked register.
+check_setup -verbose > $results/place_constraints.rpt
+set report [open $results/place_constraints.rpt]
+set gaps [string trim [read $report]]
+close $report
+if {$gaps ne ""} {
+  error "place: the constraints leave gaps, see $results/place_constraints.rpt"
+}
+
+# save the placement
+write_db $results/place.odb
+write_def $results/place.def
+write_verilog $results/place.v

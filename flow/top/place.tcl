@@ -1,0 +1,41 @@
+# Shared top placement
+
+source [file dirname [info script]]/setup.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Buffer every switching port, so that the texel buffers land in the south strip under their lanes.
+buffer_ports
+
+# place
+global_placement -density 0.6 -timing_driven
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Stop on an unconnected supply pin.
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [$iterm getNet] eq "")} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  error "place: $floating supply pins are unconnected"
+}
+
+# timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 5 -format end
+check_setup -verbose
+
+write_db $results/place.odb
+write_def $results/place.def
+write_verilog $results/place.v

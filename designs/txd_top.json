@@ -89,7 +89,8 @@
       "+test=reset_apb",
       "+test=reset_ref",
       "+test=reset_all",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -592,7 +592,7 @@ The core takes the flush within 4 core cycles after the write completes and stop
 PLL words
 ~~~~~~~~~
 
-The PLL's DIV and BAND inputs come from the reference copy of the two words, in the ``ref_clk`` domain, which ``ref_rst_n`` sets to 55 and 6. The APB side keeps the word being written, a request flag and a mirror of the reference copy, all cleared by ``ref_rst_n`` through a synchronizer on ``pclk``, so that an APB reset never changes them.
+The PLL's DIV and BAND inputs come from the reference copy of the two words, in the ``ref_clk`` domain, which ``ref_rst_n`` sets to 55 and 6. The APB side keeps the word being written, a request flag and a mirror of the reference copy. The request flag and the mirror are cleared by ``ref_rst_n`` through a synchronizer on ``pclk``, and the word register has no reset, because a reset could change its bits while the reference side is taking them. An APB reset changes none of the three.
 
 A write to ``PLL_DIV`` or ``PLL_BAND`` loads the APB-side copy, raises the request flag and holds ``apb_pready`` low. The reference side takes the word and acknowledges, and the write then completes without error, within 8 ``ref_clk`` cycles and 8 ``pclk`` cycles. The PLL never sees a mix of old and new bits. A read returns the reference copy, which the APB side mirrors and updates only when an acknowledge returns, so a read never shows a word that the PLL has not taken. If the reference side is in reset when a write starts, the write ends with ``apb_pslverr`` and changes nothing. A write whose word equals the current one completes normally and changes nothing.
 

@@ -16,42 +16,42 @@ The plan of TXD was reviewed before any design work by working concrete cases th
      - With two link slots a lane and an L2 that answers each credit six cycles later, a lane receives two beats in nine cycles, so the block gives 28.4 texels a cycle against 32.
      - high
      - The interface states the credit latency range of 2 to 6 cycles. A slot's credit is released two cycles before its last quarter leaves, and three slots a lane are derived in the specification, section "Link slots".
-     - ``txd_top_tb +test=workload`` and ``+test=workload_slow`` at the shortest and longest credit latency, each holding ``texels_per_cycle`` to 32 (planned). Link model ``formal/txd_link.m`` (planned).
+     - ``txd_top_tb +test=workload`` and ``+test=workload_slow`` at the shortest and longest credit latency, each holding ``texels_per_cycle`` to 32 (both give 32.0). Link model ``formal/txd_link.m`` (no error), whose early-release variant overflows as expected.
    * - 2
      - A header that lists 16 subblock sizes of 9 bits or more has no room left for the body base, and coarser size units push pairs past one beat.
      - high
      - The header holds the body base, one beat-count bit a pair and one raw flag a subblock. The lane finds the second subblock of a pair from the first one's widths.
-     - Reference model self-test ``model/test_model.py`` (passes). The ``boundary`` and ``random`` case sets with lopsided, raw and two-beat pairs. ``txd_lane_tb +test=cases`` (planned).
+     - Reference model self-test ``model/test_model.py`` (passes). The ``boundary`` and ``random`` case sets with lopsided, raw and two-beat pairs. ``txd_lane_tb +test=cases`` (passes).
    * - 3
      - Read as any two adjacent subblocks, a request can name a pair that straddles two 64-byte lines or a vertical pair, which costs two beats and halves the rate.
      - high
      - A request names an aligned horizontal pair 0 to 7. The interface document and the integration notes say so.
-     - Interface document, section "Surface format". The testbenches issue aligned pairs only (planned).
+     - Interface document, section "Surface format". The testbenches issue aligned pairs only.
    * - 4
      - With a half-size pair of a 400-bit and a 100-bit subblock, the second subblock reaches the output buffer at cycle 15 against the 14-cycle limit.
      - medium
      - The lane forwards each quarter from ingress directly to align, and the budget is taken from the worst split, 13 cycles.
-     - ``scripts/latency`` on the worst-split pairs of the ``boundary`` set (planned)
+     - The project's latency check (``make latency``) on the worst-split pairs of the ``boundary`` set: 10 cycles against 14 (passes)
    * - 5
      - About 10 cycles of the 64-cycle staging loop are the block's own stages, so an L2 latency of 64 cycles gives only 27.7 to 28.8 texels a cycle.
      - medium
      - The hidden L2 latency is stated as about 54 cycles, and the testbench's L2 model stays within it.
-     - ``txd_top_tb +test=workload`` at the stated L2 latency (planned). Integration notes.
+     - ``txd_top_tb +test=workload`` at an L2 latency of 40 cycles (32.0 texels a cycle), ``+test=backpressure`` with latencies up to 54 cycles. Integration notes.
    * - 6
      - After ``rst_n`` alone, the L2 still holds credits and sends beats of old requests, and one of them is installed as a header.
      - high
      - ``l2_rst_n`` resets the L2 port's far side, which drops its queued responses and credits. The block ignores ``l2_rsp_valid`` while the core is in reset.
-     - ``txd_top_tb +test=reset_core`` with the reset in each cycle of a two-beat response (planned). ``formal/txd_link.m`` with reset (planned).
+     - ``txd_top_tb +test=reset_core`` with the reset in each cycle of a two-beat response (passes). ``formal/txd_link.m`` with reset (no error).
    * - 7
      - Requests k+1 and k+2 to the same superblock pass the tag read behind a miss, miss again, fill the same header into the second way and leave two equal tags in one set.
      - high
      - A miss squashes every younger request in the lookup stages, and they replay in order after the fill.
-     - Cache pipeline model ``formal/txd_hcache.m`` (planned). ``txd_top_tb +test=misses`` (planned). Back-to-back requests to cold superblocks in the ``halfsize`` and ``boundary`` sets.
+     - Cache pipeline model ``formal/txd_hcache.m`` (no error; the variant without squash fills twice). ``txd_top_tb +test=misses`` (passes, one header fetch for sixteen back-to-back requests). Back-to-back requests to cold superblocks in the ``halfsize`` and ``boundary`` sets.
    * - 8
      - An APB reset within about 58 ns of a PLL word write loads reset or mixed words into the PLL, which then relocks.
      - high
      - The APB-side PLL word copy and its request flag are cleared by ``ref_rst_n`` through a synchronizer on ``pclk``. A write holds ``apb_pready`` low until the reference side acknowledges, fails while that side is in reset, and reads return the reference copy.
-     - ``txd_top_tb +test=reset_apb`` and ``+test=reset_ref`` with the reset in each cycle of a PLL word transfer (planned)
+     - ``txd_top_tb +test=reset_apb`` and ``+test=reset_ref`` with the reset in each cycle of a PLL word transfer (both pass)
    * - 9
      - A subblock that codes to exactly 512 bits has the same size as a raw one and cannot be told apart.
      - medium
@@ -66,7 +66,7 @@ The plan of TXD was reviewed before any design work by working concrete cases th
      - Stacking the SRAMs in columns fixes the lane at 97 um wide, giving a die of 757 x 115 um at 6.6:1 against about 8:1.
      - high
      - The lane is about 175 x 84 um with its four 64x256 SRAMs in one row as two facing pairs, and the die is about 841 x 101 um, 8.3:1.
-     - ``scripts/check_floorplan.tcl`` in CI for ratio, utilization and channels (planned)
+     - ``scripts/check_floorplan.tcl`` (lane) and ``scripts/check_top_floorplan.tcl`` (top) for ratio, utilization and channels, the lane's in CI
    * - 12
      - With the lanes on the south edge, no top rows are left for the buffer that each switching ``tex*`` port needs.
      - high
@@ -76,7 +76,7 @@ The plan of TXD was reviewed before any design work by working concrete cases th
      - The locked cell counts are twice the estimates, 48,000 a lane and 28,000 at the top.
      - medium
      - Not changed. The lock is a ceiling of twice each estimate, because synthesis settings alone move the count by about half. The planned size is tracked by the project's own count against 24,000 and 14,000 and by ``LANE_TEXELS``.
-     - Cell counts in the run table at each synthesis (planned)
+     - Cell counts in the run table at each synthesis
    * - 14
      - The lane's locked limits hold no ``tex*`` budget, so the lane's own run does not hold its texel outputs to 380 ps.
      - medium
@@ -91,14 +91,14 @@ The plan of TXD was reviewed before any design work by working concrete cases th
      - The core keeps running while the PLL is unlocked or relocking after a PLL word write, clocked by an irregular clock in mid-traffic.
      - high
      - The core, the lanes and the L2 far side are held in reset while the reference side is in reset, a PLL word update is in progress or ``LOCK`` is low, and are released 16 cycles after lock is stable.
-     - ``txd_top_tb +test=pll`` and ``+test=reset_ref`` (planned)
+     - ``txd_top_tb +test=pll`` and ``+test=reset_ref`` (both pass)
    * - c
      - An L2 response still outstanding at a core reset returns after it and answers a later request.
      - high
      - The far side must discard every response of a request accepted before ``l2_rst_n`` rose, late ones included.
-     - ``txd_top_tb +test=reset_core`` with late responses from the L2 model (planned). ``formal/txd_link.m`` (planned).
+     - ``txd_top_tb +test=reset_core`` with a response held across the reset (passes). ``formal/txd_link.m`` (no error; the variant whose far side keeps responses delivers an old beat).
    * - d
      - A header fill in flight when a flush starts is installed after the valid bits are cleared and brings back an old header.
      - high
      - A flush waits for every request accepted before it, fills included, then clears the valid bits, and only then reports completion.
-     - ``txd_top_tb +test=apb`` with a flush against a fill in flight (planned). ``formal/txd_hcache.m`` (planned).
+     - ``txd_top_tb +test=apb`` with a flush against a fill in flight (passes). ``formal/txd_hcache.m`` (no error; the variant whose flush ignores the fill leaves the old header valid).

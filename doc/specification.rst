@@ -291,7 +291,9 @@ Cycles count from the edge that captures the item at the top's port.
    * - 13
      - output buffer write of the next subblock, two cycles later (limit 14)
 
-The worst case is a pair whose first subblock ends in the last quarter of its beat, such as the lopsided half-size pair of 400 and 100 bits. Both subblocks then wait for quarter 3, and the second is written at edge 13. Without the forward from ingress to align, the quarter would be written to staging and read back, and the second subblock would be written at edge 15. The output buffer's read latency then adds a fixed number of cycles before the texel port shows the words. The project's latency script measures both figures.
+The worst case is a pair whose first subblock ends in the last quarter of its beat, such as the lopsided half-size pair of 400 and 100 bits. Both subblocks then wait for quarter 3, and the second is written at edge 13. Without the forward from ingress to align, the quarter would be written to staging and read back, and the second subblock would be written at edge 15. The output buffer's read latency then adds a fixed number of cycles before the texel port shows the words. The project's latency check measures both figures.
+
+The tables are the budgets. The design as built is shorter. The link sends quarter 0 from the return register at edge 1, so the lane captures quarter 3 at edge 5, and the lane aligns, extracts and adds in two stages after its ingress register. The latency check (``make latency``, on the RTL) measures 5 cycles from request to header and 10 cycles from beat to the second subblock of the worst split in the output buffer, with an output-buffer read latency of 3 cycles.
 
 Lane port budgets
 -----------------
@@ -484,4 +486,4 @@ The lane testbench ``txd_lane_tb`` has the runs ``+test=stream``, ``+test=cases`
 
 The link protocol and the header-cache pipeline are model-checked in Murphi before their RTL is written, with ``formal/txd_link.m`` and ``formal/txd_hcache.m``, run by ``make model`` outside CI. The link model holds the request, credit, beat and reset messages at the smallest size at which beats collide (two lanes of two slots and one header fill), treats a message that a state does not expect as an error, and checks that no beat arrives without a credit or overruns a slot, that beats reach their destination in order, that no response of a request accepted before a reset is used after it, and that traffic cannot deadlock. The cache model follows the lookup pipeline cycle by cycle with one set of two ways, three headers, the squash and replay and the flush, and checks that no set holds a tag twice, that every lookup uses the header in L2, that requests complete in order and that a flush leaves no old header. Neither model has been run, so this section holds no findings yet. What the models find, the choices made in writing them and what they leave out belong here, and each counterexample becomes a bench test.
 
-The project's own scripts cover what the sign-off command does not measure: ``scripts/check_floorplan.tcl`` holds the placed design to the floorplan and scan targets in CI, ``scripts/flat_timing.tcl`` times both levels flat with extracted parasitics, and ``scripts/latency`` measures the two latency figures and the output buffer's read latency. A scan-shift simulation of every chain, a short four-state simulation in which no control output is unknown after reset, and the checks of utilization, insertion and skew, SLVT share, the PLL keep-out and the PLL rail are planned. The figures in this document that are marked as estimates come from the wiring and cell estimates above, not from any run.
+The project's own checks cover what the sign-off command does not measure. ``scripts/check_floorplan.tcl`` and ``scripts/check_top_floorplan.tcl`` hold the placed levels to the floorplan and scan targets, the lane's in CI. ``make scan-lane`` shifts patterns through every chain of the placed lane, ``make xcheck-lane`` and ``make xcheck-top`` run the synthesized netlists in four states and fail on an unknown control output after reset, ``make latency`` measures the two latency figures and the output buffer's read latency on the RTL, and ``make vt-lane`` measures the SLVT share. ``scripts/flat_timing.tcl`` times both levels flat with extracted parasitics, ``scripts/clock_check.tcl`` measures insertion and skew over every register of both levels, and ``scripts/pll_check.tcl`` checks the PLL keep-out and its rail. The tests README gives what each check leaves out. The figures in this document that are marked as estimates come from the wiring and cell estimates above, not from any run.

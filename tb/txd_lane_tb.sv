@@ -406,6 +406,95 @@ module txd_lane_tb;
     repeat (100) @(posedge clk);
     ready_percent = 20;
     wait_idle(40000);
+    meet_drain();
+
+    // Fill the output buffer and then staging behind a held texel port, and drain at
+    // several rates. Only a full output buffer stops the alignment, so that staging
+    // is read from the register file and the ring waits for its halves.
+    for (int round = 0; round < 4; round++) begin
+      command_gap_percent = 0;
+      beat_gap_percent = 10 * round;
+      ready_percent = 0;
+      for (int i = 0; i < 200; i++)
+        requests.push_back(make_request(random_subblock($urandom_range(3)), random_subblock($urandom_range(3)), $urandom_range(1)));
+      wait_full(3000);
+      repeat (50 + $urandom_range(50)) @(posedge clk);
+
+      // Hold and release the port in bursts, which keeps the buffer near full
+      while (requests.size() > 40) begin
+        ready_percent = 0;
+        repeat (5 + $urandom_range(40)) @(posedge clk);
+        ready_percent = 100;
+        repeat (5 + $urandom_range(40)) @(posedge clk);
+      end
+      ready_percent = 70 + 10 * round;
+      wait_idle(40000);
+    end
+  endtask
+
+  // Stall the alignment with one beat left in staging, release the port and send the
+  // next beats 0 to 15 cycles later. They then arrive while the staged rows are still
+  // being read from the register file.
+  task automatic meet_drain();
+    command_gap_percent = 0;
+    beat_gap_percent = 0;
+    for (int delay = 0; delay < 32; delay++) begin
+      ready_percent = 0;
+      stall_alignment(400);
+      ready_percent = 100;
+      repeat (delay % 16) @(posedge clk);
+      for (int i = 0; i < 2; i++)
+        requests.push_back(make_request(half_subblock(), half_subblock(), 1'b0));
+      repeat (6) @(posedge clk);
+    end
+    ready_percent = 100;
+    wait_idle(20000);
+    $display("[%0t] 32 staging drains met by new beats, %0d texel words so far", $time, words);
+  endtask
+
+  // Send one-beat pairs one at a time until a beat waits in staging
+  task automatic stall_alignment(input int limit);
+    int count;
+    count = 0;
+    wait_sent(2000);
+    repeat (30) @(posedge clk);
+    while (free_beats == 16) begin
+      requests.push_back(make_request(half_subblock(), half_subblock(), 1'b0));
+      wait_sent(2000);
+      repeat (30) @(posedge clk);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("alignment not stalled after %0d requests with tex_ready low", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until every queued body has gone out on the link
+  task automatic wait_sent(input int limit);
+    longint start;
+    start = cycle;
+    while (requests.size() != 0 || sent.size() != 0 || streaming_valid || in_beat) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("bodies not sent after %0d cycles: %0d free beats", limit, free_beats));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until at most one staging beat is free and no beat is on the link
+  task automatic wait_full(input int limit);
+    longint start;
+    start = cycle;
+    while (free_beats > 1 || in_beat) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("staging not full after %0d cycles with tex_ready low: %0d free beats", limit, free_beats));
+        return;
+      end
+    end
+    $display("[%0t] staging full behind a held texel port, %0d texel words so far", $time, words);
   endtask
 
   task automatic run_random();

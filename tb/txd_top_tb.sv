@@ -247,6 +247,14 @@ module txd_top_tb;
     write_superblock(hdr);
   endtask
 
+  // Random texels are stored raw, so every pair is two beats
+  task automatic generate_raw_superblock(input logic [41:0] hdr);
+    wide_fields = 1'b0;
+    for (int s = 0; s < 16; s++)
+      surface[s] = make_subblock(RANDOM, 0, 0);
+    write_superblock(hdr);
+  endtask
+
   // Exact size: 64 + 4*q_total + 16*p_total bits, checked against the encoder
   task automatic exact(input int s, input int q_total, input int p_total, input int expected);
     surface[s] = make_subblock(EXACT, q_total, p_total);
@@ -312,7 +320,8 @@ module txd_top_tb;
     case (build_jobs[0].kind)
       0: generate_half_superblock(build_jobs[0].hdr);
       1: generate_random_superblock(build_jobs[0].hdr);
-      default: generate_boundary_superblock(build_jobs[0].hdr, build_jobs[0].kind - 2);
+      2, 3: generate_boundary_superblock(build_jobs[0].hdr, build_jobs[0].kind - 2);
+      default: generate_raw_superblock(build_jobs[0].hdr);
     endcase
     void'(build_jobs.pop_front());
     builds_done++;
@@ -339,6 +348,10 @@ module txd_top_tb;
 
   task automatic make_boundary_superblock(input logic [41:0] hdr, input int variant);
     build(hdr, 2 + variant);
+  endtask
+
+  task automatic make_raw_superblock(input logic [41:0] hdr);
+    build(hdr, 4);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1053,6 +1066,7 @@ module txd_top_tb;
   // Backpressure on every port
   task automatic run_backpressure();
     logic [41:0] hdr;
+    logic [41:0] raw_pool[$];
     bit found;
     u_l2.credit_latency_min = 2;
     u_l2.credit_latency_max = 6;
@@ -1080,18 +1094,33 @@ module txd_top_tb;
       send(pool[$urandom_range(pool.size() - 1)], 3'($urandom_range(7)));
     wait_idle(40000);
 
-    // Each lane backed up in turn behind two-beat pairs, so that staging fills and wraps
+    // Back up each lane in turn behind two-beat pairs until its output buffer is full
+    // and its staging used up, and then send one-beat pairs, which must wait at the
+    // last free beat while the lane drains slowly.
+    for (int i = 0; i < 4; i++) begin
+      hdr = header_index(440 + i, 8'h88 + i);
+      make_raw_superblock(hdr);
+      raw_pool.push_back(hdr);
+    end
     for (int lane = 0; lane < 4; lane++) begin
       ready_percent = '{100, 100, 100, 100};
       ready_percent[lane] = 0;
-      for (int i = 0; i < 240; i++)
-        send(pool[4 * ($urandom_range(3)) + 3], 3'($urandom_range(7)));
+      for (int i = 0; i < 300; i++)
+        send(raw_pool[$urandom_range(3)], 3'($urandom_range(7)));
+      for (int i = 0; i < 160; i++)
+        send(pool[4 * ($urandom_range(3)) + $urandom_range(2)], 3'($urandom_range(7)));
       core_cycles(1200);
       ready_percent[lane] = 10;
-      core_cycles(400);
+      core_cycles(600);
+      ready_percent[lane] = 100;
+      wait_idle(20000);
     end
     ready_percent = '{100, 100, 100, 100};
-    wait_idle(40000);
+
+    // Fill the 64 outstanding L2 requests at each quarter of the request count
+    for (int offset = 0; offset < 64; offset += 16)
+      fill_outstanding(offset, header_index(500 + offset, 8'h40 + offset));
+    valid_percent = 70;
 
     // One lane held off for a while, then bursts
     ready_percent = '{0, 100, 100, 100};
@@ -1103,6 +1132,35 @@ module txd_top_tb;
     ready_percent = '{50, 50, 50, 50};
     wait_idle(40000);
     $display("[%0t] %0d requests, %0d texel words checked under backpressure", $time, accepted_total, words_total);
+  endtask
+
+  // Hold the L2's responses while one-beat hits fill staging and with it the 64
+  // outstanding requests, the oldest being L2 request number offset mod 64 since the
+  // reset, and then look up a miss behind them. Every request must still deliver.
+  task automatic fill_outstanding(input int offset, input logic [41:0] cold);
+    int sent_before;
+    int need;
+    make_half_superblock(cold);
+    ready_percent = '{100, 100, 100, 100};
+    valid_percent = 100;
+    forever begin
+      wait_idle(20000);
+      sent_before = u_l2.header_fetches + u_l2.body_fetches;
+      need = (offset - sent_before) & 63;
+      if (need == 0)
+        break;
+      for (int i = 0; i < need; i++)
+        send(pool[4 * ($urandom_range(3)) + $urandom_range(2)], 3'($urandom_range(7)));
+    end
+    u_l2.hold = 1'b1;
+    for (int i = 0; i < 64; i++)
+      send(pool[4 * ($urandom_range(3)) + $urandom_range(2)], 3'($urandom_range(7)));
+    send(cold, 3'($urandom_range(7)));
+    core_cycles(200);
+    $display("[%0t] %0d L2 requests outstanding from number %0d, %0d requests waiting", $time,
+             u_l2.responses.size(), sent_before, pending.size());
+    u_l2.hold = 1'b0;
+    wait_idle(20000);
   endtask
 
   // Rewrite a superblock in place: same header index, new body
@@ -1425,6 +1483,77 @@ module txd_top_tb;
 
     keep_traffic = 1'b0;
     wait_idle(10000);
+    run_on_scan_clock();
+  endtask
+
+  // Switch the core clock to scan_clk through the PLL bypass (scan_mode high, scan_en
+  // low) and back, with the core held in reset across each switch
+  task automatic run_on_scan_clock();
+    realtime scan_rise;
+    realtime start;
+    real period;
+    int resets_before;
+    longint words_before;
+
+    resets_before = core_resets;
+    @(posedge core_clk);
+    #0.2;
+    rst_n = 1'b0;
+    core_cycles(4);
+    scan_mode = 1'b1;
+    core_cycles(24);
+    #0.2;
+    rst_n = 1'b1;
+    wait_reset_seen(resets_before, 400);
+
+    // Check that every core clock edge is a scan_clk edge
+    fork
+      begin
+        fork
+          forever begin
+            @(posedge scan_clk);
+            scan_rise = $realtime;
+          end
+        join_none
+        @(posedge core_clk);
+        start = $realtime;
+        for (int i = 0; i < 64; i++) begin
+          @(posedge core_clk);
+          period = ($realtime - start) / (i + 1);
+          #0.1;
+          if ($realtime - scan_rise > 0.15)
+            fail($sformatf("core clock edge at %0t is not a scan_clk edge (last at %0t)", $realtime - 0.1, scan_rise));
+        end
+        disable fork;
+      end
+    join
+    $display("core clock period %0.4f ns on scan_clk (%0.4f ns)", period, scan_period);
+    if (period < scan_period * 0.99 || period > scan_period * 1.01)
+      fail($sformatf("core clock period %0.4f ns in the bypass, expected %0.4f ns", period, scan_period));
+
+    // Run traffic with misses on the scan clock
+    words_before = words_total;
+    make_pool(4, 640);
+    keep_traffic = 1'b1;
+    core_cycles(1500);
+    keep_traffic = 1'b0;
+    wait_idle(10000);
+    $display("[%0t] %0d texel words checked on scan_clk", $time, words_total - words_before);
+    if (words_total - words_before < 400)
+      fail($sformatf("only %0d texel words on scan_clk", words_total - words_before));
+
+    // Return to the PLL
+    resets_before = core_resets;
+    @(posedge core_clk);
+    #0.2;
+    rst_n = 1'b0;
+    core_cycles(4);
+    scan_mode = 1'b0;
+    core_cycles(24);
+    #0.2;
+    rst_n = 1'b1;
+    wait_reset_seen(resets_before, 400);
+    check_core_period(55);
   endtask
 
   // Check the request taken in the first cycle after a reset

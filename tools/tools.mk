@@ -19,7 +19,9 @@ count_cells = awk '$$3 ~ /_ASAP7_75t_/ { cells += $$1; if ($$3 ~ /_SL$$/) slvt +
 LAYOUT_SETTINGS := laypnr threads=$(THREADS)
 # A constraint that matches nothing is only a warning of the timer (STA-0366 and its kind), so the log is
 # searched for those too.
-run_layout = LANE_BUILD=$(LANE_BUILD) NETLIST=$(LANE_NETLIST) SDC_FILE=$(LANE_FUNC_SDC) \
+#   $(call run_layout,SCRIPT,LOG STEM,EXTRA ENVIRONMENT)
+LAYOUT_HOOK := tools/layout_hook.tcl
+run_layout = LANE_BUILD=$(LANE_BUILD) NETLIST=$(LANE_NETLIST) SDC_FILE=$(LANE_FUNC_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK) $(3) \
   $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2).log $(1) > /dev/null 2>&1 || { tail -30 $(2).log; exit 1; }; \
   if grep -E '^\[ERROR|STA-(0366|0349|0350|0351|0352|0471)|not found\.' $(2).log; then echo "$(2): errors or unmatched constraints"; exit 1; fi
 
@@ -55,3 +57,9 @@ equivalence-lane: place-lane
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
+
+# The router's own repair of timing on extracted parasitics and of the markers that detailed routing
+# leaves, in place on route.odb
+run_mend_route = LANE_BUILD=$(LANE_BUILD) SDC_FILE=$(LANE_FUNC_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK) $(LANE_TWO_CORNERS) \
+  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(LANE_BUILD)/mend.log tools/mend_route.tcl > /dev/null 2>&1 \
+  || { tail -30 $(LANE_BUILD)/mend.log; exit 1; }

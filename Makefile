@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
-.PHONY: ci ci-flow help synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane
+.PHONY: ci ci-flow help synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane \
+  cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane
 
 BUILD := build
 LANE_BUILD ?= $(BUILD)/lane
@@ -63,7 +64,10 @@ include tools/tools.mk
 
 # lane stages
 LANE_NETLIST := $(LANE_BUILD)/synth/txd_lane.v
-LANE_FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/lane/setup.tcl
+LANE_FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/lane/setup.tcl tools/layout_hook.tcl
+
+# The lane's layout was signed off at eight threads, and the router's results repeat only at a fixed count.
+synth-lane floorplan-lane place-lane cts-lane route-lane finish-lane views-lane timing-lane lane equivalence-lane: THREADS := 8
 
 synth-lane:
 	$(call stage,synth,$(LANE_RTL) $(LANE_FUNC_SDC) tools/synth.tcl,$(LANE_NETLIST),\
@@ -79,6 +83,69 @@ place-lane: floorplan-lane
 	$(call stage,place,$(LANE_BUILD)/floorplan.odb $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/scan.tcl flow/lane/place.tcl,\
 	  $(LANE_BUILD)/place.odb $(LANE_BUILD)/place.def $(LANE_BUILD)/place.v,$(LAYOUT_SETTINGS),\
 	  $(call run_layout,flow/lane/place.tcl,$(LANE_BUILD)/place))
+
+# Stages after placement load the fast corner too, for hold.
+LANE_FAST_LIB_FILES := $(call cell_libs,FF)
+LANE_TYPICAL_LIB_FILES := $(call cell_libs,TT)
+LANE_TWO_CORNERS := FAST_LIB_FILES="$(LANE_FAST_LIB_FILES)"
+
+cts-lane: place-lane
+	$(call stage,cts,$(LANE_BUILD)/place.odb $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/cts.tcl,\
+	  $(LANE_BUILD)/cts.odb $(LANE_BUILD)/cts.def,$(LAYOUT_SETTINGS) $(LANE_FAST_LIB_FILES),\
+	  $(call run_layout,flow/lane/cts.tcl,$(LANE_BUILD)/cts,$(LANE_TWO_CORNERS)))
+
+route-lane: cts-lane
+	$(call stage,route,$(LANE_BUILD)/cts.odb $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/route.tcl tools/mend_route.tcl,\
+	  $(LANE_BUILD)/route.odb $(LANE_BUILD)/route.def,$(LAYOUT_SETTINGS) $(LANE_FAST_LIB_FILES),\
+	  $(call run_layout,flow/lane/route.tcl,$(LANE_BUILD)/route,$(LANE_TWO_CORNERS)) && $(run_mend_route))
+
+# Fill, the final database and its parasitics, the GDS and a picture. The GDS merge keeps the kit's cells as
+# instances and reads their layouts from the platform.
+LANE_GDS_FILES := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+finish-lane: route-lane
+	$(call stage,finish,$(LANE_BUILD)/route.odb $(LANE_FUNC_SDC) constraints/txd_lane.shift.sdc $(LANE_FLOW_COMMON) \
+	    flow/lane/finish.tcl flow/lane/stream.py scripts/picture.tcl,\
+	  $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.png,\
+	  $(LAYOUT_SETTINGS) $(LANE_FAST_LIB_FILES) $(LANE_GDS_FILES),\
+	  $(call run_layout,flow/lane/finish.tcl,$(LANE_BUILD)/finish,$(LANE_TWO_CORNERS)) && \
+	  klayout -zz -rd design=$(LANE_BUILD)/final.def -rd gds=$(LANE_BUILD)/final.gds -rd top=txd_lane \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LEF_FILES)" -rd cells="$(LANE_GDS_FILES)" \
+	    -r flow/lane/stream.py > $(LANE_BUILD)/stream.log 2>&1 || { tail -20 $(LANE_BUILD)/stream.log; exit 1; }; \
+	  QT_QPA_PLATFORM=offscreen LANE_DEF=$(LANE_BUILD)/final.def LANE_PICTURE=$(LANE_BUILD)/final.png \
+	    openroad -no_init -no_splash -exit scripts/picture.tcl > $(LANE_BUILD)/final_picture.log 2>&1)
+
+# Hand-off views, each corner's Liberty in a session of its own. The views' constraints leave out the port
+# drivers, which would be counted into every arc of the model.
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_VIEW_FILES := $(foreach f,txd_lane.lef txd_lane_ss.lib txd_lane_tt.lib txd_lane_ff.lib txd_lane.v txd_lane.sdc \
+  txd_lane_ss.spef txd_lane_tt.spef txd_lane_ff.spef,$(LANE_VIEWS)/$(f))
+views-lane: finish-lane
+	$(call stage,views,$(LANE_BUILD)/final.odb $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/views.tcl,\
+	  $(LANE_VIEW_FILES),$(LAYOUT_SETTINGS) $(LANE_FAST_LIB_FILES) $(LANE_TYPICAL_LIB_FILES),\
+	  mkdir -p $(LANE_VIEWS) && grep -v '^ *set_driving_cell' $(LANE_FUNC_SDC) > $(LANE_VIEWS)/views.sdc && \
+	  $(call run_layout,flow/lane/views.tcl,$(LANE_VIEWS)/ss,VIEW_CORNER=ss VIEW_SDC=$(LANE_VIEWS)/views.sdc) && \
+	  $(call run_layout,flow/lane/views.tcl,$(LANE_VIEWS)/tt,VIEW_CORNER=tt VIEW_SDC=$(LANE_VIEWS)/views.sdc \
+	    LIB_FILES="$(LANE_TYPICAL_LIB_FILES)") && \
+	  $(call run_layout,flow/lane/views.tcl,$(LANE_VIEWS)/ff,VIEW_CORNER=ff VIEW_SDC=$(LANE_VIEWS)/views.sdc \
+	    LIB_FILES="$(LANE_FAST_LIB_FILES)"))
+
+# timing of the final lane in each mode at the slow and the fast corner
+timing-lane: finish-lane
+	$(call run_layout,flow/lane/report.tcl,$(LANE_BUILD)/timing_func_ss,REPORT_MODE=func REPORT_CORNER=ss)
+	$(call run_layout,flow/lane/report.tcl,$(LANE_BUILD)/timing_func_ff,REPORT_MODE=func REPORT_CORNER=ff \
+	  LIB_FILES="$(LANE_FAST_LIB_FILES)")
+	$(call run_layout,flow/lane/report.tcl,$(LANE_BUILD)/timing_shift_ss,REPORT_MODE=shift REPORT_CORNER=ss \
+	  SDC_FILE=constraints/txd_lane.shift.sdc)
+	$(call run_layout,flow/lane/report.tcl,$(LANE_BUILD)/timing_shift_ff,REPORT_MODE=shift REPORT_CORNER=ff \
+	  SDC_FILE=constraints/txd_lane.shift.sdc LIB_FILES="$(LANE_FAST_LIB_FILES)")
+	grep -hE '^report:|^worst slack|^tns' $(LANE_BUILD)/timing_*.log
+
+lane: views-lane timing-lane
+
+# the whole sign-off of the lane, about a quarter of an hour
+LANE_SIGNOFF_JOBS := 8
+signoff-lane:
+	signoff run $(LANE_SIGNOFF) --out $(BUILD)/signoff/txd_lane -j $(LANE_SIGNOFF_JOBS)
 
 check-lane-floorplan: place-lane
 	QT_QPA_PLATFORM=offscreen LANE_DEF=$(LANE_BUILD)/place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
@@ -101,5 +168,6 @@ ci:
 	scripts/ci.sh
 
 help:
-	@echo "targets: ci, ci-flow, synth-lane, place-lane, check-lane-floorplan, equivalence-lane, early-lane,"
+	@echo "targets: ci, ci-flow, synth-lane, place-lane, cts-lane, route-lane, finish-lane, views-lane, lane,"
+	@echo "         signoff-lane, check-lane-floorplan, equivalence-lane, early-lane,"
 	@echo "         synth-top, place-top, check-top-floorplan, early-top, model, checks"

@@ -10,3 +10,8 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r02, lane, 75f48ad, global placement, +46.4, 0, +13.1, -, -, "3,393", "ideal clocks; utilization 51.3% against 53%; SLVT 33.8% against 28%"
    r03, top, 2be477d, synthesis, -, -, -, -, -, -, "18,364 cells of its own, 9,002 registers; lanes and PLL as black boxes"
    r04, top, 2be477d, global placement, -66.0, -151, +4.2, -, -, -, "stand-in lane views; miss counter path (top-first-placement.rst)"
+   r05, lane, f6f01f2 (with the lane flow edits), detailed route, -26 (global route estimate), -582, +5.9, 0 edges short, 46, -, "SLVT clock tree 176 to 194 ps, skew 19 ps; markers in the aligner's AO gates (lane-route.rst)"
+   r06, lane, f6f01f2 (with the lane flow edits), global route, -, -, -, 119 edges short, -, -, "port buffers and routability passes; GRT-0116, passes turned off again"
+   r07, lane, f6f01f2 (with the lane flow edits), sign-off, +14.1, 0, +6.1, 0 edges short, 0, "3,558", "FAIL ir 1.78% at the register files, electrical 21 hold-buffer slews; SLVT 35.7%"
+   r08, lane, f6f01f2 (with the lane flow edits), sign-off, +0.2, 0, +3.7, 0 edges short, 0, "3,551", "register file straps, slew repair; FAIL ir 0.83%, electrical one slew 0.325 ns; SLVT 35.4%"
+   r09, lane, 5f48f9e (with the lane flow edits), sign-off, +15.8, 0, +4.1 (FF), 0 edges short, 0, "3,599", "SIGNOFF PASS; M5 straps at 2.7 um, repair on extracted parasitics; IR 0.41%, insertion 182 ps, skew 28 ps; SLVT 36.2% against 28% (lane-route.rst)"

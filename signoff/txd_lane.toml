@@ -10,7 +10,7 @@ gds = "build/lane/final.gds"
 # Port budgets, derived from the top's wiring in the specification (Lane port budgets)
 [[timing.port]]
 name = "*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.02, 0.35]
 output_ns = [0.0, 0.42]
 driver = "BUFx4_ASAP7_75t_R"
@@ -18,12 +18,12 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "tex_ready"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.02, 0.42]
 
 [[timing.port]]
 name = "link_free"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.45]
 
 [[mode]]

@@ -4,7 +4,7 @@ source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 
 # Set the outline. The strip fixes the height, and the width gives 53% utilization after placement.
-set lane_width 176.0
+set lane_width 174.5
 set lane_height 84.0
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
@@ -38,7 +38,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # Place the output buffer SRAMs along the south edge as two pairs. Each pair is MY then R0, so that both
 # pin edges face the channel between them.
-set channel 20.0
+set channel 18.0
 set sram_width 33.25
 set pair_width [expr {2 * $sram_width + $channel}]
 set spare [expr {$core_x1 - $core_x0 - 2 * $pair_width}]
@@ -70,10 +70,11 @@ foreach inst [concat $srams $regfiles] {
 }
 
 # Cut rows round the macros and drop pieces too short for a tap at both ends, then insert taps. The
-# platform's 25 um step keeps every cell within 30 um of a tap.
+# platform's 25 um step keeps every cell within 30 um of a tap. The 12 um minimum keeps the rows in the
+# SRAM channels, which are 13.9 um long, and the 14 um that was used before dropped them.
 set halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+  -halo_width_x $halo -halo_width_y $halo -row_min_width 12
 
 # Place clk at the middle of the north edge, where the top's four equal branches end.
 place_pin -pin_name clk -layer M5 -location [list [expr {$lane_width / 2.0}] $lane_height] -force_to_die_boundary

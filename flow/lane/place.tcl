@@ -13,9 +13,12 @@ stitch_scan_chains $scan_chains
 # Buffer scan_en as a tree of at most 32 loads a buffer.
 buffer_tree scan_en BUFx4_ASAP7_75t_R 32
 
-# Place with the chains and the tree. The routability passes are skipped because they took six minutes
-# here against five seconds without them, which is too long for every landing.
+# Place with the chains and the tree. The routability passes are skipped, because here they crowded the
+# SRAM channels further and global routing then overflowed (run lane-route).
 global_placement -density 0.62 -timing_driven -incremental -skip_routability
+
+# Put a buffer on every signal port, so that the top meets a buffer and no logic at each pin.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 

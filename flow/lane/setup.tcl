@@ -3,9 +3,20 @@
 set platform $::env(PLATFORM_DIR)
 set results $::env(LANE_BUILD)
 
-# timing views
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+# Load the fast corner beside the slow one where the stage asks for both, so that hold is repaired at
+# both. The macros have one typical view, read at each corner.
+if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+  define_corners slow fast
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+  }
 }
 
 # design, from the netlist or from an earlier stage
@@ -18,9 +29,17 @@ if {[info exists ::env(LANE_DB)]} {
   read_verilog $::env(NETLIST)
   link_design txd_lane
 }
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 
 # wire values
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
+
+# the router's own settings
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+}

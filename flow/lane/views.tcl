@@ -1,0 +1,24 @@
+# Decode lane views
+
+set ::env(LANE_DB) $::env(LANE_BUILD)/final.odb
+set ::env(CLOCK_TREE_BUILT) 1
+set ::env(SDC_FILE) $::env(VIEW_SDC)
+source [file dirname [info script]]/setup.tcl
+set_propagated_clock [all_clocks]
+set views $results/views
+set corner $::env(VIEW_CORNER)
+
+# parasitics of the routed lane
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/txd_lane_$corner.spef
+
+# Write this corner's timing model. One corner is loaded, so that its clock-to-output is its own.
+write_timing_model -library_name txd_lane_$corner -cell_name txd_lane $views/txd_lane_$corner.lib
+report_clock_latency -clock clk
+
+# Write the abstract, the netlist and the constraints once, from the slow session.
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views/txd_lane.lef
+  write_verilog $views/txd_lane.v
+  write_sdc -no_timestamp $views/txd_lane.sdc
+}

@@ -1,8 +1,10 @@
-# Shared top: synthesis, floorplan, power grid and global placement
+# Shared top: synthesis, floorplan, scan, placement, clock tree, routing, GDS and sign-off
 
-.PHONY: synth-top floorplan-top place-top check-top-floorplan
+.PHONY: synth-top floorplan-top scan-top place-top cts-top route-top finish-top top check-top-floorplan \
+  lane-views-early early-top signoff-top flat-timing clock-check pll-check picture-top
 
 TOP_BUILD := $(BUILD)/top
+FLAT_BUILD := $(BUILD)/flat
 TOP_NETLIST := $(TOP_BUILD)/synth/txd_top.v
 TOP_FUNC_SDC := constraints/txd_top.func.sdc
 TOP_SHIFT_SDC := constraints/txd_top.shift.sdc
@@ -12,24 +14,36 @@ TOP_UNITS := txd_pkg txd_top txd_ctl txd_apb txd_csr txd_pllctl txd_rstctl txd_r
   txd_link txd_ram_hdata txd_ram_htag txd_cg txd_sync txd_rst_sync
 TOP_RTL ?= $(foreach u,$(TOP_UNITS),rtl/$(u).sv)
 
-# The lane's abstract and slow view come from the lane's own flow.
-LANE_LEF ?= $(LANE_BUILD)/views/txd_lane.lef
-LANE_LIB ?= $(LANE_BUILD)/views/txd_lane_ss.lib
+# The lane's views come from the lane's own routed run once it has written them, and until then from its
+# placed database (lane-views-early). Set TOP_LANE_VIEWS to choose either.
+LANE_FINAL_VIEWS := $(LANE_BUILD)/views
+LANE_EARLY_VIEWS := $(LANE_BUILD)/views-early
+TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_FINAL_VIEWS)/txd_lane.lef),$(LANE_FINAL_VIEWS),$(LANE_EARLY_VIEWS))
+LANE_LEF ?= $(TOP_LANE_VIEWS)/txd_lane.lef
+LANE_LIB ?= $(TOP_LANE_VIEWS)/txd_lane_ss.lib
+LANE_FAST_LIB ?= $(TOP_LANE_VIEWS)/txd_lane_ff.lib
+LANE_VIEW_STAGE := $(if $(filter $(LANE_EARLY_VIEWS),$(TOP_LANE_VIEWS)),lane-views-early)
 
 TOP_MACROS := fakeram_256x128 fakeram7_256x34
 export TOP_MACRO_LIB_FILES := $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/txd_pll_ss.lib $(LANE_LIB)
+export TOP_FAST_LIB_FILES := $(call cell_libs,FF) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/txd_pll_ff.lib \
+  $(LANE_FAST_LIB)
 export TOP_LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
   $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef) views/txd_pll.lef $(LANE_LEF)
+
+# GDS of the cells and of the lane, merged under the top's routed DEF
+TOP_CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+LANE_GDS ?= $(LANE_BUILD)/final.gds
 
 include tools/top.mk
 
 # Run a top stage only when the hash of its inputs and settings differs from its stamp or an output is missing.
 #   $(call top_stage,NAME,INPUTS,OUTPUTS,SETTINGS,COMMAND)
 define top_stage
-mkdir -p $(TOP_BUILD)
+@mkdir -p $(TOP_BUILD)
 $(file >$(TOP_BUILD)/$(1).settings,$(4))
-sum=$$(cat $(2) $(TOP_BUILD)/$(1).settings | sha256sum | cut -d' ' -f1); \
+@sum=$$(cat $(2) $(TOP_BUILD)/$(1).settings | sha256sum | cut -d' ' -f1); \
 if [ -f $(TOP_BUILD)/$(1).stamp ] && [ "$$(cat $(TOP_BUILD)/$(1).stamp)" = "$$sum" ] && ls $(3) >/dev/null 2>&1; then \
   echo "top $(1): inputs unchanged, skipped"; \
 else \
@@ -41,9 +55,16 @@ else \
 fi
 endef
 
-TOP_FLOW_COMMON := flow/top/setup.tcl
+TOP_FLOW_COMMON := flow/top/setup.tcl $(LAYOUT_HOOK)
 
-synth-top:
+# early lane views: an abstract and one Liberty a corner, each corner in a session of its own
+lane-views-early: place-lane
+	mkdir -p $(LANE_EARLY_VIEWS)
+	$(call run_lane_views,ss,$(LIB_FILES),write_lef)
+	$(call run_lane_views,tt,$(call cell_libs,TT),)
+	$(call run_lane_views,ff,$(call cell_libs,FF),)
+
+synth-top: $(LANE_VIEW_STAGE)
 	$(call top_stage,synth,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_MACRO_LIB_FILES),$(TOP_NETLIST),\
 	  $(LIB_FILES) $(TOP_MACRO_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_SETTINGS),\
 	  $(call run_synth_top,$(TOP_BUILD)/synth))
@@ -53,13 +74,80 @@ floorplan-top: synth-top
 	  $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.def,$(TOP_LEF_FILES) $(LAYOUT_SETTINGS),\
 	  $(call run_layout_top,flow/top/floorplan.tcl,,floorplan))
 
-place-top: floorplan-top
-	$(call top_stage,place,$(TOP_BUILD)/floorplan.odb $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/place.tcl,\
-	  $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/place.v,$(LAYOUT_SETTINGS),\
-	  $(call run_layout_top,flow/top/place.tcl,TOP_DB=$(TOP_BUILD)/floorplan.odb,place))
+scan-top: floorplan-top
+	$(call top_stage,scan,$(TOP_BUILD)/floorplan.odb $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/scan.tcl flow/top/scan_chains.tcl flow/lane/scan.tcl \
+	    flow/common/buffer_tree.tcl,\
+	  $(TOP_BUILD)/scan.odb,$(LAYOUT_SETTINGS),\
+	  $(call run_layout_top,flow/top/scan.tcl,TOP_DB=$(TOP_BUILD)/floorplan.odb,scan))
 
-# The check reads the placed DEF in OpenROAD, so that it runs outside the flow's own shell.
+place-top: scan-top
+	$(call top_stage,place,$(TOP_BUILD)/scan.odb $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/place.tcl,\
+	  $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/place.v,$(LAYOUT_SETTINGS),\
+	  $(call run_layout_top,flow/top/place.tcl,TOP_DB=$(TOP_BUILD)/scan.odb,place))
+
+cts-top: place-top
+	$(call top_stage,cts,$(TOP_BUILD)/place.odb $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/cts.tcl flow/top/scan_chains.tcl $(TOP_FAST_LIB_FILES),\
+	  $(TOP_BUILD)/cts.odb,$(LAYOUT_SETTINGS),\
+	  $(call run_layout_top,flow/top/cts.tcl,TOP_DB=$(TOP_BUILD)/place.odb FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)",cts))
+
+route-top: cts-top
+	$(call top_stage,route,$(TOP_BUILD)/cts.odb $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/route.tcl,\
+	  $(TOP_BUILD)/route.odb,$(LAYOUT_SETTINGS),\
+	  $(call run_layout_top,flow/top/route.tcl,TOP_DB=$(TOP_BUILD)/cts.odb FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" CLOCK_TREE_BUILT=1,route))
+
+finish-top: route-top
+	$(call top_stage,finish,$(TOP_BUILD)/route.odb $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/finish.tcl $(TOP_CELL_GDS) $(LANE_GDS),\
+	  $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds,$(LAYOUT_SETTINGS) $(LANE_GDS),\
+	  $(call run_layout_top,flow/top/finish.tcl,TOP_DB=$(TOP_BUILD)/route.odb FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" CLOCK_TREE_BUILT=1,finish) && \
+	  $(call run_gds_merge,$(TOP_BUILD)/final.def,$(TOP_CELL_GDS) $(LANE_GDS),$(TOP_BUILD)/final.gds))
+
+top: finish-top picture-top
+
+# The checks read DEF in OpenROAD, so that they run outside the flow's own shell.
 check-top-floorplan: place-top
 	TOP_DEF=$(TOP_BUILD)/place.def TOP_LEF_FILES="$(TOP_LEF_FILES)" \
 	  openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl 2>&1 | tee $(TOP_BUILD)/check_floorplan.log
 
+picture-top:
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_BUILD)/final.def TOP_LEF_FILES="$(TOP_LEF_FILES)" \
+	  TOP_PICTURE=$(TOP_BUILD)/final.png openroad -no_init -no_splash -exit flow/top/picture.tcl 2>&1 | tee $(TOP_BUILD)/picture.log
+
+# sign-off of the top; the lane's views are passed in, so that the early run works from the placed lane
+TOP_SIGNOFF ?= signoff/txd_top.toml
+TOP_EARLY_INPUT ?= $(TOP_BUILD)/place.def
+early-top: place-top
+	signoff run $(TOP_SIGNOFF) -j $(THREADS) -D lane_views=$(TOP_LANE_VIEWS) --early $(TOP_EARLY_INPUT) \
+	  --out $(BUILD)/signoff/txd_top.early
+
+signoff-top:
+	@if pgrep -f "signoff run .*--out $(BUILD)/signoff/txd_top( |$$)" >/dev/null; then echo "signoff-top: a run is going"; exit 1; fi
+	signoff run $(TOP_SIGNOFF) -j $(THREADS) -D lane_views=$(TOP_LANE_VIEWS) -D lane_gds=$(LANE_GDS) \
+	  --out $(BUILD)/signoff/txd_top
+
+# flat checks across both levels, from the final netlists and parasitics of the top and the lane
+LANE_FINAL_NETLIST ?= $(LANE_FINAL_VIEWS)/txd_lane.v
+LANE_SLOW_SPEF ?= $(LANE_FINAL_VIEWS)/txd_lane_ss.spef
+LANE_FAST_SPEF ?= $(LANE_FINAL_VIEWS)/txd_lane_ff.spef
+TOP_SPEF ?= $(TOP_BUILD)/final.spef
+FLAT_INPUTS = FLAT_BUILD=$(FLAT_BUILD) TOP_NETLIST=$(TOP_BUILD)/final.v LANE_NETLIST=$(LANE_FINAL_NETLIST) \
+  TOP_SPEF=$(TOP_SPEF) LANE_SLOW_SPEF=$(LANE_SLOW_SPEF) LANE_FAST_SPEF=$(LANE_FAST_SPEF) \
+  SLOW_LIB_FILES="$(LIB_FILES) $(MACRO_LIB_FILES) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/txd_pll_ss.lib" \
+  FAST_LIB_FILES="$(call cell_libs,FF) $(MACRO_LIB_FILES) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/txd_pll_ff.lib"
+
+flat-timing:
+	mkdir -p $(FLAT_BUILD)
+	$(call run_flat,scripts/flat_timing.tcl,flat_timing_func,FLAT_MODE=func FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS="slow fast")
+	$(call run_flat,scripts/flat_timing.tcl,flat_timing_shift,FLAT_MODE=shift FLAT_SDC=$(TOP_SHIFT_SDC) FLAT_CORNERS="slow fast")
+
+# Each corner is timed in a session of its own, so that no arrival mixes the two.
+clock-check:
+	mkdir -p $(FLAT_BUILD)
+	$(call run_flat,scripts/clock_check.tcl,clock_check_slow,FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=slow)
+	$(call run_flat,scripts/clock_check.tcl,clock_check_fast,FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=fast)
+
+PLL_CHECK_DEF ?= $(TOP_BUILD)/final.def
+pll-check:
+	mkdir -p $(FLAT_BUILD)
+	TOP_DEF=$(PLL_CHECK_DEF) TOP_LEF_FILES="$(TOP_LEF_FILES)" FLAT_BUILD=$(FLAT_BUILD) \
+	  LIB_FILES="$(call cell_libs,TT)" PLL_LIB=views/txd_pll_tt.lib \
+	  openroad -no_init -no_splash -exit scripts/pll_check.tcl 2>&1 | tee $(FLAT_BUILD)/pll_check.log

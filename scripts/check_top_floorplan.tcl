@@ -207,6 +207,42 @@ proc check_floorplan {} {
   verdict [expr {[llength $misplaced] == 0}] "signal pins on their planned sides ([llength $misplaced] not[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}])"
   verdict [expr {[llength $high_pins] == 0}] "signal pins on M7 or below ([llength $high_pins] above)"
 
+  # scan: every top flop is a scan flop on a chain, and each top chain reaches its scan output
+  set plain 0
+  set open_inputs 0
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL)} $master]} {
+      incr plain
+    }
+    if {[string match SDFH* $master]} {
+      incr scan_flops
+      set net [[$inst findITerm SI] getNet]
+      if {$net eq "NULL" || $net eq ""} {
+        incr open_inputs
+      }
+    }
+  }
+  verdict [expr {$plain == 0 && $scan_flops > 0}] "every top flop is a scan flop ($scan_flops scan flops, $plain others)"
+  verdict [expr {$open_inputs == 0}] "every scan flop is on a chain ($open_inputs scan inputs open)"
+  set tied {}
+  for {set chain 16} {$chain < 22} {incr chain} {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver ""
+    if {$net ne "NULL" && $net ne ""} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[[$iterm getInst] getMaster] getName]
+        }
+      }
+    }
+    if {$driver eq "" || [string match TIE* $driver]} {
+      lappend tied "scan_out\[$chain\]"
+    }
+  }
+  verdict [expr {[llength $tied] == 0}] "top scan outputs 16 to 21 driven by their chains ([llength $tied] tied or open)"
+
   # bumps: M9 only, and exactly two for VDD_PLL
   foreach net_name {VDD VSS VDD_PLL} {
     set bterm [$block findBTerm $net_name]

@@ -3,6 +3,12 @@ include = "signoff/txd_top.limits.toml"
 design = "designs/txd_top.json"
 patience = 3
 
+# The lane's views and GDS come from its routed run. An early run before that passes
+# -D lane_views=build/lane/views-early.
+[vars]
+lane_views = "build/lane/views"
+lane_gds = "build/lane/final.gds"
+
 [files]
 synth = "build/top/synth/txd_top.v"
 def = "build/top/final.def"
@@ -15,6 +21,206 @@ sdc = ["constraints/txd_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/txd_top.shift.sdc"]
+
+# Clocks, resets and scan controls at the west edge, and the forwarded clock on the north edge
+[[timing.port]]
+name = "*clk*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*rst*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Shift mode: the scan chains and the data ports at the tester's 100 MHz
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "tex*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Supplies are fed at the bumps: three points along the M9 strap under each 16 um pad. VDD_PLL has its
+# own two bumps over the PLL.
+[power]
+sources.VDD = [
+  ["M9", 12.500, 19.300], ["M9", 12.500, 25.300], ["M9", 12.500, 31.300], ["M9", 62.500, 19.300],
+  ["M9", 62.500, 25.300], ["M9", 62.500, 31.300], ["M9", 62.500, 69.900], ["M9", 62.500, 75.900],
+  ["M9", 62.500, 81.900], ["M9", 112.500, 19.300], ["M9", 112.500, 25.300], ["M9", 112.500, 31.300],
+  ["M9", 112.500, 69.900], ["M9", 112.500, 75.900], ["M9", 112.500, 81.900], ["M9", 162.500, 19.300],
+  ["M9", 162.500, 25.300], ["M9", 162.500, 31.300], ["M9", 162.500, 69.900], ["M9", 162.500, 75.900],
+  ["M9", 162.500, 81.900], ["M9", 212.500, 19.300], ["M9", 212.500, 25.300], ["M9", 212.500, 31.300],
+  ["M9", 212.500, 69.900], ["M9", 212.500, 75.900], ["M9", 212.500, 81.900], ["M9", 262.500, 19.300],
+  ["M9", 262.500, 25.300], ["M9", 262.500, 31.300], ["M9", 262.500, 69.900], ["M9", 262.500, 75.900],
+  ["M9", 262.500, 81.900], ["M9", 312.500, 19.300], ["M9", 312.500, 25.300], ["M9", 312.500, 31.300],
+  ["M9", 312.500, 69.900], ["M9", 312.500, 75.900], ["M9", 312.500, 81.900], ["M9", 362.500, 19.300],
+  ["M9", 362.500, 25.300], ["M9", 362.500, 31.300], ["M9", 362.500, 69.900], ["M9", 362.500, 75.900],
+  ["M9", 362.500, 81.900], ["M9", 412.500, 19.300], ["M9", 412.500, 25.300], ["M9", 412.500, 31.300],
+  ["M9", 412.500, 69.900], ["M9", 412.500, 75.900], ["M9", 412.500, 81.900], ["M9", 462.500, 19.300],
+  ["M9", 462.500, 25.300], ["M9", 462.500, 31.300], ["M9", 462.500, 69.900], ["M9", 462.500, 75.900],
+  ["M9", 462.500, 81.900], ["M9", 512.500, 19.300], ["M9", 512.500, 25.300], ["M9", 512.500, 31.300],
+  ["M9", 512.500, 69.900], ["M9", 512.500, 75.900], ["M9", 512.500, 81.900], ["M9", 562.500, 19.300],
+  ["M9", 562.500, 25.300], ["M9", 562.500, 31.300], ["M9", 562.500, 69.900], ["M9", 562.500, 75.900],
+  ["M9", 562.500, 81.900], ["M9", 612.500, 19.300], ["M9", 612.500, 25.300], ["M9", 612.500, 31.300],
+  ["M9", 612.500, 69.900], ["M9", 612.500, 75.900], ["M9", 612.500, 81.900], ["M9", 662.500, 19.300],
+  ["M9", 662.500, 25.300], ["M9", 662.500, 31.300], ["M9", 662.500, 69.900], ["M9", 662.500, 75.900],
+  ["M9", 662.500, 81.900], ["M9", 712.500, 19.300], ["M9", 712.500, 25.300], ["M9", 712.500, 31.300],
+  ["M9", 712.500, 69.900], ["M9", 712.500, 75.900], ["M9", 712.500, 81.900], ["M9", 762.500, 19.300],
+  ["M9", 762.500, 25.300], ["M9", 762.500, 31.300], ["M9", 762.500, 69.900], ["M9", 762.500, 75.900],
+  ["M9", 762.500, 81.900], ["M9", 812.500, 19.300], ["M9", 812.500, 25.300], ["M9", 812.500, 31.300],
+  ["M9", 812.500, 69.900], ["M9", 812.500, 75.900], ["M9", 812.500, 81.900],
+]
+sources.VSS = [
+  ["M9", 79.166, 19.300], ["M9", 79.166, 25.300], ["M9", 79.166, 31.300], ["M9", 79.166, 69.900],
+  ["M9", 79.166, 75.900], ["M9", 79.166, 81.900], ["M9", 129.166, 19.300], ["M9", 129.166, 25.300],
+  ["M9", 129.166, 31.300], ["M9", 129.166, 69.900], ["M9", 129.166, 75.900], ["M9", 129.166, 81.900],
+  ["M9", 179.166, 19.300], ["M9", 179.166, 25.300], ["M9", 179.166, 31.300], ["M9", 179.166, 69.900],
+  ["M9", 179.166, 75.900], ["M9", 179.166, 81.900], ["M9", 229.166, 19.300], ["M9", 229.166, 25.300],
+  ["M9", 229.166, 31.300], ["M9", 229.166, 69.900], ["M9", 229.166, 75.900], ["M9", 229.166, 81.900],
+  ["M9", 279.166, 19.300], ["M9", 279.166, 25.300], ["M9", 279.166, 31.300], ["M9", 279.166, 69.900],
+  ["M9", 279.166, 75.900], ["M9", 279.166, 81.900], ["M9", 329.166, 19.300], ["M9", 329.166, 25.300],
+  ["M9", 329.166, 31.300], ["M9", 329.166, 69.900], ["M9", 329.166, 75.900], ["M9", 329.166, 81.900],
+  ["M9", 379.166, 19.300], ["M9", 379.166, 25.300], ["M9", 379.166, 31.300], ["M9", 379.166, 69.900],
+  ["M9", 379.166, 75.900], ["M9", 379.166, 81.900], ["M9", 429.166, 19.300], ["M9", 429.166, 25.300],
+  ["M9", 429.166, 31.300], ["M9", 429.166, 69.900], ["M9", 429.166, 75.900], ["M9", 429.166, 81.900],
+  ["M9", 479.166, 19.300], ["M9", 479.166, 25.300], ["M9", 479.166, 31.300], ["M9", 479.166, 69.900],
+  ["M9", 479.166, 75.900], ["M9", 479.166, 81.900], ["M9", 529.166, 19.300], ["M9", 529.166, 25.300],
+  ["M9", 529.166, 31.300], ["M9", 529.166, 69.900], ["M9", 529.166, 75.900], ["M9", 529.166, 81.900],
+  ["M9", 579.166, 19.300], ["M9", 579.166, 25.300], ["M9", 579.166, 31.300], ["M9", 579.166, 69.900],
+  ["M9", 579.166, 75.900], ["M9", 579.166, 81.900], ["M9", 629.166, 19.300], ["M9", 629.166, 25.300],
+  ["M9", 629.166, 31.300], ["M9", 629.166, 69.900], ["M9", 629.166, 75.900], ["M9", 629.166, 81.900],
+  ["M9", 679.166, 19.300], ["M9", 679.166, 25.300], ["M9", 679.166, 31.300], ["M9", 679.166, 69.900],
+  ["M9", 679.166, 75.900], ["M9", 679.166, 81.900], ["M9", 729.166, 19.300], ["M9", 729.166, 25.300],
+  ["M9", 729.166, 31.300], ["M9", 729.166, 69.900], ["M9", 729.166, 75.900], ["M9", 729.166, 81.900],
+  ["M9", 779.166, 19.300], ["M9", 779.166, 25.300], ["M9", 779.166, 31.300], ["M9", 779.166, 69.900],
+  ["M9", 779.166, 75.900], ["M9", 779.166, 81.900], ["M9", 829.166, 19.300], ["M9", 829.166, 25.300],
+  ["M9", 829.166, 31.300], ["M9", 829.166, 69.900], ["M9", 829.166, 75.900], ["M9", 829.166, 81.900],
+]
+sources.VDD_PLL = [
+  ["M9", 9.000, 56.516], ["M9", 9.000, 62.516], ["M9", 9.000, 68.516], ["M9", 20.000, 56.516],
+  ["M9", 20.000, 62.516], ["M9", 20.000, 68.516],
+]
+
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["l2_req_data[42]", "l2_req_data[43]", "l2_req_data[44]", "l2_req_data[45]", "l2_req_data[46]", "l2_req_data[47]"]
+reason = "reserved bits of the L2 request, zero by the request format"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register holds more than 8 bits; the APB block starts a transfer on PSEL in its idle state and completes it in the next cycle, so PENABLE is not read"
+
+# Clock-domain crossings, as the specification lists them (Clocks and resets). Every level crosses through a
+# txd_sync or txd_rst_sync, and every word is held stable under a synchronized request or acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.u_apb.count_en_q*", "u_ctl.u_apb.snap_req_q*", "u_ctl.u_apb.flush_req_q*"]
+reason = "COUNT_EN, snapshot request and flush request from pclk into core_clk synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.u_csr.ready_q*", "u_ctl.u_csr.snap_ack_q*", "u_ctl.u_csr.flush_ack_q*"]
+reason = "CORE_READY, snapshot and flush acknowledges from core_clk into pclk synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.u_apb.pll_req_q*"]
+reason = "PLL word request from pclk into a ref_clk synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.u_pllctl.ack_q*", "u_ctl.u_pllctl.ready_q*"]
+reason = "PLL word acknowledge and REF_READY from ref_clk into pclk synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.u_pllctl.clock_ok_q*"]
+reason = "reference side ready and no PLL update in progress, from ref_clk into a core_clk synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll/LOCK"]
+reason = "PLL lock, asynchronous at the pin, into pclk and ref_clk synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.u_apb.pll_word_q*", "u_ctl.u_apb.pll_sel_band_q*"]
+reason = "PLL word held by the APB side from the request until the acknowledge has returned low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.u_pllctl.div_q*", "u_ctl.u_pllctl.band_q*"]
+reason = "reference copies of DIV and BAND, copied on pclk at the synchronized acknowledge while they are held"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.u_apb.snap_sel_miss_q*"]
+reason = "counter select held by the APB side while the snapshot request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.u_csr.snap_count_q*"]
+reason = "counter snapshot held by the core side from the acknowledge until the request falls"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "the lanes' scan inputs are held by the tester in the functional mode, and scan_en keeps every lane flop on its functional input"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "presetn", "ref_rst_n"]
+reason = "each reset pin enters a txd_rst_sync in its own domain"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -40,9 +246,9 @@ model = ["models/txd_pll.sv"]
 
 [[macro]]
 name = "txd_lane"
-lef = "build/lane/views/txd_lane.lef"
-gds = "build/lane/final.gds"
-lib = { slow = "build/lane/views/txd_lane_ss.lib", typical = "build/lane/views/txd_lane_tt.lib", fast = "build/lane/views/txd_lane_ff.lib" }
+lef = "$lane_views/txd_lane.lef"
+gds = "$lane_gds"
+lib = { slow = "$lane_views/txd_lane_ss.lib", typical = "$lane_views/txd_lane_tt.lib", fast = "$lane_views/txd_lane_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

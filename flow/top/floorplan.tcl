@@ -26,12 +26,14 @@ lassign [master_size [lindex $tag_srams 0]] tag_width tag_height
 
 # Lay the strip out west to east: west slot, lane 0, channel, lane 1, centre slot, lane 2, channel, lane 3.
 # The lanes stand on a strip of top rows that holds the texel port buffers, and the band north of them
-# carries the links, the clock trunk, reset and scan.
+# carries the links, the clock trunk, reset and scan. The band is 18 um tall, not the plan's 14: at 14 the
+# links of lanes 0 and 1, the scan chains and the resets needed 812 tracks westward across the band
+# against its 801, and global routing overflowed.
 set west_slot 36.0
 set centre_slot 85.0
 set channel 10.0
 set south_strip 3.0
-set band 14.0
+set band 18.0
 set row_height 0.27
 set site_width 0.054
 set die_width [expr {ceil(($west_slot + 4 * $lane_width + 2 * $channel + $centre_slot) / $site_width) * $site_width}]
@@ -119,6 +121,9 @@ foreach row [$block getRows] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 0.1 -row_min_width 2.0
 
+# power grid, before the pins, which keep clear of its straps
+source [file dirname [info script]]/pdn.tcl
+
 # Return the bit names of the ports that match the patterns.
 proc port_names {patterns} {
   lmap port [get_ports $patterns] {get_full_name $port}
@@ -131,20 +136,31 @@ set north_ports [port_names {req_* l2_* core_clk_out}]
 set_io_pin_constraint -pin_names $west_ports -region left:*
 set_io_pin_constraint -pin_names $north_ports -region top:$centre_x-[expr {$centre_x + $centre_slot}]
 
-# Put each lane's texel port on the south edge under that lane, where its port buffers stand.
+# Put each texel pin on the south edge straight below the lane pin that it serves, so that the wire and its
+# port buffer stay in the south strip under that lane and no texel wire runs along the strip.
 foreach lane $lanes index {0 1 2 3} {
-  set box [$lane getBBox]
-  set texels [list "tex_valid\[$index\]" "tex_ready\[$index\]"]
-  for {set bit [expr {256 * $index}]} {$bit < 256 * ($index + 1)} {incr bit} {
-    lappend texels "tex_data\[$bit\]"
+  set pairs [list "tex_valid\[$index\]" tex_valid "tex_ready\[$index\]" tex_ready]
+  for {set bit 0} {$bit < 256} {incr bit} {
+    lappend pairs "tex_data\[[expr {256 * $index + $bit}]\]" "tex_data\[$bit\]"
   }
-  set_io_pin_constraint -pin_names $texels \
-    -region bottom:[expr {[$box xMin] / double($dbu) + 2.0}]-[expr {[$box xMax] / double($dbu) - 2.0}]
+  foreach {port pin} $pairs {
+    set box [[$lane findITerm $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $port -layer M5 -location [list $x 0] -pin_size {0.024 0.084} -force_to_die_boundary
+  }
 }
-place_pins -hor_layers M4 -ver_layers M5 -exclude left:[lindex $keepout 1]-[lindex $keepout 3]
-
-# power grid
-source [file dirname [info script]]/pdn.tcl
+# Keep the north pins off the M5 straps that reach the north edge, because the straps' via stacks there
+# break the cut spacing of the pins' own vias.
+set excludes [list -exclude left:[lindex $keepout 1]-[lindex $keepout 3]]
+set die_top [[$block getDieArea] yMax]
+foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
+  foreach wire [$swire getWires] {
+    if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire yMax] == $die_top} {
+      lappend excludes -exclude top:[expr {[$wire xMin] / double($dbu) - 0.3}]-[expr {[$wire xMax] / double($dbu) + 0.3}]
+    }
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 {*}$excludes
 
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

@@ -51,6 +51,69 @@ add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
+# Clear the M5 straps and their via stacks from the band over each lane's link pins. The pins stand about
+# 0.12 um apart along the lane's north edge, and the stacks beside them left the router no way in.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_top [[$block getDieArea] yMax]
+set clear_margin [expr {round(1.0 * $dbu)}]
+set removed 0
+foreach lane [macros_of txd_lane] {
+  set lane_top [[$lane getBBox] yMax]
+  set pin_xs {}
+  foreach iterm [$lane getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [[$iterm getBBox] yMax] == $lane_top} {
+      lappend pin_xs [[$iterm getBBox] xMin]
+    }
+  }
+  set pin_xs [lsort -integer $pin_xs]
+  set spans {}
+  foreach x $pin_xs {
+    if {[llength $spans] && $x - [lindex $spans end 1] < 3 * $dbu} {
+      lset spans end 1 $x
+    } else {
+      lappend spans [list $x $x]
+    }
+  }
+  foreach span $spans {
+    lassign $span x0 x1
+    if {$x1 - $x0 < 5 * $dbu} {
+      continue
+    }
+    set x0 [expr {$x0 - $clear_margin}]
+    set x1 [expr {$x1 + $clear_margin}]
+
+    # Keep M2 to M4 out of a thin strip along the pins, so that each wire leaves its pin on M5 and turns
+    # at a height of its own. Turning right at the edge put the pins' M4 pads end to end. Blocking M6 too
+    # raised the router's violations from 171 to 268, so M6 stays open.
+    foreach layer_name {M2 M3 M4} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+        $x0 $lane_top $x1 [expr {$lane_top + round(0.35 * $dbu)}]
+    }
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire xMax] <= $x0 || [$wire xMin] >= $x1 || [$wire yMin] < $lane_top || [$wire yMax] > $die_top} {
+            continue
+          }
+          if {[$wire isVia]} {
+            set via [$wire getTechVia]
+            set top_layer [expr {$via eq "NULL" ? [[$wire getBlockVia] getTopLayer] : [$via getTopLayer]}]
+            set drop [expr {[$top_layer getName] in {M3 M4 M5}}]
+          } else {
+            set drop [expr {[[$wire getTechLayer] getName] eq "M5"}]
+          }
+          if {$drop} {
+            odb::dbSBox_destroy $wire
+            incr removed
+          }
+        }
+      }
+    }
+  }
+}
+puts "pdn: $removed strap and via shapes cleared over the lanes' link pins"
+
 # Model the bumps as M9 pins on the straps, 16 um long. VDD and VSS bumps stand in rows 50 um apart, one on
 # every M9 strap, so each rail's bumps are 50 um apart both ways. VDD_PLL has exactly two, one on each of
 # its straps over the PLL.

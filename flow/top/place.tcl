@@ -6,12 +6,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Buffer every switching port, so that the texel buffers land in the south strip under their lanes.
 buffer_ports
 
-# place
-global_placement -density 0.6 -timing_driven
+# Place again with the chains, the scan enable tree and the port buffers.
+global_placement -density 0.6 -timing_driven -incremental
 estimate_parasitics -placement
 repair_design
+
+# Repair setup by sizing and buffering only.
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
+global_connect
 
 # Stop on an unconnected supply pin.
 set floating 0

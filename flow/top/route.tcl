@@ -1,0 +1,46 @@
+# Shared top routing
+
+source [file dirname [info script]]/setup.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_propagated_clock [all_clocks]
+
+# Route globally, and stop on any overflow, because the band and the channels must route clean before
+# detailed routing.
+global_route -congestion_iterations 50 -congestion_report_file $results/route_congestion.rpt -verbose
+
+# Repair timing on the global routes at both corners, and route the changes again.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 2 -max_buffer_percent 60
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/route_congestion_repair.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Route in detail. Where violations are left, route once more from the wires that stand, because a
+# further call goes on from the last. More calls cleared nothing more here.
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+detailed_route -output_drc $results/route_drc.rpt -verbose 1
+set markers [drc_markers $results/route_drc.rpt]
+for {set round 1} {$markers > 0 && $round <= 1} {incr round} {
+  puts "route: $markers router violations, routing again"
+  detailed_route -output_drc $results/route_drc.rpt -verbose 1
+  set markers [drc_markers $results/route_drc.rpt]
+}
+puts "route: $markers router violations"
+
+write_db $results/route.odb

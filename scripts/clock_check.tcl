@@ -1,0 +1,73 @@
+# Core clock insertion and skew over both levels
+
+set insertion_limit 595.0
+set skew_limit 100.0
+set failures 0
+proc verdict {ok what} {
+  if {$ok} {
+    puts "PASS $what"
+  } else {
+    puts "FAIL $what"
+    incr ::failures
+  }
+}
+
+proc clock_check {} {
+  source [file dirname [info script]]/flat_design.tcl
+
+  # Time the arrivals without derates, so that the spread is that of the tree alone.
+  set_timing_derate -early 1.0 -cell_delay
+  set_timing_derate -late 1.0 -cell_delay
+  set_timing_derate -early 1.0 -net_delay
+  set_timing_derate -late 1.0 -net_delay
+
+  # Every register and SRAM clock pin of both levels behind the PLL pin, at each corner.
+  set sinks [all_registers -clock_pins -clock core_clk]
+  puts "clock: [llength $sinks] register clock pins on core_clk"
+  set names [lmap pin $sinks {get_full_name $pin}]
+  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    set count [llength [lsearch -all $names $lane/*]]
+    puts "clock: $count of them in $lane"
+    if {$count == 0} {
+      error "no clock pin of $lane is reached from the PLL pin"
+    }
+  }
+
+  foreach corner $corners {
+    set earliest ""
+    set latest ""
+    foreach pin $sinks {
+      set rise [get_property $pin arrival_max_rise]
+      set rise_early [get_property $pin arrival_min_rise]
+      foreach value [list $rise $rise_early] {
+        if {$value eq "" || $value eq "INF"} {
+          error "no arrival at [get_full_name $pin]"
+        }
+      }
+      if {$latest eq "" || $rise > $latest} {
+        set latest $rise
+        set latest_pin [get_full_name $pin]
+      }
+      if {$earliest eq "" || $rise_early < $earliest} {
+        set earliest $rise_early
+        set earliest_pin [get_full_name $pin]
+      }
+    }
+    set skew [expr {$latest - $earliest}]
+    puts [format "clock %s: insertion %.1f to %.1f ps, earliest at %s, latest at %s" $corner $earliest $latest \
+      $earliest_pin $latest_pin]
+    verdict [expr {$latest <= $::insertion_limit}] [format "%s insertion %.1f ps, at most %.0f" $corner $latest $::insertion_limit]
+    verdict [expr {$skew <= $::skew_limit}] [format "%s skew %.1f ps, at most %.0f" $corner $skew $::skew_limit]
+  }
+}
+
+if {[catch clock_check message]} {
+  puts "FAIL the check could not run: $message"
+  incr failures
+}
+if {$failures} {
+  puts "clock_check: FAIL ($failures)"
+  exit 1
+}
+puts "clock_check: PASS"
+exit 0

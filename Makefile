@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
-.PHONY: ci ci-flow help synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane \
+.PHONY: ci ci-flow help signoff synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane \
   cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane
 
 BUILD := build
@@ -162,6 +162,15 @@ early-lane: place-lane
 # continuous integration, about three minutes
 # the lane part of the integration checks
 ci-flow: synth-lane place-lane check-lane-floorplan equivalence-lane early-lane
+
+# Rebuild every level to GDS, sign each off and run the project's own checks. Every step runs even
+# when an earlier one fails, so that one run lists every miss.
+signoff:
+	@status=0; \
+	for target in lane signoff-lane top signoff-top flat-timing clock-check pll-check checks; do \
+	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # integration checks, as run on every landing
 ci:

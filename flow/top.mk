@@ -41,8 +41,7 @@ include tools/top.mk
 # Run a top stage only when the hash of its inputs and settings differs from its stamp or an output is missing.
 #   $(call top_stage,NAME,INPUTS,OUTPUTS,SETTINGS,COMMAND)
 define top_stage
-@mkdir -p $(TOP_BUILD)
-$(file >$(TOP_BUILD)/$(1).settings,$(4))
+$(shell mkdir -p $(TOP_BUILD))$(file >$(TOP_BUILD)/$(1).settings,$(4))
 @sum=$$(cat $(2) $(TOP_BUILD)/$(1).settings | sha256sum | cut -d' ' -f1); \
 if [ -f $(TOP_BUILD)/$(1).stamp ] && [ "$$(cat $(TOP_BUILD)/$(1).stamp)" = "$$sum" ] && ls $(3) >/dev/null 2>&1; then \
   echo "top $(1): inputs unchanged, skipped"; \

@@ -61,7 +61,7 @@ The plan of TXD was reviewed before any design work by working concrete cases th
      - The top's trees start at the centre at about 113 ps and the lanes' registers are clocked at 380 to 460 ps, a flat skew of 220 ps against 100, with hold padding on about 700 wires and a shrunken south budget.
      - high
      - Registers of both levels share one target arrival, about 460 ps after the PLL pin. The top's trees are delayed to it, and the lane budgets count from it.
-     - ``scripts/flat_timing.tcl`` and the project's flat skew and insertion check (planned)
+     - ``make clock-check`` and ``make flat-timing`` on both levels with extracted parasitics (run r14): insertion 637.5 ps and skew 130.6 ps at SS, both over their limits and open, because the tree builder's tree replaced the plan's hand-built trunk
    * - 11
      - Stacking the SRAMs in columns fixes the lane at 97 um wide, giving a die of 757 x 115 um at 6.6:1 against about 8:1.
      - high
@@ -71,7 +71,7 @@ The plan of TXD was reviewed before any design work by working concrete cases th
      - With the lanes on the south edge, no top rows are left for the buffer that each switching ``tex*`` port needs.
      - high
      - The lanes stand on a 3 um strip of top rows that holds the ``tex*`` port buffers.
-     - Sign-off electrical check at the top (planned)
+     - Sign-off electrical check at the top (run r14): every ``tex*`` port has its buffer in the south strip; the check still fails on slews of the scan enable tree, which are open
    * - 13
      - The locked cell counts are twice the estimates, 48,000 a lane and 28,000 at the top.
      - medium
@@ -81,12 +81,12 @@ The plan of TXD was reviewed before any design work by working concrete cases th
      - The lane's locked limits hold no ``tex*`` budget, so the lane's own run does not hold its texel outputs to 380 ps.
      - medium
      - Not changed in the lock. The project derives the lane's port budgets and writes them into the lane's constraints (420 ps for ``tex*``), and the south budget is held at the top and by flat timing.
-     - Specification, section "Lane port budgets". ``scripts/flat_timing.tcl`` (planned).
+     - Specification, section "Lane port budgets". ``make flat-timing`` (run r14): ``tex_valid`` misses setup by 108 ps flat behind hold buffers that the top's repair added against the lane's view, open.
    * - a
      - The synchronous neighbours north and south receive no core clock, so the port delays of 420 and 380 ps have no clock arrival to count from.
      - high
      - The block forwards ``core_clk_out``, a branch of the core clock tree that reaches the port at the common register arrival.
-     - Sign-off port budget check at the top and ``scripts/flat_timing.tcl`` (planned)
+     - Sign-off ``sdc`` and ``clocks`` checks at the top (run r14, both pass) and ``make flat-timing`` (open, see row 14)
    * - b
      - The core keeps running while the PLL is unlocked or relocking after a PLL word write, clocked by an irregular clock in mid-traffic.
      - high

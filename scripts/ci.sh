@@ -42,6 +42,7 @@ step lane-floorplan make check-lane-floorplan
 step lane-equivalence make equivalence-lane
 step lane-early make early-lane
 step top-early make early-top
+step top-floorplan make check-top-floorplan
 
 echo
 if [ "$failed" -gt 0 ]; then

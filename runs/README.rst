@@ -19,4 +19,4 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r11, top, f6f01f2 (with the top flow edits), global route, -, -, -, "812 nets against 801 tracks", -, -, "routed lane views (r09), band 14 um; GRT-0116, band raised to 18 um"
    r12, top, 91f9153 (with the top flow edits), sign-off (stopped), +29.7 (extracted, flow), 0, +7.7 (flow), 0 edges short, 119, "68,353 with macros", "FAIL equiv and rtl at u_lane3/link_cmd_two and u_link3.quarter_n[98] from the scan restitching; flat insertion 637.1 ps, skew 123.3 ps"
    r13, top, 91f9153 (with the top flow edits), sign-off (stopped before drc, clocks, levels, coverage and mutants finished), +40.6, 0, "+7.5 (FF), shift -38.3", 0 edges short, 114, "68,353 with macros", "FAIL electrical, slack (shift hold), lvs 12 shorts, routing 114 markers, ir 8.21% at u_lane3; PLL rail 0.381%; flat insertion 635.6 ps, skew 124.6 ps, flat setup -109.8 ps (top-clock-tree-and-routing.rst)"
-   r14, top, c787ae3, sign-off, -, -, "shift -19.2", 0 edges short, 228, "68,353 with macros", "rebuilt with the scan_out[20] port buffer fix: port buffers pass; FAIL electrical 21 slews on the scan_en tree, shift hold, lvs 27 shorts, routing, ir 8.21%; flat insertion 637.5 ps, skew 130.6 ps, flat setup -108.0 ps, flat hold -0.2 ps at FF; PLL rail 0.381%"
+   r14, top, c787ae3, sign-off, +39.8, -, "shift -19.2", 0 edges short, 228, "68,353 with macros", "SIGNOFF FAIL, 23 passed; rebuilt with the scan_out[20] port buffer fix: port buffers pass; FAIL drc 53 markers at the link pins, record (no top row), electrical 21 slews on the scan_en tree, shift hold, lvs 27 shorts, routing, ir 8.21%; flat insertion 637.5 ps, skew 130.6 ps, flat setup -108.0 ps, flat hold -0.2 ps at FF; PLL rail 0.381%"

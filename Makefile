@@ -142,10 +142,10 @@ timing-lane: finish-lane
 
 lane: views-lane timing-lane
 
-# the whole sign-off of the lane, about a quarter of an hour
+# the whole sign-off of the lane, about a quarter of an hour. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 LANE_SIGNOFF_JOBS := 8
 signoff-lane:
-	signoff run $(LANE_SIGNOFF) --out $(BUILD)/signoff/txd_lane -j $(LANE_SIGNOFF_JOBS)
+	signoff run $(LANE_SIGNOFF) --out $(BUILD)/signoff/txd_lane -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 check-lane-floorplan: place-lane
 	QT_QPA_PLATFORM=offscreen LANE_DEF=$(LANE_BUILD)/place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \

@@ -121,7 +121,7 @@ early-top: place-top
 signoff-top:
 	@if pgrep -f "signoff run .*--out $(BUILD)/signoff/txd_top( |$$)" >/dev/null; then echo "signoff-top: a run is going"; exit 1; fi
 	signoff run $(TOP_SIGNOFF) -j $(THREADS) -D lane_views=$(TOP_LANE_VIEWS) -D lane_gds=$(LANE_GDS) \
-	  --out $(BUILD)/signoff/txd_top
+	  --out $(BUILD)/signoff/txd_top $(SIGNOFF_ARGS)
 
 # flat checks across both levels, from the final netlists and parasitics of the top and the lane
 LANE_FINAL_NETLIST ?= $(LANE_FINAL_VIEWS)/txd_lane.v

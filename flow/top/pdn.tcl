@@ -23,9 +23,29 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 20.0 -offset 5.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 50.0 -offset 12.5 -nets {VDD VSS}
+
+# Offset the M7 straps so that none comes within 1 um of a lane's centre column, where the pair below goes.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 8.0 -nets {VDD VSS}
+
+# Add a VDD and VSS pair of narrow M7 straps on each lane's centre column. The drop analysis feeds a whole
+# lane (58.6 mW) at one column of nodes on its M6 pins, 0.01 um west of the centre in a lane placed R0 and
+# 0.47 um west in a mirrored one. Without a strap on that column the M6 pins between it and the nearest
+# M7 strap carried the lane's current, and the drop reached 8.2% (run r14).
+set pair_width 0.288
+set pair_spacing 0.1
+foreach lane [macros_of txd_lane] {
+  set box [$lane getBBox]
+  set column [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - ([$lane getOrient] eq "MY" ? 0.475 : 0.013)}]
+  add_pdn_stripe -grid top -layer M7 -width $pair_width -spacing $pair_spacing -pitch 20.0 -number_of_straps 1 \
+    -offset [expr {$column - $pair_width + 0.05}] -nets {VDD VSS}
+}
+
+# Draw M9 as dense as the deck allows (2 um at most, 1 um apart), so that no M8 strap carries a bump's
+# current further than 3 um, because the top metals here are as resistive as M7. M8 keeps a 20 um pitch:
+# denser, it cut the PLL's ground off, since its straps then left no room for the grid to join the PLL's
+# VSS straps to the core's. With 1.6 um straps every 20 um on M8 and 50 um on M9 the drop was 8.2% (run r14).
+add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 20.0 -offset 5.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.0 -nets {VDD VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -114,18 +134,37 @@ foreach lane [macros_of txd_lane] {
 }
 puts "pdn: $removed strap and via shapes cleared over the lanes' link pins"
 
-# Model the bumps as M9 pins on the straps, 16 um long. VDD and VSS bumps stand in rows 50 um apart, one on
-# every M9 strap, so each rail's bumps are 50 um apart both ways. VDD_PLL has exactly two, one on each of
-# its straps over the PLL.
+# Model the bumps as M9 pins on the straps, 16 um long. Four rows stand 18.5 um apart, within the reach of
+# the M9 straps, and VDD and VSS alternate every 25 um along each row, shifted by one bump from row to row,
+# so each rail's bumps are 50 um apart along a row. With two rows 50 um apart the drop was a third higher.
+# VDD_PLL has exactly two, one on each of its straps over the PLL.
 set bump_length 16.0
-set bump_rows {25.3 75.9}
+set bump_rows {19.0 37.5 56.0 74.5}
 proc m9_straps {net_name} {
-  set straps {}
+  set pieces {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-        lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        lappend pieces [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
       }
+    }
+  }
+
+  # Join the pieces that the grid's vias split a strap into.
+  set straps {}
+  foreach piece [lsort -integer -index 1 [lsort -integer -index 0 $pieces]] {
+    lassign $piece x0 y0 x1 y1
+    set joined 0
+    for {set index 0} {$index < [llength $straps]} {incr index} {
+      lassign [lindex $straps $index] sx0 sy0 sx1 sy1
+      if {$sx0 == $x0 && $sx1 == $x1 && $y0 <= $sy1 && $y1 >= $sy0} {
+        lset straps $index [list $sx0 [expr {min($sy0, $y0)}] $sx1 [expr {max($sy1, $y1)}]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend straps $piece
     }
   }
   return $straps
@@ -159,14 +198,32 @@ foreach net_name {VDD VSS VDD_PLL} {
   }
 }
 
-foreach net_name {VDD VSS} {
+# Put each bump on the strap of its rail nearest to its place in the array.
+set bump_pitch 50.0
+set bump_stagger 25.0
+set die_x1 [expr {[[[ord::get_db_block] getDieArea] xMax] / double($dbu)}]
+foreach net_name {VDD VSS} first_column [list [expr {$bump_pitch / 4.0}] [expr {3.0 * $bump_pitch / 4.0}]] {
   set count 0
-  foreach strap [m9_straps $net_name] {
-    lassign $strap x0 y0 x1 y1
-    foreach row $bump_rows {
-      set centre_y [expr {round($row * $dbu)}]
-      if {$centre_y - $bump_length * $dbu / 2 >= $y0 && $centre_y + $bump_length * $dbu / 2 <= $y1} {
-        add_bump $net_name $strap $centre_y
+  set straps [m9_straps $net_name]
+  foreach row $bump_rows row_index [lsearch -all $bump_rows *] {
+    set centre_y [expr {round($row * $dbu)}]
+    set column [expr {$first_column + ($row_index % 2) * $bump_stagger}]
+    for {} {$column < $die_x1} {set column [expr {$column + $bump_pitch}]} {
+      set best {}
+      set best_distance 1e9
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {$centre_y - $bump_length * $dbu / 2 < $y0 || $centre_y + $bump_length * $dbu / 2 > $y1} {
+          continue
+        }
+        set distance [expr {abs(($x0 + $x1) / 2.0 / $dbu - $column)}]
+        if {$distance < $best_distance} {
+          set best $strap
+          set best_distance $distance
+        }
+      }
+      if {$best ne "" && $best_distance < $bump_pitch / 4.0} {
+        add_bump $net_name $best $centre_y
         incr count
       }
     }
@@ -182,3 +239,4 @@ foreach strap $pll_straps {
   add_bump VDD_PLL $strap [expr {($y0 + $y1) / 2}]
 }
 puts "pdn: 2 bumps on VDD_PLL"
+

@@ -1,6 +1,6 @@
-# Shared top: synthesis, floorplan, scan, placement, clock tree, routing, GDS and sign-off
+# Shared top: synthesis, floorplan, scan, placement, clock tree, routing, ECO, GDS and sign-off
 
-.PHONY: synth-top floorplan-top scan-top place-top cts-top route-top finish-top top check-top-floorplan \
+.PHONY: synth-top floorplan-top scan-top place-top cts-top route-top eco-top finish-top top check-top-floorplan \
   lane-views-early early-top signoff-top flat-timing clock-check pll-check picture-top
 
 TOP_BUILD := $(BUILD)/top
@@ -94,10 +94,18 @@ route-top: cts-top
 	  $(TOP_BUILD)/route.odb,$(LAYOUT_SETTINGS),\
 	  $(call run_layout_top,flow/top/route.tcl,TOP_DB=$(TOP_BUILD)/cts.odb FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" CLOCK_TREE_BUILT=1,route))
 
-finish-top: route-top
-	$(call top_stage,finish,$(TOP_BUILD)/route.odb $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/finish.tcl $(TOP_CELL_GDS) $(LANE_GDS),\
+# scan_en slews and shift-mode hold, repaired on the routed database and routed again incrementally
+eco-top: route-top
+	$(call top_stage,eco,$(TOP_BUILD)/route.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_FLOW_COMMON) flow/top/eco.tcl \
+	    $(TOP_FAST_LIB_FILES),\
+	  $(TOP_BUILD)/eco.odb,$(LAYOUT_SETTINGS),\
+	  $(call run_layout_top,flow/top/eco.tcl,TOP_DB=$(TOP_BUILD)/route.odb TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	    FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" CLOCK_TREE_BUILT=1,eco))
+
+finish-top: eco-top
+	$(call top_stage,finish,$(TOP_BUILD)/eco.odb $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/finish.tcl $(TOP_CELL_GDS) $(LANE_GDS),\
 	  $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds,$(LAYOUT_SETTINGS) $(LANE_GDS),\
-	  $(call run_layout_top,flow/top/finish.tcl,TOP_DB=$(TOP_BUILD)/route.odb FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" CLOCK_TREE_BUILT=1,finish) && \
+	  $(call run_layout_top,flow/top/finish.tcl,TOP_DB=$(TOP_BUILD)/eco.odb FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" CLOCK_TREE_BUILT=1,finish) && \
 	  $(call run_gds_merge,$(TOP_BUILD)/final.def,$(TOP_CELL_GDS) $(LANE_GDS),$(TOP_BUILD)/final.gds))
 
 top: finish-top picture-top

@@ -392,7 +392,37 @@ Power plan
      - 0.7 V
      - the PLL alone
 
-A lane has M1 and M2 rails, M5 and M6 straps and its power pins on M6. The top has rails and M5 and M6 straps in its own regions, M7 straps that land on the lanes' M6 pins, and an M8 and M9 mesh fed from a bump array. The PLL's ``VDD_PLL`` and ``VSS`` pins are on M7 inside its outline, and ``VDD_PLL`` reaches them over M8 and M9 from two dedicated bumps. Over the PLL, M1 to M7 carry no signal wire and no core strap, and no cell stands within 4 um of it.
+A lane has M1 and M2 rails, M5 and M6 straps and its power pins on M6. The top has rails and M5 and M6 straps in its own regions, M7 straps that land on the lanes' M6 pins, and an M8 and M9 mesh fed from a bump array. The top's straps are sized as follows (each pitch is that of one rail):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - purpose
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - crosses the lanes and lands on their M6 pins
+   * - M7
+     - 0.8 um
+     - one VDD and VSS pair a lane
+     - astride the centre of each lane's supply pins, where the drop analysis feeds the lane's current
+   * - M8
+     - 1.8 um
+     - 6 um
+     - spreads the current along the strip to the M7 straps
+   * - M9
+     - 1.8 um
+     - 6 um
+     - takes the bumps' current down to M8
+   * - bumps
+     - 16 um long on M9
+     - 25 um along a row, rows 18.5 um apart
+     - VDD and VSS alternate, so each rail's bumps are 50 um apart along a row
+
+M8 and M9 are as resistive as M7 in this kit (about 0.4 ohm a square), so the mesh is as dense as the deck's 2 um width limit and 1 um spacing allow. The PLL's M8 straps lie on the core's M8 tracks, and its VSS straps are joined to the core's across the 4 um halo, because the grid cuts the core's straps round the PLL. The PLL's ``VDD_PLL`` and ``VSS`` pins are on M7 inside its outline, and ``VDD_PLL`` reaches them over M8 and M9 from two dedicated bumps. Over the PLL, M1 to M7 carry no signal wire and no core strap, and no cell stands within 4 um of it.
 
 A lane's current flows through the top's grid before it reaches the lane's, so the two drops add. The 2% limit is shared out as 0.5% in the lane and 1.5% at the top. The PLL rail has no lane share and is held to the top's 1.5%. Its 3 mW at 0.7 V is about 4.3 mA, so the path from the two bumps to the PLL pins may have up to about 2.4 ohm (estimate). The macro powers used for the analysis are the specification's locked limits:
 

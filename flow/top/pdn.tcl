@@ -24,27 +24,26 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 
-# Offset the M7 straps so that none comes within 1 um of a lane's centre column, where the pair below goes.
+# Offset the M7 straps so that none comes near the pair on a lane's centre column below.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 8.0 -nets {VDD VSS}
 
-# Add a VDD and VSS pair of narrow M7 straps on each lane's centre column. The drop analysis feeds a whole
-# lane (58.6 mW) at one column of nodes on its M6 pins, 0.01 um west of the centre in a lane placed R0 and
-# 0.47 um west in a mirrored one. Without a strap on that column the M6 pins between it and the nearest
-# M7 strap carried the lane's current, and the drop reached 8.2% (run r14).
-set pair_width 0.288
+# Add a VDD and VSS pair of M7 straps astride each lane's centre column. The drop analysis feeds a whole
+# lane (58.6 mW) at the centre of its M6 supply pins, on each of them. Without a strap there the M6 pins
+# between that column and the nearest M7 strap carried the lane's current, and the drop reached 8.2% (run
+# r14). The straps are 0.8 um wide, because narrower ones put more drop in their own length and vias than
+# they save on the M6 pins, and a wider VSS strap meets a VDD strap of the 10.8 um set in lane 3.
+set pair_width 0.8
 set pair_spacing 0.1
 foreach lane [macros_of txd_lane] {
-  set box [$lane getBBox]
-  set column [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - ([$lane getOrient] eq "MY" ? 0.475 : 0.013)}]
+  set pins [[$lane findITerm VDD] getBBox]
+  set column [expr {([$pins xMin] + [$pins xMax]) / 2.0 / $dbu}]
   add_pdn_stripe -grid top -layer M7 -width $pair_width -spacing $pair_spacing -pitch 20.0 -number_of_straps 1 \
-    -offset [expr {$column - $pair_width + 0.05}] -nets {VDD VSS}
+    -offset [expr {$column - ($pair_width + $pair_spacing) / 2.0}] -nets {VDD VSS}
 }
 
-# Draw M9 as dense as the deck allows (2 um at most, 1 um apart), so that no M8 strap carries a bump's
-# current further than 3 um, because the top metals here are as resistive as M7. M8 keeps a 20 um pitch:
-# denser, it cut the PLL's ground off, since its straps then left no room for the grid to join the PLL's
-# VSS straps to the core's. With 1.6 um straps every 20 um on M8 and 50 um on M9 the drop was 8.2% (run r14).
-add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 20.0 -offset 5.0 -nets {VDD VSS}
+# Draw M8 and M9 as dense as the deck allows (2 um at most, 1 um apart), because the top metals here are
+# as resistive as M7. With 1.6 um straps every 20 um on M8 and 50 um on M9 the drop was 8.2% (run r14).
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.0 -nets {VDD VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -64,7 +63,12 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 # Feed the PLL's M7 pins from its own M8 and M9 straps over it.
 define_pdn_grid -name pll -macro -cells txd_pll -voltage_domains CORE
-add_pdn_stripe -grid pll -layer M8 -width 1.6 -pitch 7.0 -offset 2.0 -nets {VDD_PLL VSS}
+# Put the PLL's M8 straps on the core's M8 tracks, so that its VSS straps line up with the core's and can be
+# joined to them across the halo.
+set pll_y0 [expr {[[[lindex [macros_of txd_pll] 0] getBBox] yMin] / double($dbu)}]
+set pll_vdd_centre [expr {ceil(($pll_y0 + 1.0 - 1.0) / 6.0) * 6.0 + 1.0}]
+add_pdn_stripe -grid pll -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset [expr {$pll_vdd_centre - $pll_y0}] \
+  -nets {VDD_PLL VSS}
 add_pdn_stripe -grid pll -layer M9 -width 1.6 -pitch 11.0 -offset 3.0 -nets {VDD_PLL}
 add_pdn_connect -grid pll -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
@@ -240,3 +244,50 @@ foreach strap $pll_straps {
 }
 puts "pdn: 2 bumps on VDD_PLL"
 
+# Bridge the halo between the PLL's VSS straps on M8 and the core's on the same track, because the grid cuts
+# the core's straps round the PLL and leaves its ground an island.
+set pll_box [[lindex [macros_of txd_pll] 0] getBBox]
+set island {}
+set core_pieces {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} {
+      continue
+    }
+    if {[$wire xMin] >= [$pll_box xMin] && [$wire xMax] <= [$pll_box xMax]} {
+      lappend island [list $swire [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+    } else {
+      lappend core_pieces [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+    }
+  }
+}
+set bridges 0
+foreach strap $island {
+  lassign $strap swire x0 y0 x1 y1
+  set west_end -1
+  set east_end -1
+  foreach piece $core_pieces {
+    lassign $piece px0 py0 px1 py1
+    if {$py0 != $y0 || $py1 != $y1} {
+      continue
+    }
+    if {$px1 <= $x0 && $px1 > $west_end} {
+      set west_end $px1
+    }
+    if {$px0 >= $x1 && ($east_end < 0 || $px0 < $east_end)} {
+      set east_end $px0
+    }
+  }
+  if {$west_end >= 0} {
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M8] $west_end $y0 $x0 $y1 STRIPE
+    incr bridges
+  }
+  if {$east_end >= 0} {
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M8] $x1 $y0 $east_end $y1 STRIPE
+    incr bridges
+  }
+}
+if {!$bridges} {
+  error "pdn: no core VSS strap on M8 lines up with the PLL's [llength $island] VSS straps"
+}
+puts "pdn: $bridges bridges from the PLL's VSS straps to the core's"

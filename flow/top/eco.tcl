@@ -120,7 +120,7 @@ scan_enable_free 0
 
 # Repair hold in the shift mode, and only at the ends under their margin. The functional mode drops
 # hold from scan_in, so buffers on those paths cost it nothing.
-shift_hold_margins 5 25
+shift_hold_margins 8 28
 repair_timing -hold -hold_margin 0 -hold_missed_only
 set_mode func
 global_connect
@@ -203,9 +203,18 @@ for {set attempt 1} {1} {incr attempt} {
 set markers_after [router_markers $block]
 puts "eco: after, $markers_after router markers"
 
+# Route again from the wires that stand while the router leaves more markers than it found, because a
+# further call goes on from the last.
+for {set round 1} {$markers_after > $markers_before && $round <= 6} {incr round} {
+  detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+  set markers_after [router_markers $block]
+  puts "eco: after round $round more, $markers_after router markers"
+}
+
 # Time the routed ECO on fresh parasitics. On run r14's routed database this session read hold from
 # the north inputs about 2 ps and from scan_in 8 to 18 ps more optimistic than sign-off did, so the
-# check keeps that much in hand. The repair aimed 3 to 5 ps further, for the new wires.
+# check keeps that much in hand. The repair aims 6 to 8 ps further, because the new wires took up to 6 ps
+# (run r16).
 extract_routed $spef
 shift_hold_margins 2 20
 set after [report_modes after]
@@ -218,7 +227,8 @@ set slews_after [slew_violations after]
 write_db $results/eco.odb
 
 # Stop on more markers than before, a slew over its limit or shift-mode hold missed. A functional
-# slack may lose 5 ps to the new wires, but none that met may fail, and none that failed may get worse.
+# slack that met may not fail, and one that failed may not get worse. Hold buffers on paths that share
+# their start with a setup path cost setup, so a met slack may shrink.
 set failures {}
 if {$markers_after > $markers_before} {
   lappend failures "$markers_after router markers against $markers_before before"
@@ -235,7 +245,7 @@ foreach scene {slow fast} {
   foreach side {0 1} check {setup hold} {
     set was [lindex [dict get $before $scene] $side]
     set now [lindex [dict get $after $scene] $side]
-    set floor [expr {$was < 0 ? $was : max(0.0, $was - 5.0)}]
+    set floor [expr {$was < 0 ? $was : 0.0}]
     if {$now < $floor} {
       lappend failures "functional $check $now ps in $scene against $was ps before"
     }

@@ -8,11 +8,12 @@ set_propagated_clock [all_clocks]
 # detailed routing.
 global_route -congestion_iterations 50 -congestion_report_file $results/route_congestion.rpt -verbose
 
-# Repair timing on the global routes at both corners, and route the changes again.
+# Repair timing on the global routes at both corners, and route the changes again. The hold margin covers
+# extraction after detailed routing, which read functional hold 9 ps worse at FF than these estimates (run r16).
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 2 -max_buffer_percent 60
+repair_timing -hold -hold_margin 12 -max_buffer_percent 60
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/route_congestion_repair.rpt

@@ -1,6 +1,7 @@
 # Shared top: synthesis, floorplan, scan, placement, clock tree, routing, ECO, GDS and sign-off
 
 .PHONY: synth-top floorplan-top scan-top place-top cts-top route-top eco-top finish-top top check-top-floorplan \
+  bump-sources check-bump-sources \
   lane-views-early early-top signoff-top flat-timing clock-check pll-check picture-top
 
 TOP_BUILD := $(BUILD)/top
@@ -126,7 +127,17 @@ early-top: place-top
 	signoff run $(TOP_SIGNOFF) -j $(THREADS) -D lane_views=$(TOP_LANE_VIEWS) --early $(TOP_EARLY_INPUT) \
 	  --out $(BUILD)/signoff/txd_top.early
 
-signoff-top:
+# The sign-off feeds the supplies at the bumps of the routed top. Write their places after a change of the
+# grid, and stop a sign-off run whose list no longer matches the layout.
+bump-sources: finish-top
+	python3 scripts/bump_sources.py $(TOP_BUILD)/final.def signoff/txd_top.bumps.toml
+
+check-bump-sources:
+	python3 scripts/bump_sources.py $(TOP_BUILD)/final.def $(TOP_BUILD)/bumps.toml
+	@diff -q $(TOP_BUILD)/bumps.toml signoff/txd_top.bumps.toml >/dev/null || \
+	  { echo "signoff/txd_top.bumps.toml does not match the bumps of $(TOP_BUILD)/final.def: run make bump-sources"; exit 1; }
+
+signoff-top: check-bump-sources
 	@if pgrep -f "signoff run .*--out $(BUILD)/signoff/txd_top( |$$)" >/dev/null; then echo "signoff-top: a run is going"; exit 1; fi
 	signoff run $(TOP_SIGNOFF) -j $(THREADS) -D lane_views=$(TOP_LANE_VIEWS) -D lane_gds=$(LANE_GDS) \
 	  --out $(BUILD)/signoff/txd_top $(SIGNOFF_ARGS)

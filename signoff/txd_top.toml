@@ -1,5 +1,5 @@
 # Shared top: configuration that follows the implementation
-include = "signoff/txd_top.limits.toml"
+include = ["signoff/txd_top.limits.toml", "signoff/txd_top.bumps.toml"]
 design = "designs/txd_top.json"
 patience = 3
 
@@ -85,66 +85,7 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Supplies are fed at the bumps: three points along the M9 strap under each 16 um pad. VDD_PLL has its
-# own two bumps over the PLL.
-[power]
-sources.VDD = [
-  ["M9", 12.500, 19.300], ["M9", 12.500, 25.300], ["M9", 12.500, 31.300], ["M9", 62.500, 19.300],
-  ["M9", 62.500, 25.300], ["M9", 62.500, 31.300], ["M9", 62.500, 69.900], ["M9", 62.500, 75.900],
-  ["M9", 62.500, 81.900], ["M9", 112.500, 19.300], ["M9", 112.500, 25.300], ["M9", 112.500, 31.300],
-  ["M9", 112.500, 69.900], ["M9", 112.500, 75.900], ["M9", 112.500, 81.900], ["M9", 162.500, 19.300],
-  ["M9", 162.500, 25.300], ["M9", 162.500, 31.300], ["M9", 162.500, 69.900], ["M9", 162.500, 75.900],
-  ["M9", 162.500, 81.900], ["M9", 212.500, 19.300], ["M9", 212.500, 25.300], ["M9", 212.500, 31.300],
-  ["M9", 212.500, 69.900], ["M9", 212.500, 75.900], ["M9", 212.500, 81.900], ["M9", 262.500, 19.300],
-  ["M9", 262.500, 25.300], ["M9", 262.500, 31.300], ["M9", 262.500, 69.900], ["M9", 262.500, 75.900],
-  ["M9", 262.500, 81.900], ["M9", 312.500, 19.300], ["M9", 312.500, 25.300], ["M9", 312.500, 31.300],
-  ["M9", 312.500, 69.900], ["M9", 312.500, 75.900], ["M9", 312.500, 81.900], ["M9", 362.500, 19.300],
-  ["M9", 362.500, 25.300], ["M9", 362.500, 31.300], ["M9", 362.500, 69.900], ["M9", 362.500, 75.900],
-  ["M9", 362.500, 81.900], ["M9", 412.500, 19.300], ["M9", 412.500, 25.300], ["M9", 412.500, 31.300],
-  ["M9", 412.500, 69.900], ["M9", 412.500, 75.900], ["M9", 412.500, 81.900], ["M9", 462.500, 19.300],
-  ["M9", 462.500, 25.300], ["M9", 462.500, 31.300], ["M9", 462.500, 69.900], ["M9", 462.500, 75.900],
-  ["M9", 462.500, 81.900], ["M9", 512.500, 19.300], ["M9", 512.500, 25.300], ["M9", 512.500, 31.300],
-  ["M9", 512.500, 69.900], ["M9", 512.500, 75.900], ["M9", 512.500, 81.900], ["M9", 562.500, 19.300],
-  ["M9", 562.500, 25.300], ["M9", 562.500, 31.300], ["M9", 562.500, 69.900], ["M9", 562.500, 75.900],
-  ["M9", 562.500, 81.900], ["M9", 612.500, 19.300], ["M9", 612.500, 25.300], ["M9", 612.500, 31.300],
-  ["M9", 612.500, 69.900], ["M9", 612.500, 75.900], ["M9", 612.500, 81.900], ["M9", 662.500, 19.300],
-  ["M9", 662.500, 25.300], ["M9", 662.500, 31.300], ["M9", 662.500, 69.900], ["M9", 662.500, 75.900],
-  ["M9", 662.500, 81.900], ["M9", 712.500, 19.300], ["M9", 712.500, 25.300], ["M9", 712.500, 31.300],
-  ["M9", 712.500, 69.900], ["M9", 712.500, 75.900], ["M9", 712.500, 81.900], ["M9", 762.500, 19.300],
-  ["M9", 762.500, 25.300], ["M9", 762.500, 31.300], ["M9", 762.500, 69.900], ["M9", 762.500, 75.900],
-  ["M9", 762.500, 81.900], ["M9", 812.500, 19.300], ["M9", 812.500, 25.300], ["M9", 812.500, 31.300],
-  ["M9", 812.500, 69.900], ["M9", 812.500, 75.900], ["M9", 812.500, 81.900],
-]
-sources.VSS = [
-  ["M9", 79.166, 19.300], ["M9", 79.166, 25.300], ["M9", 79.166, 31.300], ["M9", 79.166, 69.900],
-  ["M9", 79.166, 75.900], ["M9", 79.166, 81.900], ["M9", 129.166, 19.300], ["M9", 129.166, 25.300],
-  ["M9", 129.166, 31.300], ["M9", 129.166, 69.900], ["M9", 129.166, 75.900], ["M9", 129.166, 81.900],
-  ["M9", 179.166, 19.300], ["M9", 179.166, 25.300], ["M9", 179.166, 31.300], ["M9", 179.166, 69.900],
-  ["M9", 179.166, 75.900], ["M9", 179.166, 81.900], ["M9", 229.166, 19.300], ["M9", 229.166, 25.300],
-  ["M9", 229.166, 31.300], ["M9", 229.166, 69.900], ["M9", 229.166, 75.900], ["M9", 229.166, 81.900],
-  ["M9", 279.166, 19.300], ["M9", 279.166, 25.300], ["M9", 279.166, 31.300], ["M9", 279.166, 69.900],
-  ["M9", 279.166, 75.900], ["M9", 279.166, 81.900], ["M9", 329.166, 19.300], ["M9", 329.166, 25.300],
-  ["M9", 329.166, 31.300], ["M9", 329.166, 69.900], ["M9", 329.166, 75.900], ["M9", 329.166, 81.900],
-  ["M9", 379.166, 19.300], ["M9", 379.166, 25.300], ["M9", 379.166, 31.300], ["M9", 379.166, 69.900],
-  ["M9", 379.166, 75.900], ["M9", 379.166, 81.900], ["M9", 429.166, 19.300], ["M9", 429.166, 25.300],
-  ["M9", 429.166, 31.300], ["M9", 429.166, 69.900], ["M9", 429.166, 75.900], ["M9", 429.166, 81.900],
-  ["M9", 479.166, 19.300], ["M9", 479.166, 25.300], ["M9", 479.166, 31.300], ["M9", 479.166, 69.900],
-  ["M9", 479.166, 75.900], ["M9", 479.166, 81.900], ["M9", 529.166, 19.300], ["M9", 529.166, 25.300],
-  ["M9", 529.166, 31.300], ["M9", 529.166, 69.900], ["M9", 529.166, 75.900], ["M9", 529.166, 81.900],
-  ["M9", 579.166, 19.300], ["M9", 579.166, 25.300], ["M9", 579.166, 31.300], ["M9", 579.166, 69.900],
-  ["M9", 579.166, 75.900], ["M9", 579.166, 81.900], ["M9", 629.166, 19.300], ["M9", 629.166, 25.300],
-  ["M9", 629.166, 31.300], ["M9", 629.166, 69.900], ["M9", 629.166, 75.900], ["M9", 629.166, 81.900],
-  ["M9", 679.166, 19.300], ["M9", 679.166, 25.300], ["M9", 679.166, 31.300], ["M9", 679.166, 69.900],
-  ["M9", 679.166, 75.900], ["M9", 679.166, 81.900], ["M9", 729.166, 19.300], ["M9", 729.166, 25.300],
-  ["M9", 729.166, 31.300], ["M9", 729.166, 69.900], ["M9", 729.166, 75.900], ["M9", 729.166, 81.900],
-  ["M9", 779.166, 19.300], ["M9", 779.166, 25.300], ["M9", 779.166, 31.300], ["M9", 779.166, 69.900],
-  ["M9", 779.166, 75.900], ["M9", 779.166, 81.900], ["M9", 829.166, 19.300], ["M9", 829.166, 25.300],
-  ["M9", 829.166, 31.300], ["M9", 829.166, 69.900], ["M9", 829.166, 75.900], ["M9", 829.166, 81.900],
-]
-sources.VDD_PLL = [
-  ["M9", 9.000, 56.516], ["M9", 9.000, 62.516], ["M9", 9.000, 68.516], ["M9", 20.000, 56.516],
-  ["M9", 20.000, 62.516], ["M9", 20.000, 68.516],
-]
+# Supplies are fed at the bumps, whose places signoff/txd_top.bumps.toml lists (make bump-sources).
 
 # Netlist structure
 [[allow]]

@@ -74,8 +74,8 @@ function statement(s,    words, cell, name, rest, pin, net, a, y, si, qn, cut) {
     flops++
     kind[name] = "flop"; output[name] = qn
     loads[si] = loads[si] " " name
-  } else if (cell ~ /^(BUF|HB|INV)/ && a != "" && y != "") {
-    kind[name] = "buffer"; output[name] = y; inverts[name] = (cell ~ /^INV/)
+  } else if (cell ~ /^(BUF|HB|INV|CKINV|CKBUF)/ && a != "" && y != "") {
+    kind[name] = "buffer"; output[name] = y; inverts[name] = (cell ~ /INV/)
     loads[a] = loads[a] " " name
   }
 }

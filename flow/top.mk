@@ -152,16 +152,21 @@ FLAT_INPUTS = FLAT_BUILD=$(FLAT_BUILD) TOP_NETLIST=$(TOP_BUILD)/final.v LANE_NET
   SLOW_LIB_FILES="$(LIB_FILES) $(MACRO_LIB_FILES) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/txd_pll_ss.lib" \
   FAST_LIB_FILES="$(call cell_libs,FF) $(MACRO_LIB_FILES) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/txd_pll_ff.lib"
 
+# Both modes run, and the target fails at the end if either failed.
 flat-timing:
 	mkdir -p $(FLAT_BUILD)
-	$(call run_flat,scripts/flat_timing.tcl,flat_timing_func,FLAT_MODE=func FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS="slow fast")
-	$(call run_flat,scripts/flat_timing.tcl,flat_timing_shift,FLAT_MODE=shift FLAT_SDC=$(TOP_SHIFT_SDC) FLAT_CORNERS="slow fast")
+	failed=0; \
+	( $(call run_flat,scripts/flat_timing.tcl,flat_timing_func,FLAT_MODE=func FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS="slow fast") ) || failed=1; \
+	( $(call run_flat,scripts/flat_timing.tcl,flat_timing_shift,FLAT_MODE=shift FLAT_SDC=$(TOP_SHIFT_SDC) FLAT_CORNERS="slow fast") ) || failed=1; \
+	test $$failed -eq 0
 
 # Each corner is timed in a session of its own, so that no arrival mixes the two.
 clock-check:
 	mkdir -p $(FLAT_BUILD)
-	$(call run_flat,scripts/clock_check.tcl,clock_check_slow,FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=slow)
-	$(call run_flat,scripts/clock_check.tcl,clock_check_fast,FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=fast)
+	failed=0; \
+	( $(call run_flat,scripts/clock_check.tcl,clock_check_slow,FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=slow) ) || failed=1; \
+	( $(call run_flat,scripts/clock_check.tcl,clock_check_fast,FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=fast) ) || failed=1; \
+	test $$failed -eq 0
 
 PLL_CHECK_DEF ?= $(TOP_BUILD)/final.def
 pll-check:

@@ -30,9 +30,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 8.0 -nets {V
 # Add a VDD and VSS pair of M7 straps astride each lane's centre column. The drop analysis feeds a whole
 # lane (58.6 mW) at the centre of its M6 supply pins, on each of them. Without a strap there the M6 pins
 # between that column and the nearest M7 strap carried the lane's current, and the drop reached 8.2% (run
-# r14). The straps are 0.8 um wide, because narrower ones put more drop in their own length and vias than
-# they save on the M6 pins, and a wider VSS strap meets a VDD strap of the 10.8 um set in lane 3.
-set pair_width 0.8
+# r14). The straps are 0.6 um wide, under the deck's 0.64 um limit for M7 (0.8 um broke it in run r17).
+set pair_width 0.6
 set pair_spacing 0.1
 foreach lane [macros_of txd_lane] {
   set pins [[$lane findITerm VDD] getBBox]

@@ -20,3 +20,6 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r12, top, 91f9153 (with the top flow edits), sign-off (stopped), +29.7 (extracted, flow), 0, +7.7 (flow), 0 edges short, 119, "68,353 with macros", "FAIL equiv and rtl at u_lane3/link_cmd_two and u_link3.quarter_n[98] from the scan restitching; flat insertion 637.1 ps, skew 123.3 ps"
    r13, top, 91f9153 (with the top flow edits), sign-off (stopped before drc, clocks, levels, coverage and mutants finished), +40.6, 0, "+7.5 (FF), shift -38.3", 0 edges short, 114, "68,353 with macros", "FAIL electrical, slack (shift hold), lvs 12 shorts, routing 114 markers, ir 8.21% at u_lane3; PLL rail 0.381%; flat insertion 635.6 ps, skew 124.6 ps, flat setup -109.8 ps (top-clock-tree-and-routing.rst)"
    r14, top, c787ae3, sign-off, +39.8, -, "shift -19.2", 0 edges short, 228, "68,353 with macros", "SIGNOFF FAIL, 23 passed; rebuilt with the scan_out[20] port buffer fix: port buffers pass; FAIL drc 53 markers at the link pins, record (no top row), electrical 21 slews on the scan_en tree, shift hold, lvs 27 shorts, routing, ir 8.21%; flat insertion 637.5 ps, skew 130.6 ps, flat setup -108.0 ps, flat hold -0.2 ps at FF; PLL rail 0.381%"
+   r15, lane, 89fd0d5, sign-off (clean clone), +15.8, 0, +4.1 (FF), 0 edges short, 0, "3,599", "SIGNOFF PASS from a clean clone; figures equal to r09; the run was stopped in the top, whose grid had changed since (top-power-grid-and-eco.rst)"
+   r16, top, 74f0495, sign-off (stopped before drc, mutants and levels finished), -1.0, -, "met, shift met", 0 edges short, 94, -, "new grid and ECO stage: slews and shift hold pass, 5 LVS shorts; IR stopped on the old typed-in supply sources (top-power-grid-and-eco.rst)"
+   r17, both, 7dab22c, make signoff from a clean clone, "lane +15.8, top -1.0", "-", "top +4.5 (FF), shift +4.5 (FF)", 0 edges short, "89 (top)", "lane 3,599, top 5,460", "recorded in signoff.csv; lane SIGNOFF PASS; top SIGNOFF OPEN, 23 passed, open slack, lvs 5 shorts, routing, drc 23, ir 1.530%/1.518%; flat setup -63.2 ps, flat shift hold -5.1 ps (FF); insertion 685.2 ps, skew 133.1 ps (SS), 104.3 ps (FF); PLL rail 0.374%; scan, xcheck and latency pass, lane SLVT 36.2% (top-power-grid-and-eco.rst)"

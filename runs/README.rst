@@ -23,3 +23,4 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r15, lane, 89fd0d5, sign-off (clean clone), +15.8, 0, +4.1 (FF), 0 edges short, 0, "3,599", "SIGNOFF PASS from a clean clone; figures equal to r09; the run was stopped in the top, whose grid had changed since (top-power-grid-and-eco.rst)"
    r16, top, 74f0495, sign-off (stopped before drc, mutants and levels finished), -1.0, -, "met, shift met", 0 edges short, 94, -, "new grid and ECO stage: slews and shift hold pass, 5 LVS shorts; IR stopped on the old typed-in supply sources (top-power-grid-and-eco.rst)"
    r17, both, 7dab22c, make signoff from a clean clone, "lane +15.8, top -1.0", "-", "top +4.5 (FF), shift +4.5 (FF)", 0 edges short, "89 (top)", "lane 3,599, top 5,460", "recorded in signoff.csv; lane SIGNOFF PASS; top SIGNOFF OPEN, 23 passed, open slack, lvs 5 shorts, routing, drc 23, ir 1.530%/1.518%; flat setup -63.2 ps, flat shift hold -5.1 ps (FF); insertion 685.2 ps, skew 133.1 ps (SS), 104.3 ps (FF); PLL rail 0.374%; scan, xcheck and latency pass, lane SLVT 36.2% (top-power-grid-and-eco.rst)"
+   r18, top, ffa8ce3, ECO stage (stopped), -1.1 (ECO session), -, -, -, -, -, "0.6 um M7 pairs; the ECO check refused its edit: setup -1.1 ps at SS before, -2.9 ps after; drop and DRC not rechecked"

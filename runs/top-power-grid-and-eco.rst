@@ -62,7 +62,7 @@ Excerpt of the top's sign-off (``build/signoff/txd_top``), which the table in ``
            fail drop/VDD: 1.5304 % (at most 1.5), 10.7 mV at _18779_ (331.749, 90.45)
            fail drop/VSS: 1.5179 % (at most 1.5), 10.6 mV at u_lane0 (123.237, 45.093)
 
-Four of the 23 DRC markers were new: M7.W.2, the deck's 0.64 um width limit for M7, on the 0.8 um pairs over lane 2. The pairs are 0.6 um wide since commit ``ffa8ce3``; run r18 rebuilds the top with them and reruns the drop and DRC checks.
+Four of the 23 DRC markers were new: M7.W.2, the deck's 0.64 um width limit for M7, on the 0.8 um pairs over lane 2. The pairs are 0.6 um wide since commit ``ffa8ce3``. Run r18 rebuilt the top with them and stopped in the ECO stage: functional setup at SS read -1.1 ps before the edit and -2.9 ps after, and the stage refuses an edit that worsens a failing slack. The drop and DRC checks were not run on r18.
 
 The project's flat checks on r17 (``make flat-timing clock-check``):
 

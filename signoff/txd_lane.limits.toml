@@ -27,3 +27,8 @@ ir_drop_pct = 0.5
 [power]
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeregfile_64x64 = 1.5
+
+# Outline at the specified 53% lane utilization, 84 um strip height (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 14800

@@ -80,3 +80,8 @@ macro_mw.txd_pll = 3.0
 [[goal]]
 figure = "bench_texels_per_cycle"
 min = 32.0
+
+# Outline of the strip: four lanes at 53% utilization, west and centre slots, channels, band (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 89000

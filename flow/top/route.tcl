@@ -10,9 +10,10 @@ global_route -congestion_iterations 50 -congestion_report_file $results/route_co
 
 # Repair timing on the global routes at both corners, and route the changes again. The hold margin covers
 # extraction after detailed routing, which read functional hold 9 ps worse at FF than these estimates (run r16).
+# The setup margin covers the ECO's reroute, which took 2 ps from the north inputs' paths (run r18).
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 10
 repair_timing -hold -hold_margin 12 -max_buffer_percent 60
 global_route -start_incremental
 detailed_placement

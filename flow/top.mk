@@ -2,7 +2,7 @@
 
 .PHONY: synth-top floorplan-top scan-top place-top cts-top route-top eco-top finish-top top check-top-floorplan \
   bump-sources check-bump-sources \
-  lane-views-early early-top signoff-top flat-timing clock-check pll-check picture-top
+  lane-views-early early-top signoff-top flat-timing clock-check pll-check picture-top ir-estimate
 
 TOP_BUILD := $(BUILD)/top
 FLAT_BUILD := $(BUILD)/flat
@@ -174,3 +174,13 @@ pll-check:
 	TOP_DEF=$(PLL_CHECK_DEF) TOP_LEF_FILES="$(TOP_LEF_FILES)" FLAT_BUILD=$(FLAT_BUILD) \
 	  LIB_FILES="$(call cell_libs,TT)" PLL_LIB=views/txd_pll_tt.lib \
 	  openroad -no_init -no_splash -exit scripts/pll_check.tcl 2>&1 | tee $(FLAT_BUILD)/pll_check.log
+
+# Estimate the static drop of the top's grid at its floorplan, in a minute or two, to judge a change of
+# the grid or the bumps before routing. It read 0.03 (VDD) and 0.10 (VSS) points below the sign-off of run r19.
+IR_ESTIMATE_DEF ?= $(TOP_BUILD)/floorplan.def
+ir-estimate:
+	mkdir -p $(TOP_BUILD)/ir_estimate
+	TOP_LEF_FILES="$(TOP_LEF_FILES)" IR_DEF=$(IR_ESTIMATE_DEF) IR_OUT=$(TOP_BUILD)/ir_estimate PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IR_UNITS_LIB=$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit scripts/ir_estimate.tcl 2>&1 | tee $(TOP_BUILD)/ir_estimate/ir.log | \
+	  grep -E '^ir estimate|PSM-00(69|21)'

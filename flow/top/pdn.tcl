@@ -139,7 +139,8 @@ puts "pdn: $removed strap and via shapes cleared over the lanes' link pins"
 
 # Model the bumps as M9 pins on the straps, 16 um long. Four rows stand 18.5 um apart, within the reach of
 # the M9 straps, and VDD and VSS alternate every 25 um along each row, shifted by one bump from row to row,
-# so each rail's bumps are 50 um apart along a row. With two rows 50 um apart the drop was a third higher.
+# so each rail's bumps are 50 um apart along a row. With two rows 50 um apart the drop was a third higher,
+# and a fifth row gained nothing.
 # VDD_PLL has exactly two, one on each of its straps over the PLL.
 set bump_length 16.0
 set bump_rows {19.0 37.5 56.0 74.5}
@@ -201,38 +202,59 @@ foreach net_name {VDD VSS VDD_PLL} {
   }
 }
 
-# Put each bump on the strap of its rail nearest to its place in the array.
-set bump_pitch 50.0
-set bump_stagger 25.0
+# Put a column of bumps on each lane's centre column, where the lane draws its current, and every 25 um
+# from there across the lane. Fill the slots and channels between with columns at least 25 um apart.
+# Along each column the rails alternate from row to row, and from column to column.
+set bump_pitch 25.0
 set die_x1 [expr {[[[ord::get_db_block] getDieArea] xMax] / double($dbu)}]
-foreach net_name {VDD VSS} first_column [list [expr {$bump_pitch / 4.0}] [expr {3.0 * $bump_pitch / 4.0}]] {
-  set count 0
-  set straps [m9_straps $net_name]
+set columns {}
+foreach lane [macros_of txd_lane] {
+  set pins [[$lane findITerm VDD] getBBox]
+  set centre [expr {([$pins xMin] + [$pins xMax]) / 2.0 / $dbu}]
+  for {set step -3} {$step <= 3} {incr step} {
+    lappend columns [expr {$centre + $step * $bump_pitch}]
+  }
+}
+set columns [lsort -real $columns]
+set filled {}
+set previous [expr {-$bump_pitch / 2.0}]
+foreach column [concat $columns [expr {$die_x1 + $bump_pitch / 2.0}]] {
+  set gap [expr {$column - $previous}]
+  set extra [expr {int(floor($gap / $bump_pitch)) - 1}]
+  for {set index 1} {$index <= $extra} {incr index} {
+    lappend filled [expr {$previous + $index * $gap / ($extra + 1)}]
+  }
+  if {$column < $die_x1} {
+    lappend filled $column
+  }
+  set previous $column
+}
+set straps [dict create VDD [m9_straps VDD] VSS [m9_straps VSS]]
+set counts [dict create VDD 0 VSS 0]
+foreach column $filled column_index [lsearch -all $filled *] {
   foreach row $bump_rows row_index [lsearch -all $bump_rows *] {
+    set net_name [expr {($column_index + $row_index) % 2 ? "VSS" : "VDD"}]
     set centre_y [expr {round($row * $dbu)}]
-    set column [expr {$first_column + ($row_index % 2) * $bump_stagger}]
-    for {} {$column < $die_x1} {set column [expr {$column + $bump_pitch}]} {
-      set best {}
-      set best_distance 1e9
-      foreach strap $straps {
-        lassign $strap x0 y0 x1 y1
-        if {$centre_y - $bump_length * $dbu / 2 < $y0 || $centre_y + $bump_length * $dbu / 2 > $y1} {
-          continue
-        }
-        set distance [expr {abs(($x0 + $x1) / 2.0 / $dbu - $column)}]
-        if {$distance < $best_distance} {
-          set best $strap
-          set best_distance $distance
-        }
+    set best {}
+    set best_distance 1e9
+    foreach strap [dict get $straps $net_name] {
+      lassign $strap x0 y0 x1 y1
+      if {$centre_y - $bump_length * $dbu / 2 < $y0 || $centre_y + $bump_length * $dbu / 2 > $y1} {
+        continue
       }
-      if {$best ne "" && $best_distance < $bump_pitch / 4.0} {
-        add_bump $net_name $best $centre_y
-        incr count
+      set distance [expr {abs(($x0 + $x1) / 2.0 / $dbu - $column)}]
+      if {$distance < $best_distance} {
+        set best $strap
+        set best_distance $distance
       }
     }
+    if {$best ne "" && $best_distance < 6.0} {
+      add_bump $net_name $best $centre_y
+      dict incr counts $net_name
+    }
   }
-  puts "pdn: $count bumps on $net_name"
 }
+puts "pdn: bumps $counts in [llength $filled] columns"
 set pll_straps [m9_straps VDD_PLL]
 if {[llength $pll_straps] != 2} {
   error "pdn: VDD_PLL has [llength $pll_straps] M9 straps, expected 2 for its two bumps"

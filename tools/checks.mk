@@ -1,6 +1,6 @@
 # Project checks beyond sign-off
 
-.PHONY: checks scan-lane scan-flat xcheck-lane xcheck-top latency vt-lane
+.PHONY: checks scan-lane scan-flat xcheck-lane xcheck-top latency vt-lane power-activity
 
 POPPY := poppy
 CHECKS_BUILD := $(BUILD)/checks
@@ -436,3 +436,32 @@ vt-lane:
 	  timeout $(CHECK_TIMEOUT) openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/vt_share.tcl \
 	  2>&1 | tee $(CHECKS_BUILD)/vt/lane.log
 	grep -q '^vt share: pass' $(CHECKS_BUILD)/vt/lane.log
+
+# Activity of the bench's sustained workload on the routed netlists of both levels, written as SAIF over
+# the bench's throughput window by a wrapper around the top testbench. The simulator gives the SAIF the
+# length of the whole run, so the window's own length replaces it, or every activity would be diluted.
+POWER_BUILD ?= $(BUILD)/power
+POWER_SAIF ?= $(POWER_BUILD)/txd_top_workload.saif
+POWER_TOP_NETLIST ?= $(BUILD)/top/final.v
+POWER_LANE_VIEW_NETLIST ?= $(LANE_BUILD)/views/txd_lane.v
+POWER_BENCH := tb/txd_codec.sv tb/txd_l2_model.sv tb/txd_apb_master.sv tb/txd_top_tb.sv tests/power/txd_power_tb.sv
+
+power-activity: $(CHECKS_BUILD)/cells/cells_L.v $(CHECKS_BUILD)/cells/cells_SL.v
+	@for file in $(POWER_TOP_NETLIST) $(POWER_LANE_VIEW_NETLIST); do \
+	  test -f $$file || { echo "power-activity: $$file is missing"; exit 1; }; done
+	mkdir -p $(POWER_BUILD)
+	grep -vE '^\s*(FILLER|TAPCELL|DECAP)\w* \w+ \(\);' $(POWER_LANE_VIEW_NETLIST) > $(POWER_BUILD)/txd_lane_logic.v
+	printf '%s\n' $(CHECK_CELLS) $(TOP_MODELS) $(LANE_MODELS) $(POWER_TOP_NETLIST) $(POWER_BUILD)/txd_lane_logic.v \
+	  $(POWER_BENCH) > $(POWER_BUILD)/files.f
+	echo "power-activity: building the workload on the routed netlists, log in $(POWER_BUILD)/build.log"
+	timeout $(CHECK_TIMEOUT) $(POPPY) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint \
+	  -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(CHECK_THREADS) \
+	  --top-module txd_power_tb -Mdir $(POWER_BUILD)/obj -f $(POWER_BUILD)/files.f > $(POWER_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(POWER_BUILD)/build.log; exit 1; }
+	timeout $(CHECK_TIMEOUT) $(POWER_BUILD)/obj/Vtxd_power_tb +test=workload +period_ns=26.042 +saif=$(POWER_SAIF) \
+	  2>&1 | tee $(POWER_BUILD)/sim.log
+	@window=$$(awk '/^POWER WINDOW/ {print $$4 - $$3}' $(POWER_BUILD)/sim.log); \
+	test -n "$$window" && test "$$window" -gt 0 || { echo "power-activity: the workload ended before its window"; exit 1; }; \
+	sed -i "0,/(DURATION [0-9]*)/s//(DURATION $$window)/" $(POWER_SAIF); \
+	grep -q "(DURATION $$window)" $(POWER_SAIF) || { echo "power-activity: no duration in $(POWER_SAIF)"; exit 1; }; \
+	echo "power-activity: $(POWER_SAIF) covers $$window ps"

@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
-.PHONY: ci ci-flow help signoff synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane \
+.PHONY: ci ci-flow help signoff views synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane \
   cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane
 
 BUILD := build
@@ -142,6 +142,9 @@ timing-lane: finish-lane
 
 lane: views-lane timing-lane
 
+# hand-off views of the lane and the top in build/views, each read back in a fresh session
+views: views-readback
+
 # the whole sign-off of the lane, about a quarter of an hour. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 LANE_SIGNOFF_JOBS := 8
 signoff-lane:
@@ -179,4 +182,4 @@ ci:
 help:
 	@echo "targets: ci, ci-flow, synth-lane, place-lane, cts-lane, route-lane, finish-lane, views-lane, lane,"
 	@echo "         signoff-lane, check-lane-floorplan, equivalence-lane, early-lane,"
-	@echo "         synth-top, place-top, check-top-floorplan, early-top, model, checks"
+	@echo "         synth-top, place-top, check-top-floorplan, early-top, model, checks, views"

@@ -1,38 +1,437 @@
 Integration notes
 =================
 
-TXD is one shader cluster's texture fetch, a strip of about 841 x 101 um with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block. The exact ports, formats and protocols are in the interface document.
+TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block and how to load its views. The exact ports, formats and protocols are in the interface document. Every figure below comes from run r17, the clean-clone build of both levels, and is to be refreshed when the layout is rebuilt.
 
-Placement and port sides
-------------------------
+Outline and ports
+-----------------
+
+The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate of 841 x 101 um. The signal ports are on M4 at the west edge and on M5 at the north and south edges. The table lists each port group's edge and the span of its pin centres, measured from the lower left corner. It is generated from the routed DEF by ``scripts/port_groups.tcl``, which ``make views`` runs (run r17).
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-     - neighbour
-   * - north
-     - ``req_*``, ``l2_*``, ``core_clk_out``, all at the centre of the strip
-     - address unit and L2 port
-   * - south
-     - ``tex_valid``, ``tex_ready``, ``tex_data``, each lane's 256 bits under that lane
-     - texture filter
-   * - west
-     - ``pclk``, ``presetn``, ``apb_*``, ``ref_clk``, ``ref_rst_n``, ``rst_n``, ``scan_*``
-     - register bus, clock and reset control, tester
+   * - ports
+     - edge
+     - pins
+     - layer
+     - x (um)
+     - y (um)
+   * - ``apb_paddr``
+     - west
+     - 8
+     - M4
+     - 0.042
+     - 44.556 to 45.324
+   * - ``apb_penable``
+     - west
+     - 1
+     - M4
+     - 0.042
+     - 103.596
+   * - ``apb_prdata``
+     - west
+     - 32
+     - M4
+     - 0.042
+     - 32.844 to 43.788
+   * - ``apb_pready``
+     - west
+     - 1
+     - M4
+     - 0.042
+     - 44.172
+   * - ``apb_psel``
+     - west
+     - 1
+     - M4
+     - 0.042
+     - 44.268
+   * - ``apb_pslverr``
+     - west
+     - 1
+     - M4
+     - 0.042
+     - 40.812
+   * - ``apb_pwdata``
+     - west
+     - 32
+     - M4
+     - 0.042
+     - 44.460 to 103.500
+   * - ``apb_pwrite``
+     - west
+     - 1
+     - M4
+     - 0.042
+     - 44.652
+   * - ``core_clk_out``
+     - north
+     - 1
+     - M5
+     - 411.372
+     - 104.988
+   * - ``l2_req_data``
+     - north
+     - 48
+     - M5
+     - 404.748 to 450.156
+     - 104.988
+   * - ``l2_req_ready``
+     - north
+     - 1
+     - M5
+     - 396.204
+     - 104.988
+   * - ``l2_req_valid``
+     - north
+     - 1
+     - M5
+     - 395.724
+     - 104.988
+   * - ``l2_rsp_credit``
+     - north
+     - 1
+     - M5
+     - 395.052
+     - 104.988
+   * - ``l2_rsp_data``
+     - north
+     - 512
+     - M5
+     - 395.148 to 479.916
+     - 104.988
+   * - ``l2_rsp_valid``
+     - north
+     - 1
+     - M5
+     - 411.18
+     - 104.988
+   * - ``l2_rst_n``
+     - north
+     - 1
+     - M5
+     - 411.276
+     - 104.988
+   * - ``pclk``
+     - west
+     - 1
+     - M4
+     - 0.042
+     - 44.364
+   * - ``presetn``
+     - west
+     - 1
+     - M4
+     - 0.042
+     - 82.188
+   * - ``ref_clk``
+     - west
+     - 1
+     - M4
+     - 0.042
+     - 45.42
+   * - ``ref_rst_n``
+     - west
+     - 1
+     - M4
+     - 0.042
+     - 82.284
+   * - ``req_hdr``
+     - north
+     - 42
+     - M5
+     - 425.100 to 453.228
+     - 104.988
+   * - ``req_pair``
+     - north
+     - 3
+     - M5
+     - 447.084 to 453.324
+     - 104.988
+   * - ``req_ready``
+     - north
+     - 1
+     - M5
+     - 423.852
+     - 104.988
+   * - ``req_valid``
+     - north
+     - 1
+     - M5
+     - 423.468
+     - 104.988
+   * - ``rst_n``
+     - west
+     - 1
+     - M4
+     - 0.042
+     - 82.572
+   * - ``scan_clk``
+     - west
+     - 1
+     - M4
+     - 0.042
+     - 82.38
+   * - ``scan_en``
+     - west
+     - 1
+     - M4
+     - 0.042
+     - 91.692
+   * - ``scan_in``
+     - west
+     - 22
+     - M4
+     - 0.042
+     - 0.780 to 98.700
+   * - ``scan_mode``
+     - west
+     - 1
+     - M4
+     - 0.042
+     - 82.476
+   * - ``scan_out``
+     - west
+     - 22
+     - M4
+     - 0.042
+     - 85.452 to 104.172
+   * - ``tex_data[255:0]``
+     - south
+     - 256
+     - M5
+     - 72.300 to 173.484
+     - 0.042
+   * - ``tex_data[511:256]``
+     - south
+     - 256
+     - M5
+     - 256.812 to 357.900
+     - 0.042
+   * - ``tex_data[767:512]``
+     - south
+     - 256
+     - M5
+     - 517.116 to 618.204
+     - 0.042
+   * - ``tex_data[1023:768]``
+     - south
+     - 256
+     - M5
+     - 701.628 to 802.716
+     - 0.042
+   * - ``tex_ready[0]``
+     - south
+     - 1
+     - M5
+     - 157.452
+     - 0.042
+   * - ``tex_ready[1]``
+     - south
+     - 1
+     - M5
+     - 341.964
+     - 0.042
+   * - ``tex_ready[2]``
+     - south
+     - 1
+     - M5
+     - 533.052
+     - 0.042
+   * - ``tex_ready[3]``
+     - south
+     - 1
+     - M5
+     - 717.564
+     - 0.042
+   * - ``tex_valid[0]``
+     - south
+     - 1
+     - M5
+     - 84.012
+     - 0.042
+   * - ``tex_valid[1]``
+     - south
+     - 1
+     - M5
+     - 268.524
+     - 0.042
+   * - ``tex_valid[2]``
+     - south
+     - 1
+     - M5
+     - 606.492
+     - 0.042
+   * - ``tex_valid[3]``
+     - south
+     - 1
+     - M5
+     - 791.004
+     - 0.042
 
-The PLL sits in the west slot with a 4 um halo. Route no signal wire and no core strap over it on M1 to M7.
+The texel ports of each lane lie under that lane, and the request, L2 and ``core_clk_out`` pins are at the centre of the north edge. Nothing is on the east edge.
 
 Clocks
 ------
 
-The block makes its own core clock from ``ref_clk`` (38.4 MHz) in its PLL, and forwards it on ``core_clk_out`` at the north edge. Clock the port registers of the address unit, the L2 port and the texture filter from ``core_clk_out``. It reaches the port at the same time as the clock reaches the block's own registers, and the port budgets of 420 ps (north) and 380 ps (south) count from its edge at the port. ``pclk`` and ``ref_clk`` are asynchronous to the core clock and to each other.
+The block makes its own core clock from ``ref_clk`` (38.4 MHz) in its PLL, and forwards it on ``core_clk_out`` at the north edge. Clock the port registers of the address unit, the L2 port and the texture filter from ``core_clk_out``, because the port budgets count from its edge at that pin. The arrivals below include the 5% derates, so each spans the early and the late figure. ``pclk`` and ``ref_clk`` are asynchronous to the core clock and to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - source
+   * - core clock arrival at ``core_clk_out`` from the PLL pin, early to late
+     - 598.2 to 683.8 ps
+     - 365.8 to 418.5 ps
+     - flat timing with extracted parasitics, one corner a session (``make port-budgets``, run r17)
+   * - mean register arrival in each lane, lane 0 to lane 3
+     - 631.5 to 657.7 ps
+     - 381.7 to 422.5 ps
+     - the same sessions
+   * - core clock period
+     - 943 ps
+     - 943 ps
+     - the specification's target
+
+Port budgets
+------------
+
+Your side of each port path may take the specification's budget from the edge of ``core_clk_out`` at its pin: 420 ps on the north edge and 380 ps on the south edge, and 5 ns on APB from ``pclk``. The built top leaves these margins (run r17, flat timing with extracted parasitics, ``make port-budgets``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget max / min (ps)
+     - margin at SS, max / min (ps)
+     - margin at FF, max / min (ps)
+     - state
+   * - north inputs
+     - 420 / 0
+     - -27.9 / 95.3
+     - 217.9 / 31.2
+     - max broken by 27.9 ps at ``l2_req_ready``
+   * - north outputs
+     - 420 / 0
+     - 138.6 / 51.6
+     - 317.7 / 3.3
+     - met
+   * - south inputs
+     - 380 / 0
+     - -20.5 / 130.2
+     - 221.8 / 30.9
+     - max broken by 20.5 ps at ``tex_ready[0]``
+   * - south outputs
+     - 380 / 0
+     - -98.5 / 82.8
+     - 244.4 / 31.0
+     - max broken by 98.5 ps at ``tex_valid[0]``
+   * - APB inputs
+     - 5000 / 0
+     - 4472.8 / 36.0
+     - 4735.8 / 11.9
+     - met
+   * - APB outputs
+     - 5000 / 0
+     - 4790.4 / 116.8
+     - 4887.3 / 51.2
+     - met
+
+Three budgets are broken at SS, so until the layout is rebuilt you must give the north inputs 28 ps, the south inputs 21 ps and the south outputs 99 ps less than the specification's budget. The lanes' own budgets and what the top leaves them are in the specification, section "Lane port budgets".
 
 Power
 -----
 
-The PLL has its own 0.7 V supply, ``VDD_PLL``, with pins on M7 inside its outline. Feed it from two dedicated bump points over M8 and M9, shared with no other supply. The rest of the block takes ``VDD`` and ``VSS`` from the bump array over the M8 and M9 mesh. The block's own static drop is held to 1.5% at the top and 0.5% in each lane.
+The block takes ``VDD`` and ``VSS`` from a bump array on M9 over the whole strip. Each bump is 1.8 x 16 um. There are four rows, whose lower edges are at y = 11, 29.5, 48 and 66.5 um, so the rows are 18.5 um apart. Along a row, ``VDD`` and ``VSS`` alternate 24 to 27 um apart, and each rail's bumps are 48 or 54 um apart. There are 68 ``VDD`` and 66 ``VSS`` bumps (run r17). The block's abstract carries them as its supply pins.
+
+The PLL has its own 0.7 V supply, ``VDD_PLL``, fed from two dedicated bumps shared with no other supply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump
+     - layer
+     - x (um)
+     - y (um)
+   * - ``VDD_PLL`` 1
+     - M9
+     - 8.2 to 9.8
+     - 56.0 to 72.0
+   * - ``VDD_PLL`` 2
+     - M9
+     - 19.2 to 20.8
+     - 56.0 to 72.0
+
+They reach the PLL's M7 pins over M8 and M9. With the datasheet's 3 mW as the only load, the static drop from the two bumps to the PLL is 2.62 mV, 0.374% of 0.7 V, against the top's share of 1.5% (``scripts/pll_check.tcl``, run r17). The drop limit of 2% on every rail is shared as 0.5% in each lane and 1.5% at the top.
+
+The block draws about 198 mW at TT and 187 mW at SS in the testbench's sustained workload (run r17, estimate, because the SRAM views are typical only). The run record of the power analysis gives the split.
+
+PLL
+---
+
+The PLL (``u_pll``, a ``txd_pll``) sits in the west slot at x = 6 to 28 um, y = 50.016 to 78.016 um, with its pins facing east (run r17). No cell stands within 4 um of its outline, and M1 to M7 carry no signal wire and no core strap over it. Only M8 and M9 cross it, and they carry its own supply. Do not route over it on M1 to M7 when you place the block. Its views are described for the clocking team in the document "PLL views", and its figures are summarized here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - outline
+     - 22 x 28 um, pins on the east side
+     - datasheet
+   * - reference clock
+     - 38.4 MHz on ``REF_CLK``
+     - datasheet
+   * - ``DIV`` and ``BAND`` sampled on ``REF_CLK`` rising
+     - setup 200 ps, hold 100 ps
+     - datasheet
+   * - ``BYPASS`` selects ``BYPASS_CLK`` at ``CLK_OUT``
+     - 62, 47 and 36 ps from ``BYPASS_CLK`` at SS, TT and FF (5 ps slew, 1 fF)
+     - the project's model
+   * - ``LOCK``
+     - asynchronous, no timing arc
+     - datasheet
+   * - supply
+     - ``VDD_PLL`` at 0.7 V, 3 mW
+     - datasheet
+   * - keep-out
+     - 4 um, M1 to M7 kept clear
+     - the project's requirement
+
+Resets
+------
+
+Every reset is active low and asynchronous at its pin. Apply all three at power-up with the clocks running and hold each for at least its minimum length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+   * - ``ref_rst_n``
+     - reference
+     - 4 ``ref_clk`` cycles
+   * - ``presetn``
+     - APB
+     - 4 ``pclk`` cycles
+   * - ``rst_n``
+     - core
+     - 16 ``core_clk`` cycles with the PLL locked
+
+The sequence is as follows:
+
+1. Start ``ref_clk`` and ``pclk``, and assert the three resets.
+2. Release ``ref_rst_n`` and ``presetn`` after their minimum lengths. The PLL locks on its reset words (``PLL_DIV`` 55, ``PLL_BAND`` 6).
+3. Release ``rst_n`` once it has been low for 16 core cycles with the PLL locked.
+4. Wait for ``STATUS.CORE_READY``. The core is released 16 core cycles after ``rst_n``, the reference reset, any PLL word update and the loss of lock have all cleared, and ``l2_rst_n`` rises with it.
+
+A write that changes ``PLL_DIV`` or ``PLL_BAND`` resets the core and loses the traffic in flight, so stop traffic first. The design is timed for ``PLL_DIV`` up to 55, its reset value. What a reset of one domain alone does, and the value of every port in reset, are given in the interface document, section "Resets".
 
 Requests
 --------
@@ -51,7 +450,58 @@ L2 far-side reset
 
 ``l2_rst_n`` is low whenever the block's core is in reset, which includes a PLL word change and a loss of lock. While it is low, the L2 port must drop every response that it holds for the block and every credit that it holds. It must also discard the responses of every request that it accepted before ``l2_rst_n`` rose, including any that would return afterwards, and send no beat until it receives a new credit. Without this, an old beat can answer a new request.
 
-Resets and the PLL
-------------------
+Views
+-----
 
-Each reset has a minimum length, given in the interface document, section "Resets". The core stays in reset until the PLL is locked and for 16 cycles after, so wait for ``STATUS.CORE_READY`` before you send requests. A write that changes ``PLL_DIV`` or ``PLL_BAND`` resets the core and loses the traffic in flight, so stop traffic first. The design is timed for ``PLL_DIV`` up to 55, its reset value.
+``make views`` writes the hand-off views of both levels from the final databases into ``build/views/txd_top/`` and ``build/views/txd_lane/``, and reads each of them back in a fresh session. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``txd_top``
+     - ``txd_lane``
+   * - layout
+     - ``txd_top.gds``, the lanes' layouts merged in
+     - ``txd_lane.gds``
+   * - abstract
+     - ``txd_top.lef``, signal pins on their edges, supply pins on the M9 bumps
+     - ``txd_lane.lef``, supply pins on M6
+   * - timing model at SS, TT and FF
+     - ``txd_top_ss.lib``, ``txd_top_tt.lib``, ``txd_top_ff.lib``
+     - ``txd_lane_ss.lib``, ``txd_lane_tt.lib``, ``txd_lane_ff.lib``
+   * - netlist, without fill and tap cells at the top
+     - ``txd_top.v``
+     - ``txd_lane.v``
+   * - parasitics at SS, TT and FF
+     - ``txd_top_ss.spef``, ``txd_top_tt.spef``, ``txd_top_ff.spef``
+     - ``txd_lane_ss.spef``, ``txd_lane_tt.spef``, ``txd_lane_ff.spef``
+   * - constraints of the functional and shift modes
+     - ``txd_top.func.sdc``, ``txd_top.shift.sdc``
+     - ``txd_lane.func.sdc``, ``txd_lane.shift.sdc``
+
+Each corner's timing model and parasitics are written in a session with that corner alone, from constraints without the port drivers. The kit has one set of extraction rules, so the three parasitics files of a level are extracted with the same rules, once in each corner's session. The constraints are written as the timer holds them, with the budgets' reference pins resolved, so they load without the sign-off command's SDC procedures.
+
+To place the block, read the kit's technology LEF, ``txd_top.lef`` and the timing model of your corner. The core clock leaves the model on ``core_clk_out``, so create the core clock on that pin of the instance and time the core ports against it:
+
+.. code-block:: tcl
+
+   read_lef txd_top.lef
+   read_liberty txd_top_ss.lib
+   create_clock -name core_clk -period 943 [get_pins u_txd/core_clk_out]
+   create_clock -name pclk -period 10000 [get_ports pclk]
+   create_clock -name ref_clk -period 26042 [get_ports ref_clk]
+
+The model's arcs of the APB and reference ports are tables of slew and load. The tool that writes the model knows only clocks that enter at a port, so the arcs of the 1,638 core ports against ``core_clk_out`` are added by ``flow/top/views.tcl``. They are single values, taken at the constraints' port load of 5 fF and the timer's own input slews, each port's worst path launched or captured at the clock's arrival on ``core_clk_out``. The model carries the 5% derates and leaves uncertainty to you. ``l2_req_data[47:42]`` are constant and have no arc. To time across the boundary with the block's own wires, read ``txd_top.v`` and ``txd_lane.v`` with the kit's cells and both levels' parasitics, each lane's under its instance.
+
+The readback of run r17 loaded every view and passed: each netlist with its parasitics and both modes' constraints at SS, TT and FF, the lanes' abstract and timing models under the top's netlist, the top's abstract and timing models in a wrapper with every core port timed against ``core_clk_out``, and both layouts, whose outlines match their abstracts.
+
+What was not checked
+--------------------
+
+* No capture cycle and no ATPG pattern was run. Scan is checked by shifting patterns through every chain of the placed lane and by shift-mode timing only.
+* The SRAM views exist at the typical corner only. Their timing at SS and FF is the typical view with a 10% derate, and every power figure that includes them is an estimate.
+* The flow's ``make lvs`` was not used, because it fails as installed. Layout against netlist is checked by the sign-off command alone, which still reports 5 shorts at the top (run r17).
+* The top is not signed off, and the layout will be rebuilt (clock tree and lane pins). Every figure here is from run r17.
+* The core ports' arcs in the top's timing model are single values and do not follow your load or slew.
+* The lanes' timing models of run r17 were written before the lane's extracted wires were read, so their clock tree is about 56 ps short at SS (126 to 150 ps in the model against 183 to 206 ps with the wires). The top's timing model, whose texel arcs pass through the lanes' models, carries that error. The netlists and parasitics are not affected.

@@ -2,7 +2,8 @@
 
 .PHONY: synth-top floorplan-top scan-top place-top cts-top route-top eco-top finish-top top check-top-floorplan \
   bump-sources check-bump-sources \
-  lane-views-early early-top signoff-top flat-timing clock-check pll-check picture-top ir-estimate
+  lane-views-early early-top signoff-top flat-timing clock-check pll-check picture-top ir-estimate \
+  views-top handoff-lane views-readback port-budgets power
 
 TOP_BUILD := $(BUILD)/top
 FLAT_BUILD := $(BUILD)/flat
@@ -152,12 +153,13 @@ FLAT_INPUTS = FLAT_BUILD=$(FLAT_BUILD) TOP_NETLIST=$(TOP_BUILD)/final.v LANE_NET
   SLOW_LIB_FILES="$(LIB_FILES) $(MACRO_LIB_FILES) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/txd_pll_ss.lib" \
   FAST_LIB_FILES="$(call cell_libs,FF) $(MACRO_LIB_FILES) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/txd_pll_ff.lib"
 
-# Both modes run, and the target fails at the end if either failed.
+# Both modes run, then the port budgets, and the target fails at the end if any of them failed.
 flat-timing:
 	mkdir -p $(FLAT_BUILD)
 	failed=0; \
 	( $(call run_flat,scripts/flat_timing.tcl,flat_timing_func,FLAT_MODE=func FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS="slow fast") ) || failed=1; \
 	( $(call run_flat,scripts/flat_timing.tcl,flat_timing_shift,FLAT_MODE=shift FLAT_SDC=$(TOP_SHIFT_SDC) FLAT_CORNERS="slow fast") ) || failed=1; \
+	$(MAKE) --no-print-directory port-budgets || failed=1; \
 	test $$failed -eq 0
 
 # Each corner is timed in a session of its own, so that no arrival mixes the two.
@@ -184,3 +186,104 @@ ir-estimate:
 	  IR_UNITS_LIB=$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit scripts/ir_estimate.tcl 2>&1 | tee $(TOP_BUILD)/ir_estimate/ir.log | \
 	  grep -E '^ir estimate|PSM-00(69|21)'
+
+# Hand-off views of both levels in build/views. Each corner's Liberty and parasitics come from a session of
+# its own, and the Liberty from constraints without the port drivers, which would be counted into every arc.
+# Each mode's constraints are written as the timer holds them, with the budgets' reference pins resolved.
+VIEWS := $(BUILD)/views
+TOP_HANDOFF := $(VIEWS)/txd_top
+LANE_HANDOFF := $(VIEWS)/txd_lane
+TOP_VIEW_FILES := $(foreach f,txd_top.gds txd_top.lef txd_top_ss.lib txd_top_tt.lib txd_top_ff.lib txd_top.v \
+  txd_top_ss.spef txd_top_tt.spef txd_top_ff.spef txd_top.func.sdc txd_top.shift.sdc,$(TOP_HANDOFF)/$(f))
+LANE_HANDOFF_FILES := $(foreach f,txd_lane.gds txd_lane.lef txd_lane_ss.lib txd_lane_tt.lib txd_lane_ff.lib txd_lane.v \
+  txd_lane_ss.spef txd_lane_tt.spef txd_lane_ff.spef txd_lane.func.sdc txd_lane.shift.sdc,$(LANE_HANDOFF)/$(f))
+
+# the top's libraries at one corner: $(call top_corner_libs,SS,ss)
+top_corner_libs = $(call cell_libs,$(1)) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/txd_pll_$(2).lib \
+  $(LANE_FINAL_VIEWS)/txd_lane_$(2).lib
+top_view_corner = VIEW_LEVEL=top VIEW_DIR=$(TOP_HANDOFF) VIEW_SDC=$(TOP_BUILD)/views.sdc VIEW_CORNER=$(2) \
+  LIB_FILES="$(call cell_libs,$(1))" TOP_MACRO_LIB_FILES="$(filter-out $(call cell_libs,$(1)),$(call top_corner_libs,$(1),$(2)))"
+top_view_mode = VIEW_LEVEL=top VIEW_DIR=$(TOP_HANDOFF) VIEW_SDC=$(1) VIEW_MODE=$(2)
+
+views-top: finish-top views-lane
+	$(call top_stage,views,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+	    $(TOP_FLOW_COMMON) flow/top/views.tcl $(LANE_FINAL_VIEWS)/txd_lane_tt.lib $(LANE_FINAL_VIEWS)/txd_lane_ff.lib,\
+	  $(TOP_VIEW_FILES),$(LAYOUT_SETTINGS) $(call top_corner_libs,TT,tt) $(call top_corner_libs,FF,ff),\
+	  mkdir -p $(TOP_HANDOFF) && grep -v '^ *set_driving_cell' $(TOP_FUNC_SDC) > $(TOP_BUILD)/views.sdc && \
+	  $(call run_layout_top,flow/top/views.tcl,$(call top_view_corner,SS,ss),views_ss) && \
+	  $(call run_layout_top,flow/top/views.tcl,$(call top_view_corner,TT,tt),views_tt) && \
+	  $(call run_layout_top,flow/top/views.tcl,$(call top_view_corner,FF,ff),views_ff) && \
+	  $(call run_layout_top,flow/top/views.tcl,$(call top_view_mode,$(TOP_FUNC_SDC),func),views_func) && \
+	  $(call run_layout_top,flow/top/views.tcl,$(call top_view_mode,$(TOP_SHIFT_SDC),shift),views_shift) && \
+	  cp $(TOP_BUILD)/final.v $(TOP_HANDOFF)/txd_top.v && cp $(TOP_BUILD)/final.gds $(TOP_HANDOFF)/txd_top.gds)
+
+# The lane's own views rule writes its abstract, Liberty, parasitics and netlist. The hand-off adds its GDS
+# and the constraints of both modes.
+lane_view_mode = VIEW_LEVEL=lane VIEW_DIR=$(LANE_HANDOFF) VIEW_SDC=$(1) VIEW_MODE=$(2)
+handoff-lane: views-lane
+	$(call stage,handoff,$(LANE_VIEW_FILES) $(LANE_BUILD)/final.gds $(LANE_FUNC_SDC) constraints/txd_lane.shift.sdc \
+	    flow/top/views.tcl,\
+	  $(LANE_HANDOFF_FILES),$(LAYOUT_SETTINGS),\
+	  mkdir -p $(LANE_HANDOFF) && \
+	  $(call run_layout,flow/top/views.tcl,$(LANE_BUILD)/handoff_func,$(call lane_view_mode,$(LANE_FUNC_SDC),func)) && \
+	  $(call run_layout,flow/top/views.tcl,$(LANE_BUILD)/handoff_shift,$(call lane_view_mode,constraints/txd_lane.shift.sdc,shift)) && \
+	  cp $(filter-out %.sdc,$(LANE_VIEW_FILES)) $(LANE_HANDOFF)/ && cp $(LANE_BUILD)/final.gds $(LANE_HANDOFF)/txd_lane.gds)
+
+# Read every hand-off view back in a fresh session: each netlist with its parasitics and both modes'
+# constraints at every corner, the lane's abstract and timing models under the top's netlist, the top's in
+# a wrapper, and both GDS files. The port groups of the routed top are listed beside them.
+READ_BUILD := $(VIEWS)/readback
+read_corner_libs = $(call cell_libs,$(1)) $(MACRO_LIB_FILES) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) \
+  views/txd_pll_$(2).lib $(if $(3),$(LANE_HANDOFF)/txd_lane_$(2).lib)
+read_inputs = READ_BUILD=$(READ_BUILD) READ_LEF_FILES="$(filter-out $(LANE_LEF),$(TOP_LEF_FILES)) $(filter-out $(TOP_LEF_FILES),$(LEF_FILES))" \
+  READ_LIBS_SS="$(call read_corner_libs,SS,ss,$(2))" READ_LIBS_TT="$(call read_corner_libs,TT,tt,$(2))" \
+  READ_LIBS_FF="$(call read_corner_libs,FF,ff,$(2))" VIEW_LEVEL=$(1) VIEW_DIR=$(VIEWS)/txd_$(1)
+read_session = $(read_inputs) READ_TASK=$(3) openroad -threads $(THREADS) -no_init -no_splash -exit scripts/read_views.tcl \
+  > $(READ_BUILD)/$(1)_$(3).log 2>&1 || failed=1; grep -E '^(PASS|FAIL|readback)' $(READ_BUILD)/$(1)_$(3).log || true
+
+views-readback: handoff-lane views-top
+	@mkdir -p $(READ_BUILD)
+	@failed=0; \
+	$(call read_session,lane,,func); \
+	$(call read_session,lane,,shift); \
+	$(call read_session,top,lane,func); \
+	$(call read_session,top,lane,shift); \
+	$(call read_session,top,,abstract); \
+	TOP_DEF=$(TOP_BUILD)/final.def TOP_LEF_FILES="$(TOP_LEF_FILES)" PORT_TABLE=$(READ_BUILD)/port_groups.rst \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit scripts/port_groups.tcl > $(READ_BUILD)/port_groups.log 2>&1 \
+	  || { tail -5 $(READ_BUILD)/port_groups.log; failed=1; }; \
+	for level in lane top; do \
+	  python3 scripts/read_gds.py $(VIEWS)/txd_$$level/txd_$$level.gds txd_$$level $(VIEWS)/txd_$$level/txd_$$level.lef \
+	    > $(READ_BUILD)/$${level}_gds.log 2>&1 || failed=1; cat $(READ_BUILD)/$${level}_gds.log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "views-readback: FAIL, logs in $(READ_BUILD)"; exit 1; fi; \
+	echo "views-readback: PASS"
+
+# Port budgets of the lanes and the top against the flat design, each mode and corner in a session of its
+# own, tabulated in build/flat/port_budgets.rst. A broken budget is listed, and only a group that cannot be
+# measured fails the target.
+port-budgets:
+	@mkdir -p $(FLAT_BUILD)
+	@failed=0; \
+	for corner in slow fast; do \
+	  ( $(call run_flat,scripts/port_budgets.tcl,port_budgets_func_$$corner,FLAT_MODE=func FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=$$corner) ) || failed=1; \
+	  ( $(call run_flat,scripts/port_budgets.tcl,port_budgets_shift_$$corner,FLAT_MODE=shift FLAT_SDC=$(TOP_SHIFT_SDC) FLAT_CORNERS=$$corner) ) || failed=1; \
+	done; \
+	test $$failed -eq 0
+	@FLAT_BUILD=$(FLAT_BUILD) BUDGET_TABLE=$(FLAT_BUILD)/port_budgets.rst tclsh scripts/port_budgets.tcl
+
+# Power of the sustained workload at TT and SS, from the routed netlists and parasitics of both levels
+POWER_BUILD := $(BUILD)/power
+POWER_SAIF := $(POWER_BUILD)/txd_top_workload.saif
+power_libs = $(call cell_libs,$(1)) $(MACRO_LIB_FILES) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/txd_pll_$(2).lib
+power_inputs = POWER_BUILD=$(POWER_BUILD) POWER_CORNER=$(2) POWER_LIB_FILES="$(call power_libs,$(1),$(2))" \
+  POWER_SAIF=$(POWER_SAIF) POWER_SCOPE=txd_power_tb/tb/dut POWER_LANE_NETLIST=$(POWER_BUILD)/txd_lane_logic.v \
+  POWER_LANE_SPEF=$(LANE_FINAL_VIEWS)/txd_lane_$(2).spef FLAT_SDC=$(TOP_FUNC_SDC)
+
+power: power-activity
+	@mkdir -p $(FLAT_BUILD)
+	@failed=0; \
+	( $(call run_flat,scripts/power.tcl,power_tt,$(call power_inputs,TT,tt)) ) || failed=1; \
+	( $(call run_flat,scripts/power.tcl,power_ss,$(call power_inputs,SS,ss)) ) || failed=1; \
+	grep -h '^power [ts]' $(FLAT_BUILD)/power_tt.log $(FLAT_BUILD)/power_ss.log | tee $(POWER_BUILD)/power.txt; \
+	test $$failed -eq 0

@@ -1,0 +1,345 @@
+# Port budgets against the flat design
+
+set failures 0
+proc verdict {ok what} {
+  if {$ok} {
+    puts "PASS $what"
+  } else {
+    puts "FAIL $what"
+    incr ::failures
+  }
+}
+
+# Lane port groups: ports, direction, the lane's budget max and min, and the mode that times them.
+set lane_groups {
+  {link_cmd_*}           input  350 20 func
+  {link_qtr_*}           input  350 20 func
+  {rst_n}                input  350 20 func
+  {link_free}            output 450 0  func
+  {tex_ready}            input  420 20 func
+  {tex_valid}            output 420 0  func
+  {tex_data*}            output 420 0  func
+  {scan_in*}             input  350 20 shift
+  {scan_out*}            output 450 0  shift
+}
+# Top port groups: name, ports, direction, clock, budget max and min.
+set top_groups {
+  north   {req_valid req_hdr* req_pair* l2_req_ready l2_rsp_valid l2_rsp_data*} input  core_clk 420  0
+  north   {req_ready l2_req_valid l2_req_data* l2_rsp_credit l2_rst_n}           output core_clk 420  0
+  south   {tex_ready*}                                                       input  core_clk 380  0
+  south   {tex_valid* tex_data*}                                             output core_clk 380  0
+  APB     {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}           input  pclk     5000 0
+  APB     {apb_prdata* apb_pready apb_pslverr}                               output pclk     5000 0
+}
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+
+# Return a pin's arrival of the rising clock edge, early or late.
+proc clock_arrival {pin delay} {
+  set value [get_property $pin arrival_${delay}_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF" || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+# Return the worst of a pin's rise and fall values of one property, or "" where it has none.
+proc pin_value {pin property pick} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin ${property}_$edge]
+    if {$value ne "" && $value ne "INF" && $value ne "-INF" && abs($value) < 1e6} {
+      lappend values $value
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [tcl::mathfunc::$pick {*}$values]
+}
+
+# Measure the lane's ports at one corner. Inputs are the arrival at the lane pin after the lane's mean
+# register arrival. Outputs are the time outside the lane, from the pin's required time, as the lane's
+# output delay counts it. Uncertainty is left out, because the lane's own constraints add it.
+proc measure_lanes {mode corner results} {
+  set_clock_uncertainty 0 [all_clocks]
+  set clock [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]
+  set period [get_property [get_clocks $clock] period]
+
+  # Find each lane's mean register arrival, midway between early and late, where its budgets count from.
+  foreach lane $::lanes {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set name [get_full_name $pin]
+      if {![string match $lane/* $name] || [get_property [get_cells -of_objects $pin] is_macro]} {
+        continue
+      }
+      set late [clock_arrival $pin max]
+      set early [clock_arrival $pin min]
+      if {$late eq "" || $early eq ""} {
+        continue
+      }
+      set sum [expr {$sum + ($late + $early) / 2.0}]
+      incr count
+    }
+    if {$count == 0} {
+      error "no register clock pin of $lane on $clock"
+    }
+    set mean($lane) [expr {$sum / $count}]
+    puts [format "budgets: %s %s %s mean register arrival %.1f ps over %d registers" $mode $corner $lane \
+      $mean($lane) $count]
+  }
+
+  foreach {ports direction budget_max budget_min group_mode} $::lane_groups {
+    if {$group_mode ne $mode} {
+      continue
+    }
+    set worst ""
+    set best ""
+    set measured 0
+    set missing 0
+    foreach lane $::lanes {
+      foreach pattern $ports {
+        foreach pin [get_pins -quiet $lane/$pattern] {
+          if {$direction eq "input"} {
+            set late [pin_value $pin arrival_max max]
+            set early [pin_value $pin arrival_min min]
+            if {$late ne ""} {
+              set late [expr {$late - $mean($lane)}]
+            }
+            if {$early ne ""} {
+              set early [expr {$early - $mean($lane)}]
+            }
+          } else {
+            set late [pin_value $pin required_max min]
+            set early [pin_value $pin required_min max]
+            if {$late ne ""} {
+              set late [expr {$period + $mean($lane) - $late}]
+            }
+            if {$early ne ""} {
+              set early [expr {$mean($lane) - $early}]
+            }
+          }
+          if {$late eq "" || $early eq ""} {
+            incr missing
+            continue
+          }
+          incr measured
+          if {$worst eq "" || $late > [lindex $worst 0]} {
+            set worst [list $late [get_full_name $pin]]
+          }
+          if {$best eq "" || $early < [lindex $best 0]} {
+            set best [list $early [get_full_name $pin]]
+          }
+        }
+      }
+    }
+    if {$measured == 0} {
+      error "no pin of the lane group $ports has a $mode timing at $corner"
+    }
+    puts [format "budgets: lane %s %s: max %.1f ps at %s, min %.1f ps at %s, %d pins, %d without timing" \
+      $ports $corner [lindex $worst 0] [lindex $worst 1] [lindex $best 0] [lindex $best 1] $measured $missing]
+    puts $results [list lane $ports $direction $corner $budget_max $budget_min [lindex $worst 0] [lindex $best 0] \
+      [lindex $worst 1] [lindex $best 1] $measured $missing]
+  }
+}
+
+# Measure the top's ports at one corner. The core's budgets count from the arrival on core_clk_out at
+# its pin, which is where the neighbours' registers are clocked, and APB from pclk as the constraints set
+# it. Each budget is applied, and the worst slack of the group is its margin.
+proc measure_top {corner results} {
+  set clock_out [get_ports core_clk_out]
+  set out_late [clock_arrival $clock_out max]
+  set out_early [clock_arrival $clock_out min]
+  if {$out_late eq "" || $out_early eq ""} {
+    error "no arrival of core_clk at core_clk_out"
+  }
+  puts [format "budgets: core_clk reaches core_clk_out at %.1f to %.1f ps at %s" $out_early $out_late $corner]
+  puts $results [list clock_out $corner $out_early $out_late]
+  foreach {name patterns direction clock budget_max budget_min} $::top_groups {
+    set ports [get_ports $patterns]
+    if {$clock eq "core_clk"} {
+      if {$direction eq "input"} {
+        set_input_delay [expr {$out_late + $budget_max}] -clock core_clk -max $ports
+        set_input_delay [expr {$out_early + $budget_min}] -clock core_clk -min $ports
+      } else {
+        set_output_delay [expr {$budget_max - $out_early}] -clock core_clk -max $ports
+        set_output_delay [expr {$budget_min - $out_late}] -clock core_clk -min $ports
+      }
+    }
+  }
+  foreach {name patterns direction clock budget_max budget_min} $::top_groups {
+    set setup ""
+    set hold ""
+    foreach port [get_ports $patterns] {
+      set from [expr {$direction eq "input" ? "-from" : "-to"}]
+      foreach delay {max min} {
+        set path [lindex [find_timing_paths $from $port -path_delay $delay] 0]
+        if {$path eq ""} {
+          continue
+        }
+        set slack [get_property $path slack]
+        set point [get_full_name [expr {$direction eq "input" ? [get_property $path endpoint] : [get_property $path startpoint]}]]
+        set variable [expr {$delay eq "max" ? "setup" : "hold"}]
+        if {[set $variable] eq "" || $slack < [lindex [set $variable] 0]} {
+          set $variable [list $slack [get_full_name $port] $point]
+        }
+      }
+    }
+    if {$setup eq "" || $hold eq ""} {
+      error "no timed path at the $name ${direction}s at $corner"
+    }
+    puts [format "budgets: top %s %ss %s: setup margin %.1f ps at %s, hold margin %.1f ps at %s" $name $direction \
+      $corner [lindex $setup 0] [lindex $setup 1] [lindex $hold 0] [lindex $hold 1]]
+    puts $results [list top $name $direction $corner $budget_max $budget_min [lindex $setup 0] [lindex $hold 0] \
+      [lindex $setup 1] [lindex $hold 1]]
+  }
+}
+
+proc port_budgets {} {
+  set mode $::env(FLAT_MODE)
+  set corner $::env(FLAT_CORNERS)
+  source [file dirname [info script]]/flat_design.tcl
+  set results [open $::env(FLAT_BUILD)/port_budgets_${mode}_$corner.txt w]
+  # Measure the top first, and then read the constraints again, so that the lanes see the top's port
+  # delays as sign-off sets them.
+  if {$mode eq "func"} {
+    measure_top $corner $results
+    read_sdc $::env(FLAT_SDC)
+    set_propagated_clock [all_clocks]
+  }
+  measure_lanes $mode $corner $results
+  close $results
+}
+
+# Write the measurements of every mode and corner as tables. A group missing at a corner fails.
+proc budget_table {} {
+  set folder $::env(FLAT_BUILD)
+  set rows {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set file [open $folder/port_budgets_${mode}_$corner.txt]
+      foreach line [split [string trim [read $file]] "\n"] {
+        lappend rows $line
+      }
+      close $file
+    }
+  }
+  set lane_rows {}
+  foreach {ports direction budget_max budget_min mode} $::lane_groups {
+    set cells [list "``$ports``" [expr {$direction eq "input" ? "input delay" : "output delay"}] \
+      "$budget_max / $budget_min"]
+    set margins {}
+    foreach corner {slow fast} {
+      set found [lsearch -inline -exact -index 1 [lsearch -all -inline -exact -index 3 \
+        [lsearch -all -inline -exact -index 0 $rows lane] $corner] $ports]
+      if {$found eq ""} {
+        error "lane group $ports was not measured at the $corner corner"
+      }
+      lassign $found - - - - - - late early
+      lappend cells [format "%.1f / %.1f" $late $early]
+      lappend margins [expr {$budget_max - $late}] [expr {$early - $budget_min}]
+    }
+    set max_margin [expr {min([lindex $margins 0], [lindex $margins 2])}]
+    set min_margin [expr {min([lindex $margins 1], [lindex $margins 3])}]
+    lappend cells [format "%.1f / %.1f" $max_margin $min_margin]
+    set broken {}
+    if {$max_margin < 0} {
+      lappend broken [format "max broken by %.1f ps" [expr {-$max_margin}]]
+    }
+    if {$min_margin < 0} {
+      lappend broken [format "min broken by %.1f ps" [expr {-$min_margin}]]
+    }
+    lappend cells [expr {[llength $broken] ? [join $broken ", "] : "met"}]
+    lappend lane_rows $cells
+  }
+
+  set top_rows {}
+  foreach {name patterns direction clock budget_max budget_min} $::top_groups {
+    set cells [list "$name ${direction}s" [expr {$clock eq "core_clk" ? "``core_clk_out`` at its pin" : "``pclk``"}] \
+      "$budget_max / $budget_min"]
+    set worst_setup ""
+    set worst_hold ""
+    foreach corner {slow fast} {
+      set found [lsearch -inline -exact -index 2 [lsearch -all -inline -exact -index 3 \
+        [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 0 $rows top] $name] $corner] $direction]
+      if {$found eq ""} {
+        error "top $name ${direction}s were not measured at the $corner corner"
+      }
+      lassign $found - - - - - - setup hold
+      lappend cells [format "%.1f / %.1f" $setup $hold]
+      if {$worst_setup eq "" || $setup < $worst_setup} {
+        set worst_setup $setup
+      }
+      if {$worst_hold eq "" || $hold < $worst_hold} {
+        set worst_hold $hold
+      }
+    }
+    set broken {}
+    if {$worst_setup < 0} {
+      lappend broken [format "max broken by %.1f ps" [expr {-$worst_setup}]]
+    }
+    if {$worst_hold < 0} {
+      lappend broken [format "min broken by %.1f ps" [expr {-$worst_hold}]]
+    }
+    lappend cells [expr {[llength $broken] ? [join $broken ", "] : "met"}]
+    lappend top_rows $cells
+  }
+
+  set clock_cells {}
+  foreach corner {slow fast} {
+    set found [lsearch -inline -exact -index 1 [lsearch -all -inline -exact -index 0 $rows clock_out] $corner]
+    if {$found eq ""} {
+      error "no arrival on core_clk_out at the $corner corner"
+    }
+    lappend clock_cells [format "%.0f to %.0f ps at %s" [lindex $found 2] [lindex $found 3] \
+      [expr {$corner eq "slow" ? "SS" : "FF"}]]
+  }
+
+  set text ""
+  append text ".. list-table:: Lane ports, measured from the mean register arrival of each lane (ps)\n"
+  append text "   :header-rows: 1\n\n"
+  append text [table_rows [concat [list [list "lane ports" "kind" "budget max / min" "SS max / min" \
+    "FF max / min" "margin max / min" "state"]] $lane_rows]]
+  append text "\n.. list-table:: Top ports, margin of each budget (ps)\n"
+  append text "   :header-rows: 1\n\n"
+  append text [table_rows [concat [list [list "top ports" "counted from" "budget max / min" \
+    "SS margin max / min" "FF margin max / min" "state"]] $top_rows]]
+  append text "\nThe core clock reaches ``core_clk_out`` [join $clock_cells { and }].\n"
+  set file [open $::env(BUDGET_TABLE) w]
+  puts -nonewline $file $text
+  close $file
+  puts -nonewline $text
+  puts "port_budgets: wrote $::env(BUDGET_TABLE)"
+}
+
+proc table_rows {rows} {
+  set text ""
+  foreach row $rows {
+    set first 1
+    foreach cell $row {
+      append text [expr {$first ? "   * - " : "     - "}] $cell "\n"
+      set first 0
+    }
+  }
+  return $text
+}
+
+if {[info exists ::env(BUDGET_TABLE)]} {
+  if {[catch budget_table message]} {
+    puts "FAIL the budget table could not be written: $message"
+    exit 1
+  }
+  exit 0
+}
+
+if {[catch port_budgets message]} {
+  puts "FAIL the budgets could not be measured: $message"
+  incr failures
+}
+if {$failures} {
+  puts "port_budgets: FAIL ($failures)"
+  exit 1
+}
+puts "port_budgets: PASS"
+exit 0

@@ -170,7 +170,7 @@ ci-flow: synth-lane place-lane check-lane-floorplan equivalence-lane early-lane
 # when an earlier one fails, so that one run lists every miss.
 signoff:
 	@status=0; \
-	for target in lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks; do \
+	for target in lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views power; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -24,3 +24,5 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r16, top, 74f0495, sign-off (stopped before drc, mutants and levels finished), -1.0, -, "met, shift met", 0 edges short, 94, -, "new grid and ECO stage: slews and shift hold pass, 5 LVS shorts; IR stopped on the old typed-in supply sources (top-power-grid-and-eco.rst)"
    r17, both, 7dab22c, make signoff from a clean clone, "lane +15.8, top -1.0", "-", "top +4.5 (FF), shift +4.5 (FF)", 0 edges short, "89 (top)", "lane 3,599, top 5,460", "recorded in signoff.csv; lane SIGNOFF PASS; top SIGNOFF OPEN, 23 passed, open slack, lvs 5 shorts, routing, drc 23, ir 1.530%/1.518%; flat setup -63.2 ps, flat shift hold -5.1 ps (FF); insertion 685.2 ps, skew 133.1 ps (SS), 104.3 ps (FF); PLL rail 0.374%; scan, xcheck and latency pass, lane SLVT 36.2% (top-power-grid-and-eco.rst)"
    r18, top, ffa8ce3, ECO stage (stopped), -1.1 (ECO session), -, -, -, -, -, "0.6 um M7 pairs; the ECO check refused its edit: setup -1.1 ps at SS before, -2.9 ps after; drop and DRC not rechecked"
+   r19, top, 9cb8913, "sign-off, only slack, electrical, ir and routing", +25.9, 0, +12.1 (FF), 0 edges short, "101 (ECO stage)", -, "setup margin of 10 ps in the routing stage: the ECO stage passes (+24.1 ps before, +26.3 ps after) and the slack check passes; electrical passes; ir 1.657% VDD at u_lane3, 1.764% VSS at u_lane0, both at the lanes' centre feeds (top-closure.rst)"
+   r20, top, da08cb7 (grid and bumps), "sign-off, only ir", -, -, -, -, -, -, "bump columns centred on the lanes' feeds: 1.50% VDD and 1.45% VSS, worst in the band over lane 1's link pins where the M5 straps are cleared; VDD_PLL 0.45%; the floorplan-stage estimate read 1.31% and 1.25% (top-closure.rst)"

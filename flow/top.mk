@@ -147,18 +147,27 @@ signoff-top: check-bump-sources
 LANE_FINAL_NETLIST ?= $(LANE_FINAL_VIEWS)/txd_lane.v
 LANE_SLOW_SPEF ?= $(LANE_FINAL_VIEWS)/txd_lane_ss.spef
 LANE_FAST_SPEF ?= $(LANE_FINAL_VIEWS)/txd_lane_ff.spef
+LANE_SLOW_VIEW ?= $(LANE_FINAL_VIEWS)/txd_lane_ss.lib
+LANE_FAST_VIEW ?= $(LANE_FINAL_VIEWS)/txd_lane_ff.lib
 TOP_SPEF ?= $(TOP_BUILD)/final.spef
 FLAT_INPUTS = FLAT_BUILD=$(FLAT_BUILD) TOP_NETLIST=$(TOP_BUILD)/final.v LANE_NETLIST=$(LANE_FINAL_NETLIST) \
   TOP_SPEF=$(TOP_SPEF) LANE_SLOW_SPEF=$(LANE_SLOW_SPEF) LANE_FAST_SPEF=$(LANE_FAST_SPEF) \
+  LANE_SLOW_VIEW=$(LANE_SLOW_VIEW) LANE_FAST_VIEW=$(LANE_FAST_VIEW) \
   SLOW_LIB_FILES="$(LIB_FILES) $(MACRO_LIB_FILES) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/txd_pll_ss.lib" \
   FAST_LIB_FILES="$(call cell_libs,FF) $(MACRO_LIB_FILES) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/txd_pll_ff.lib"
 
-# Both modes run, then the port budgets, and the target fails at the end if any of them failed.
+# Each mode and corner is timed in a session of its own, as sign-off times them, since with both corners
+# loaded the forwarded clock's latency mixes them. Each session times the top alone against the lane's
+# views first, then both levels flat, and writes the boundary paths of the two to
+# $(FLAT_BUILD)/boundary_MODE_CORNER.txt. The port budgets follow, and the target fails at the end if any
+# of them failed.
 flat-timing:
 	mkdir -p $(FLAT_BUILD)
 	failed=0; \
-	( $(call run_flat,scripts/flat_timing.tcl,flat_timing_func,FLAT_MODE=func FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS="slow fast") ) || failed=1; \
-	( $(call run_flat,scripts/flat_timing.tcl,flat_timing_shift,FLAT_MODE=shift FLAT_SDC=$(TOP_SHIFT_SDC) FLAT_CORNERS="slow fast") ) || failed=1; \
+	for corner in slow fast; do \
+	  ( $(call run_flat,scripts/flat_timing.tcl,flat_timing_func_$$corner,FLAT_MODE=func FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=$$corner) ) || failed=1; \
+	  ( $(call run_flat,scripts/flat_timing.tcl,flat_timing_shift_$$corner,FLAT_MODE=shift FLAT_SDC=$(TOP_SHIFT_SDC) FLAT_CORNERS=$$corner) ) || failed=1; \
+	done; \
 	$(MAKE) --no-print-directory port-budgets || failed=1; \
 	test $$failed -eq 0
 

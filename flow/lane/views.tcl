@@ -12,6 +12,27 @@ set corner $::env(VIEW_CORNER)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/txd_lane_$corner.spef
 
+# Time the lane on the file just written, which is the one that flat timing reads. The extraction alone
+# hands the timer no wires, and the model's clock tree and clock-to-output then came out 50 to 300 ps
+# short of flat timing.
+read_spef $views/txd_lane_$corner.spef
+
+# Stop unless every driver with a load has its wires.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+puts $annotation
+foreach line [split $annotation "\n"] {
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "views: port $name drives its net without parasitics"
+    }
+    set net [get_property $pin net]
+    if {$net ne "" && [llength [get_pins -of_objects $net]] > 1} {
+      error "views: $name drives [get_full_name $net] without parasitics"
+    }
+  }
+}
+
 # Write this corner's timing model. One corner is loaded, so that its clock-to-output is its own.
 write_timing_model -library_name txd_lane_$corner -cell_name txd_lane $views/txd_lane_$corner.lib
 report_clock_latency -clock clk

@@ -13,8 +13,10 @@ SCAN_FLAT_TOP_NETLIST ?= $(BUILD)/top/final.v
 SCAN_FLAT_LANE_NETLIST ?= $(LANE_BUILD)/views/txd_lane.v
 LANE_SYNTH_NETLIST ?= $(LANE_BUILD)/synth/txd_lane.v
 TOP_SYNTH_NETLIST ?= $(BUILD)/top/synth/txd_top.v
-VT_DEF ?= $(LANE_BUILD)/final.def
-VT_LEF_FILES ?= $(LEF_FILES)
+VT_LANE_DEF ?= $(LANE_BUILD)/final.def
+VT_TOP_DEF ?= $(TOP_BUILD)/final.def
+VT_LANE_LEF_FILES ?= $(LEF_FILES)
+VT_TOP_LEF_FILES ?= $(TOP_LEF_FILES)
 VT_LIMIT_PCT ?= 28
 LATENCY_SET ?= boundary
 LATENCY_ARGS ?=
@@ -432,7 +434,8 @@ latency:
 
 vt-lane:
 	mkdir -p $(CHECKS_BUILD)/vt
-	VT_DEF=$(VT_DEF) VT_LEF_FILES="$(VT_LEF_FILES)" VT_LIMIT_PCT=$(VT_LIMIT_PCT) \
+	VT_LANE_DEF=$(VT_LANE_DEF) VT_TOP_DEF=$(VT_TOP_DEF) VT_LANE_LEF_FILES="$(VT_LANE_LEF_FILES)" \
+	  VT_TOP_LEF_FILES="$(VT_TOP_LEF_FILES)" VT_LIMIT_PCT=$(VT_LIMIT_PCT) \
 	  timeout $(CHECK_TIMEOUT) openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/vt_share.tcl \
 	  2>&1 | tee $(CHECKS_BUILD)/vt/lane.log
 	grep -q '^vt share: pass' $(CHECKS_BUILD)/vt/lane.log

@@ -7,10 +7,12 @@ estimate_parasitics -placement
 
 # Build one tree from clk for the registers, the clock gates, the SRAMs and the register files. The skew
 # bound keeps the builder from trading skew for slack, because the chip's skew limit spans both levels.
-# SLVT buffers bring the insertion delay down to about 180 ps, from about 260 ps with RVT ones.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Build the tree from LVT buffers, which keeps it out of the SLVT share. Its insertion delay is about
+# 207 ps, against about 180 ps with SLVT buffers and about 260 ps with RVT ones. With SLVT buffers the
+# static drop on VSS reached 0.53% at a leaf buffer between the register files, over the lane's 0.5%.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -max_skew 40 -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
-  -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL
+  -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency -clock clk

@@ -37,7 +37,10 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # Place the output buffer SRAMs along the south edge as two pairs. Each pair is MY then R0, so that both
-# pin edges face the channel between them.
+# pin edges face the channel between them. The west channel takes SRAMs 0 and 2, which share the low write
+# word and feed the low output word, and the east one SRAMs 1 and 3, which do the same for the high words.
+# With SRAMs 0 and 1 in the west channel, both data words crossed the lane over the third SRAM, where
+# global routing read 144% of capacity (run r17).
 set channel 18.0
 set sram_width 33.25
 set pair_width [expr {2 * $sram_width + $channel}]
@@ -46,6 +49,7 @@ if {$spare < 0} {
   error "floorplan: the SRAM row needs [expr {-$spare}] um more core width"
 }
 set pair_x [list [expr {$core_x0 + $spare / 4.0}] [expr {$core_x1 - $spare / 4.0 - $pair_width}]]
+set srams [lmap index {0 2 1 3} {lindex $srams $index}]
 foreach sram $srams x [list \
     [lindex $pair_x 0] [expr {[lindex $pair_x 0] + $sram_width + $channel}] \
     [lindex $pair_x 1] [expr {[lindex $pair_x 1] + $sram_width + $channel}]] \
@@ -91,8 +95,49 @@ proc port_names {patterns} {
 }
 set link_x0 [expr {$lane_width / 2.0 + 4.0}]
 set link_x1 [expr {$regfile_x0 - $halo}]
-set_io_pin_constraint -pin_names [port_names {link_*}] -region top:$link_x0-$link_x1
 set_io_pin_constraint -pin_names [port_names {rst_n scan_*}] -region top:[expr {$core_x0 + 20.0}]-[expr {$lane_width / 2.0 - 4.0}]
+
+# Set the link pins 0.192 um apart, four M5 tracks and three M7 ones, so that the top can drop a V6 and V5
+# stack onto each pin from a track of its own. At two tracks the top's router left cut and end-of-line
+# markers at every lane (run r17).
+set link_pitch 0.192
+set m5_pitch 0.048
+set m5_offset 0.012
+
+# Keep the pins out from under the top's M5 straps, which cross the band every 5.4 um. At the four lane
+# positions, two of them mirrored, they fall between 0.55 and 2.35 um of each 5.4 um step of the lane's x,
+# and the margin keeps each pin's wire at wide-metal spacing from them.
+set strap_step 5.4
+set strap_x0 0.40
+set strap_x1 2.50
+set slots {}
+set x [expr {$m5_offset + floor(($link_x1 - $m5_offset) / $m5_pitch) * $m5_pitch}]
+while {$x >= $link_x0} {
+  set phase [expr {fmod($x, $strap_step)}]
+  if {$phase >= $strap_x0 && $phase <= $strap_x1} {
+    set x [expr {$x - $m5_pitch}]
+    continue
+  }
+  lappend slots $x
+  set x [expr {$x - $link_pitch}]
+}
+
+# Place the link pins from the east end in bus order: the return handshake, the command, then the
+# quarter's valid and its data from bit 0. All four lanes face the centre slot, so the top's link buses
+# meet their pins in the same order at every lane.
+set link_pins [concat [port_names {link_free link_cmd_valid}] [lsort -dictionary [port_names {link_cmd_raw*}]] \
+  [port_names {link_cmd_two link_qtr_valid}] [lsort -dictionary [port_names {link_qtr_data*}]]]
+if {[llength $link_pins] != [llength [port_names {link_*}]]} {
+  error "floorplan: the link order names [llength $link_pins] of [llength [port_names {link_*}]] link ports"
+}
+if {[llength $slots] < [llength $link_pins]} {
+  error "floorplan: [llength $slots] link pin slots for [llength $link_pins] pins"
+}
+foreach pin $link_pins x [lrange $slots 0 [llength $link_pins]-1] {
+  place_pin -pin_name $pin -layer M5 -location [list $x $lane_height] -pin_size {0.024 0.084} -force_to_die_boundary
+}
+puts [format "floorplan: %d link pins from %.3f to %.3f um, %d slots" [llength $link_pins] \
+  [lindex $slots [llength $link_pins]-1] [lindex $slots 0] [llength $slots]]
 
 # Put the texel port in the two SRAM channels on the south edge, half the bits in each.
 set channel_a [expr {[lindex $pair_x 0] + $sram_width}]

@@ -6,6 +6,12 @@ source [file dirname [info script]]/../common/buffer_tree.tcl
 source [file dirname [info script]]/scan.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
+# Let placement and its repair use SLVT cells, and have them give back for leakage the slack beyond the
+# target. Without SLVT cells here the lane reached 55.5% utilization and still missed setup by 1 ps at
+# placement. The later stages keep the bar, and their repairs move cells with slack to other thresholds.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_opt_config -spend_slack 1 -area_per_power 1
+
 # Place once without the chains, so that they can be stitched by location.
 global_placement -density 0.62 -skip_io
 stitch_scan_chains $scan_chains

@@ -20,7 +20,12 @@ repair_timing -hold -hold_margin 8
 
 # Repair the slews that hold buffers left on long nets. The margin covers extraction, which read a slew
 # 27% over the estimate on one such net (run lane-route).
+# Free scan_en for this repair, because the case analysis that holds it hides its tree. After the SRAM
+# pairs were split between the channels, a leaf of the tree reached a clock gate 110 um away at 0.358 ns.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 35
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -39,6 +39,10 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Keep repair and the clock tree off SLVT cells. Repair that could pick them freely took the lane from
+# 12% SLVT after synthesis to 36%, against the specification's 28%. Placement lifts this bar for itself.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
 # the router's own settings
 if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
   source $::env(LAYOUT_HOOK)

@@ -74,24 +74,26 @@ add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
-# Clear the M5 straps and their via stacks from the band over each lane's link pins. The pins stand about
-# 0.12 um apart along the lane's north edge, and the stacks beside them left the router no way in.
+# Keep M2 to M4 out of a thin strip along each lane's link pins, so that each wire leaves its pin on M5 and
+# turns at a height of its own. Turning right at the edge put the pins' M4 pads end to end. Blocking M6 too
+# raised the router's violations from 171 to 268, so M6 stays open.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die_top [[$block getDieArea] yMax]
 set clear_margin [expr {round(1.0 * $dbu)}]
-set removed 0
+set strap_gap [expr {round(0.1 * $dbu)}]
+set crowded 0
 foreach lane [macros_of txd_lane] {
   set lane_top [[$lane getBBox] yMax]
-  set pin_xs {}
+  set pin_boxes {}
   foreach iterm [$lane getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND} && [[$iterm getBBox] yMax] == $lane_top} {
-      lappend pin_xs [[$iterm getBBox] xMin]
+      lappend pin_boxes [list [[$iterm getBBox] xMin] [[$iterm getBBox] xMax] [[$iterm getMTerm] getName]]
     }
   }
-  set pin_xs [lsort -integer $pin_xs]
+  set pin_boxes [lsort -integer -index 0 $pin_boxes]
   set spans {}
-  foreach x $pin_xs {
+  foreach box $pin_boxes {
+    set x [lindex $box 0]
     if {[llength $spans] && $x - [lindex $spans end 1] < 3 * $dbu} {
       lset spans end 1 $x
     } else {
@@ -106,36 +108,42 @@ foreach lane [macros_of txd_lane] {
     set x0 [expr {$x0 - $clear_margin}]
     set x1 [expr {$x1 + $clear_margin}]
 
-    # Keep M2 to M4 out of a thin strip along the pins, so that each wire leaves its pin on M5 and turns
-    # at a height of its own. Turning right at the edge put the pins' M4 pads end to end. Blocking M6 too
-    # raised the router's violations from 171 to 268, so M6 stays open.
-    foreach layer_name {M2 M3 M4} {
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
-        $x0 $lane_top $x1 [expr {$lane_top + round(0.35 * $dbu)}]
+    # End the strip at the first row above the lane, because the pins of cells in that row must stay
+    # reachable on M2 and M3.
+    set strip_top [expr {$lane_top + round(0.35 * $dbu)}]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMin] >= $lane_top && [$box yMin] < $strip_top} {
+        set strip_top [$box yMin]
+      }
     }
-    foreach net_name {VDD VSS} {
-      foreach swire [[$block findNet $net_name] getSWires] {
-        foreach wire [$swire getWires] {
-          if {[$wire xMax] <= $x0 || [$wire xMin] >= $x1 || [$wire yMin] < $lane_top || [$wire yMax] > $die_top} {
-            continue
-          }
-          if {[$wire isVia]} {
-            set via [$wire getTechVia]
-            set top_layer [expr {$via eq "NULL" ? [[$wire getBlockVia] getTopLayer] : [$via getTopLayer]}]
-            set drop [expr {[$top_layer getName] in {M3 M4 M5}}]
-          } else {
-            set drop [expr {[[$wire getTechLayer] getName] eq "M5"}]
-          }
-          if {$drop} {
-            odb::dbSBox_destroy $wire
-            incr removed
+    foreach layer_name {M2 M3 M4} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $x0 $lane_top $x1 $strip_top
+    }
+  }
+
+  # Stop on an M5 strap of the band within 0.1 um of a link pin. The lane sets its link pins between the
+  # straps at every lane position, and a strap there would leave the pin's wire no way up.
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5" || [$wire yMin] < $lane_top} {
+          continue
+        }
+        foreach box $pin_boxes {
+          lassign $box pin_x0 pin_x1 pin_name
+          if {[string match link_* $pin_name] && [$wire xMin] < $pin_x1 + $strap_gap && [$wire xMax] > $pin_x0 - $strap_gap} {
+            puts "pdn: $net_name M5 strap at [expr {[$wire xMin] / double($dbu)}] um is within 0.1 um of [$lane getName]/$pin_name"
+            incr crowded
           }
         }
       }
     }
   }
 }
-puts "pdn: $removed strap and via shapes cleared over the lanes' link pins"
+if {$crowded} {
+  error "pdn: $crowded M5 straps stand within 0.1 um of the lanes' link pins"
+}
 
 # Model the bumps as M9 pins on the straps, 16 um long. Four rows stand 18.5 um apart, within the reach of
 # the M9 straps, and VDD and VSS alternate every 25 um along each row, shifted by one bump from row to row,

@@ -87,14 +87,15 @@ place-top: scan-top
 	  $(call run_layout_top,flow/top/place.tcl,TOP_DB=$(TOP_BUILD)/scan.odb,place))
 
 cts-top: place-top
-	$(call top_stage,cts,$(TOP_BUILD)/place.odb $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/cts.tcl flow/top/scan_chains.tcl $(TOP_FAST_LIB_FILES),\
+	$(call top_stage,cts,$(TOP_BUILD)/place.odb $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/scan_chains.tcl $(TOP_FAST_LIB_FILES),\
 	  $(TOP_BUILD)/cts.odb,$(LAYOUT_SETTINGS),\
 	  $(call run_layout_top,flow/top/cts.tcl,TOP_DB=$(TOP_BUILD)/place.odb FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)",cts))
 
 route-top: cts-top
-	$(call top_stage,route,$(TOP_BUILD)/cts.odb $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/route.tcl,\
+	$(call top_stage,route,$(TOP_BUILD)/cts.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_FLOW_COMMON) flow/top/route.tcl,\
 	  $(TOP_BUILD)/route.odb,$(LAYOUT_SETTINGS),\
-	  $(call run_layout_top,flow/top/route.tcl,TOP_DB=$(TOP_BUILD)/cts.odb FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" CLOCK_TREE_BUILT=1,route))
+	  $(call run_layout_top,flow/top/route.tcl,TOP_DB=$(TOP_BUILD)/cts.odb TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	    FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" CLOCK_TREE_BUILT=1,route))
 
 # scan_en slews and shift-mode hold, repaired on the routed database and routed again incrementally
 eco-top: route-top

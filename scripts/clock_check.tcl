@@ -36,6 +36,7 @@ proc clock_check {} {
   foreach corner $corners {
     set earliest ""
     set latest ""
+    set total 0.0
     foreach pin $sinks {
       set rise [get_property $pin arrival_max_rise]
       set rise_early [get_property $pin arrival_min_rise]
@@ -44,6 +45,7 @@ proc clock_check {} {
           error "no arrival at [get_full_name $pin]"
         }
       }
+      set total [expr {$total + ($rise + $rise_early) / 2}]
       if {$latest eq "" || $rise > $latest} {
         set latest $rise
         set latest_pin [get_full_name $pin]
@@ -58,6 +60,18 @@ proc clock_check {} {
       $earliest_pin $latest_pin]
     verdict [expr {$latest <= $::insertion_limit}] [format "%s insertion %.1f ps, at most %.0f" $corner $latest $::insertion_limit]
     verdict [expr {$skew <= $::skew_limit}] [format "%s skew %.1f ps, at most %.0f" $corner $skew $::skew_limit]
+
+    # Compare the forwarded clock at its port with the mean register arrival. No limit applies, so the
+    # figure is reported alone, but a port that the PLL pin does not reach fails the check. Such a port
+    # reads an arrival of zero, because the port is the source of its own generated clock.
+    set mean [expr {$total / [llength $sinks]}]
+    set port [get_ports core_clk_out]
+    set forwarded [get_property $port arrival_max_rise]
+    if {![string is double -strict $forwarded] || $forwarded <= 0.0 || $forwarded > 1e6} {
+      error "no arrival at core_clk_out"
+    }
+    puts [format "clock %s: core_clk_out at %.1f ps, mean register arrival %.1f ps, %+.1f ps from it" $corner \
+      $forwarded $mean [expr {$forwarded - $mean}]]
   }
 }
 

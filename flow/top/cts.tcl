@@ -4,47 +4,329 @@ source [file dirname [info script]]/setup.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
-# Build one tree from the PLL pin for the top's registers, clock gates and SRAMs and the four lanes' clk
-# pins. The lane views carry each lane's own insertion delay, so the builder delays the top's registers to
-# the lanes' register arrival, and every register of both levels is clocked at one target. The skew bound
-# keeps it from trading skew for slack, because the chip's skew limit spans both levels. Clusters of up
-# to 64 sinks and the strong buffers keep the tree to fewer levels, which took about 30 ps off the
-# insertion delay against clusters of 24.
-clock_tree_synthesis -max_skew 40 -sink_clustering_size 64 -sink_clustering_max_diameter 100 \
-  -buf_list {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -apply_ndr none
+source [file dirname [info script]]/clock_trunk.tcl
+
+# Measure arrivals without derates, as the flat clock check does, and restore the constraints after.
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+set arrivals [lane_pin_arrivals $lane_pins]
+set lane_pin [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] / 2 + [tcl::mathfunc::min {*}[dict values $arrivals]] / 2}]
+
+# The top's registers aim at the middle of the lanes' own register arrivals, which the lane's slow view
+# gives as its shortest and longest clock tree path.
+set lane_view [lsearch -inline [split $::env(TOP_MACRO_LIB_FILES)] *txd_lane_ss.lib]
+set lane_slew [get_property [get_pins [[lindex $lane_pins 0] getName]] slew_max_rise]
+set lane_insertion [expr {([clock_tree_path $lane_view min $lane_slew] + [clock_tree_path $lane_view max $lane_slew]) / 2}]
+set target [expr {$lane_pin + $lane_insertion}]
+puts [format "cts: lane pins at %.1f ps, lane insertion %.1f ps, register target %.1f ps" $lane_pin $lane_insertion $target]
+
+# Split the top's registers and clock gates into taps by location: west of lane 1, over lane 1, the
+# centre slot and east of it. Each tap is fed from the trunk's buffer nearest its sinks, so that its
+# tree stays short, and its delay comes from a chain of buffers of its own.
+set lane_boxes [lsort -real -index 0 [lmap lane $lanes {
+  set box [$lane getBBox]
+  list [microns [$box xMin]] [microns [$box xMax]]
+}]]
+set bounds [list [lindex $lane_boxes 1 0] [lindex $lane_boxes 1 1] [lindex $lane_boxes 2 0]]
+set tap_names {west lane1 centre east}
+set tap_sinks [dict create]
+foreach iterm $top_sinks {
+  set x [lindex [inst_centre [$iterm getInst]] 0]
+  set region 0
+  foreach bound $bounds {
+    if {$x >= $bound} {
+      incr region
+    }
+  }
+  dict lappend tap_sinks [lindex $tap_names $region] $iterm
+}
+set taps {}
+set tap_sources {}
+dict for {name sinks} $tap_sinks {
+  set x 0.0
+  foreach iterm $sinks {
+    set x [expr {$x + [lindex [inst_centre [$iterm getInst]] 0]}]
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set source $hub_net
+  set distance ""
+  foreach net [lrange $trunk_nets 1 end] {
+    set gap [expr {abs([lindex [inst_centre [net_driver_inst $net]] 0] - $x)}]
+    if {$distance eq "" || $gap < $distance} {
+      set source $net
+      set distance $gap
+    }
+  }
+  lassign [inst_centre [net_driver_inst $source]] source_x source_y
+  set net [clock_buffer clk_tap_$name $delay_cell $source_x $source_y $source]
+  foreach iterm $sinks {
+    $iterm connect $net
+  }
+  dict set taps $name $net
+  dict set tap_sources $name $source
+  puts "cts: tap $name with [llength $sinks] sinks from [$source getName]"
+}
+detailed_placement
+
+# Build the local trees of the taps and the gated trees behind them, and the APB and reference trees.
+# Listing the nets keeps the builder off the trunk, and a gated net gets a tree only if listed.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set tree_nets [lmap net [dict values $taps] {$net getName}]
+foreach gate $gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+foreach port {pclk ref_clk} {
+  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+# Build with SLVT buffers, as the lanes' trees are, so that the two levels move alike between corners.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+unset_dont_use [get_lib_cells $clock_buffers]
+clock_tree_synthesis -clk_nets $tree_nets -max_skew 20 -sink_clustering_size 64 -sink_clustering_max_diameter 100 \
+  -buf_list $clock_buffers -apply_ndr none
+set_dont_use [get_lib_cells $clock_buffers]
+set_propagated_clock [all_clocks]
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+estimate_parasitics -placement
+
+# Hang each SRAM on the nearest leaf of the centre tap that clocks registers alone.
+set leaves {}
+foreach iterm [tree_sinks [dict get $taps centre] 0] {
+  set net [$iterm getNet]
+  set driver [net_driver_inst $net]
+  if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    dict set leaves [$net getName] $net
+  }
+}
+foreach iterm $sram_pins {
+  lassign [pin_centre $iterm] x y
+  set nearest ""
+  dict for {name net} $leaves {
+    lassign [inst_centre [net_driver_inst $net]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $net
+      set best $distance
+    }
+  }
+  $iterm connect $nearest
+  puts [format "cts: %s hung on %s, %.1f um away" [$iterm getName] [$nearest getName] $best]
+}
+
+# Group the sinks by the pin where their delay is set: a tap's driver for the registers of its tree,
+# and the buffer of core_clk_out for that port, fed from the trunk's end.
+[$forward_buffer findITerm A] connect $hub_net
+set groups {}
+dict for {name net} $taps {
+  dict set groups tap_$name [list [[net_driver_inst $net] findITerm A] [tree_sinks $net 0] [dict get $tap_sources $name]]
+}
+dict set groups core_clk_out [list [$forward_buffer findITerm A] core_clk_out $hub_net]
+
+proc group_arrival {sinks {side max}} {
+  if {$sinks eq "core_clk_out"} {
+    return [get_property [get_ports core_clk_out] arrival_${side}_rise]
+  }
+  set total 0.0
+  foreach iterm $sinks {
+    set total [expr {$total + [get_property [get_pins [$iterm getName]] arrival_${side}_rise]}]
+  }
+  expr {$total / [llength $sinks]}
+}
+
+# The builder does not balance the trees behind the clock gates against the rest of a tap. A gate whose
+# registers land more than 15 ps off the tap's ungated registers is taken off the tap and fed from the
+# tap's trunk buffer through a chain of its own. Gates of 8 registers or fewer share one driver a tap,
+# because their trees are alike.
+estimate_parasitics -placement
+set gates_off 0
+dict for {name net} $taps {
+  set ungated [group_arrival [lindex [dict get $groups tap_$name] 1]]
+  set small_pins {}
+  set small_sinks {}
+  foreach iterm [tree_sinks $net 0 1] {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+    if {abs([group_arrival $sinks] - $ungated) <= 15.0} {
+      continue
+    }
+    $iterm disconnect
+    incr gates_off
+    if {[llength $sinks] <= 8} {
+      lappend small_pins $iterm
+      lappend small_sinks {*}$sinks
+    } else {
+      dict set groups [$gate getName] [list $iterm $sinks [dict get $tap_sources $name]]
+    }
+  }
+  if {[llength $small_pins]} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $small_pins {
+      lassign [inst_centre [$iterm getInst]] gate_x gate_y
+      set x [expr {$x + $gate_x / [llength $small_pins]}]
+      set y [expr {$y + $gate_y / [llength $small_pins]}]
+    }
+    set source [dict get $tap_sources $name]
+    set gate_net [clock_buffer clk_gates_$name BUFx8_ASAP7_75t_SL $x $y $source]
+    foreach iterm $small_pins {
+      $iterm connect $gate_net
+    }
+    dict set groups gates_$name [list [[net_driver_inst $gate_net] findITerm A] $small_sinks $source]
+    puts "cts: [llength $small_pins] small clock gates of tap $name on one driver"
+  }
+}
+puts "cts: $gates_off clock gates fed apart from their taps"
+detailed_placement
+
+# Return the end of a group's chain of delay buffers from its source net. Each group has its own, so
+# that moving one group leaves the others' delays alone.
+set chains {}
+set chain_count 0
+proc chain_net {name source count near} {
+  global chains delay_cell chain_count
+  set key "$name $count"
+  if {$count == 0} {
+    return $source
+  }
+  if {![dict exists $chains $key]} {
+    lassign $near x y
+    set net $source
+    for {set index 0} {$index < $count} {incr index} {
+      set net [clock_buffer clk_delay_${chain_count}_$index $delay_cell $x $y $net]
+    }
+    incr chain_count
+    dict set chains $key $net
+  }
+  dict get $chains $key
+}
+
+# Remove the delay buffers that no group uses any more.
+proc remove_unused_chains {} {
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match clk_delay_* [$inst getName]] && [llength [[[$inst findITerm Y] getNet] getITerms]] == 1} {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set again 1
+      }
+    }
+  }
+}
+
+# Set each group's chain to the count that brings its mean arrival nearest the target, and correct the
+# count by measurement, because a group's pin loads the chain that it joins. A group moves only when it
+# is more than 0.6 of a step off, so that groups on shared chains settle.
+proc align_groups {} {
+  global groups chain_lengths target step_delay chains lane_pins lane_insertion
+  for {set round 1} {$round <= 8} {incr round} {
+    set changed 0
+    dict for {name group} $groups {
+      lassign $group entry sinks source
+      if {![dict exists $chain_lengths $name]} {
+        dict set chain_lengths $name 0
+      }
+      set count [dict get $chain_lengths $name]
+      if {[$entry getNet] eq "NULL"} {
+        $entry connect $source
+        dict set chain_lengths $name 0
+        incr changed
+        continue
+      }
+      set error [expr {[group_arrival $sinks] - $target}]
+      set new [expr {max(0, $count - round($error / $step_delay))}]
+      if {$new != $count && abs($error) > 0.6 * $step_delay} {
+        $entry disconnect
+        $entry connect [chain_net $name $source $new [inst_centre [$entry getInst]]]
+        dict set chain_lengths $name $new
+        incr changed
+      }
+    }
+    set chains {}
+    remove_unused_chains
+    detailed_placement
+    set arrivals [lane_pin_arrivals $lane_pins]
+    set target [expr {([tcl::mathfunc::max {*}[dict values $arrivals]] + [tcl::mathfunc::min {*}[dict values $arrivals]]) / 2 + $lane_insertion}]
+    puts [format "cts: round %d changed %d delay chains, register target %.1f ps" $round $changed $target]
+    if {!$changed} {
+      break
+    }
+  }
+}
+set chain_lengths {}
+set step_delay 15.0
+align_groups
+
+# Where a group is late even without delays, delay the four branches together and align again.
+set late 0.0
+dict for {name group} $groups {
+  lassign $group entry sinks source
+  if {[dict get $chain_lengths $name] == 0} {
+    set late [expr {max($late, [group_arrival $sinks] - $target)}]
+  }
+}
+if {$late > $step_delay / 2} {
+  set count [expr {int(ceil($late / $step_delay))}]
+  set net $hub_net
+  for {set index 0} {$index < $count} {incr index} {
+    set net [clock_buffer clk_delay_branches_$index $delay_cell $centre_x $band_y $net]
+  }
+  foreach head $branch_heads {
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $net
+  }
+  detailed_placement
+  set before $lane_pin
+  set arrivals [lane_pin_arrivals $lane_pins]
+  set lane_pin [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] / 2 + [tcl::mathfunc::min {*}[dict values $arrivals]] / 2}]
+  set target [expr {$target + $lane_pin - $before}]
+  puts [format "cts: %d delays before the branches, lane pins at %.1f ps, register target %.1f ps" $count $lane_pin $target]
+  align_groups
+}
+
+set used 0
+foreach inst [$block getInsts] {
+  if {[string match clk_delay_* [$inst getName]]} {
+    incr used
+  }
+}
+puts "cts: $used delay buffers"
+
+# Report each group's arrival at both corners, against the lanes' registers.
+set lane_view_fast [lsearch -inline [split $::env(FAST_LIB_FILES)] *txd_lane_ff.lib]
+set lane_slew_fast [get_property [get_pins [[lindex $lane_pins 0] getName]] slew_min_rise]
+set lane_pin_fast [tcl::mathfunc::max {*}[lmap iterm $lane_pins {get_property [get_pins [$iterm getName]] arrival_min_rise}]]
+set target_fast [expr {$lane_pin_fast + ([clock_tree_path $lane_view_fast min $lane_slew_fast] + \
+  [clock_tree_path $lane_view_fast max $lane_slew_fast]) / 2}]
+puts [format "cts: register target %.1f ps at the slow corner, %.1f ps at the fast corner" $target $target_fast]
+dict for {name group} $groups {
+  lassign $group entry sinks
+  set slow [group_arrival $sinks max]
+  set fast [group_arrival $sinks min]
+  set chain [expr {[dict exists $chain_lengths $name] ? [dict get $chain_lengths $name] : "-"}]
+  puts [format "cts: %-40s %2s delays, slow %6.1f ps (%+5.1f), fast %6.1f ps (%+5.1f)" $name $chain \
+    $slow [expr {$slow - $target}] $fast [expr {$fast - $target_fast}]]
+}
 
 # Stitch the chains again in the order of the tree's leaves, before hold repair.
 source [file dirname [info script]]/scan_chains.tcl
 restitch_by_leaf core_clk {16 17 18 19}
 restitch_by_leaf pclk {20}
 restitch_by_leaf ref_clk {21}
-
-# Give the first four levels from the PLL pin double width and spacing, so that their long runs along the
-# band keep their slew and couple less.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
-set frontier [list [[[[ord::get_db_block] findInst u_pll] findITerm CLK_OUT] getNet]]
-set trunk_nets {}
-for {set level 0} {$level < 4 && [llength $frontier]} {incr level} {
-  set next {}
-  foreach net $frontier {
-    lappend trunk_nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  set frontier $next
-}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-puts "cts: [llength $trunk_nets] trunk nets with double width and spacing"
 
 report_clock_skew -setup
 report_clock_latency -clock core_clk

@@ -113,9 +113,11 @@ global_route -start_incremental
 
 # Repair the slews of scan_en's tree with its case analysis lifted. The constant that both modes put on
 # scan_en makes the timer skip the whole tree, so repair_design never sees it, while sign-off's
-# electrical check still reads its slews.
+# electrical check still reads its slews. The margin of 20% covers the wires of the buffers that this
+# repair adds, which are routed only after it: one that drove 75 um along the band read 333 ps against
+# the 320 ps limit once extracted at a margin of 5%.
 scan_enable_free 1
-repair_design -slew_margin 5
+repair_design -slew_margin 20
 scan_enable_free 0
 
 # Repair hold in the shift mode, and only at the ends under their margin. The functional mode drops

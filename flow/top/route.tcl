@@ -15,6 +15,26 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 10
 repair_timing -hold -hold_margin 12 -max_buffer_percent 60
+
+# Repair shift-mode hold on the same estimates, keeping in hand what the ECO stage keeps (8 ps from the
+# inputs, 28 ps from scan_in), so that the ECO only mends what detailed routing changes. The top's groups
+# of registers part at the trunk, so a chain that crosses from one group to another has little common
+# clock path. The first set_mode drops the constraints read so far, so both modes read theirs again.
+set_mode func
+set_mode shift
+define_scene shift_slow -mode shift -liberty [concat $::env(LIB_FILES) $::env(TOP_MACRO_LIB_FILES)]
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+foreach {mode sdc} [list func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC)] {
+  set_mode $mode
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+set_mode shift
+estimate_parasitics -global_routing
+set_path_margin -hold -from [all_inputs -no_clocks] 8
+set_path_margin -hold -from [get_ports scan_in*] 28
+repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent 60
+set_mode func
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/route_congestion_repair.rpt

@@ -4,7 +4,7 @@
 # clock gates and buffers.
 proc clock_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL" || $net eq ""} {
       return none
     }

@@ -34,8 +34,10 @@ proc clock_check {} {
   }
 
   foreach corner $corners {
-    set earliest ""
-    set latest ""
+    # Skew is the spread of one kind of arrival, late or early, at one corner. The late arrival at one
+    # register against the early arrival at another is also given, but not judged: it adds the timer's
+    # min and max slews and coupling, which setup and hold timing already cover.
+    set spread {late {} early {}}
     set total 0.0
     foreach pin $sinks {
       set rise [get_property $pin arrival_max_rise]
@@ -46,21 +48,35 @@ proc clock_check {} {
         }
       }
       set total [expr {$total + ($rise + $rise_early) / 2}]
-      if {$latest eq "" || $rise > $latest} {
-        set latest $rise
-        set latest_pin [get_full_name $pin]
-      }
-      if {$earliest eq "" || $rise_early < $earliest} {
-        set earliest $rise_early
-        set earliest_pin [get_full_name $pin]
+      foreach kind {late early} value [list $rise $rise_early] {
+        set range [dict get $spread $kind]
+        if {![llength $range]} {
+          set range [list $value [get_full_name $pin] $value [get_full_name $pin]]
+        }
+        if {$value < [lindex $range 0]} {
+          lset range 0 $value
+          lset range 1 [get_full_name $pin]
+        }
+        if {$value > [lindex $range 2]} {
+          lset range 2 $value
+          lset range 3 [get_full_name $pin]
+        }
+        dict set spread $kind $range
       }
     }
-    set skew [expr {$latest - $earliest}]
-    puts [format "clock %s: insertion %.1f to %.1f ps, earliest at %s, latest at %s" $corner $earliest $latest \
-      $earliest_pin $latest_pin]
+    lassign [dict get $spread late] late_min late_min_pin latest latest_pin
+    lassign [dict get $spread early] earliest earliest_pin early_max early_max_pin
+    set skew_late [expr {$latest - $late_min}]
+    set skew_early [expr {$early_max - $earliest}]
+    set skew [expr {max($skew_late, $skew_early)}]
+    puts [format "clock %s: late arrivals %.1f to %.1f ps (%s to %s)" $corner $late_min $latest $late_min_pin $latest_pin]
+    puts [format "clock %s: early arrivals %.1f to %.1f ps (%s to %s)" $corner $earliest $early_max $earliest_pin \
+      $early_max_pin]
+    puts [format "clock %s: latest late against earliest early arrival %.1f ps, not judged" $corner \
+      [expr {$latest - $earliest}]]
     verdict [expr {$latest <= $::insertion_limit}] [format "%s insertion %.1f ps, at most %.0f" $corner $latest $::insertion_limit]
-    verdict [expr {$skew <= $::skew_limit}] [format "%s skew %.1f ps, at most %.0f" $corner $skew $::skew_limit]
-
+    verdict [expr {$skew <= $::skew_limit}] [format "%s skew %.1f ps (late %.1f, early %.1f), at most %.0f" $corner $skew \
+      $skew_late $skew_early $::skew_limit]
     # Compare the forwarded clock at its port with the mean register arrival. No limit applies, so the
     # figure is reported alone, but a port that the PLL pin does not reach fails the check. Such a port
     # reads an arrival of zero, because the port is the source of its own generated clock.

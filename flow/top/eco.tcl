@@ -124,7 +124,10 @@ scan_enable_free 0
 # hold from scan_in, so buffers on those paths cost it nothing.
 shift_hold_margins 8 28
 repair_timing -hold -hold_margin 0 -hold_missed_only
+
+# Win back functional setup that the slew and hold buffers took, with a margin for the new wires.
 set_mode func
+repair_timing -setup -skip_pin_swap -setup_margin 8
 global_connect
 
 # Sort the cells into new, resized and untouched.

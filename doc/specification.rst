@@ -474,7 +474,7 @@ The strip runs from west to east: the west slot, lane 0, lane 1, the centre slot
      - contents
    * - lane (four)
      - 175 x 84
-     - The four 64x256 SRAMs in one row along the south edge as two pairs, each pair's pin edges facing a channel of about 20 um (one SRAM MY, one R0). The channels hold the read multiplexers, the write-data fan-out and the texel pins. The logic region lies to the north, with the two register files at the north edge beside the link pins.
+     - The four 64x256 SRAMs in one row along the south edge as two pairs, each pair's pin edges facing a channel of about 20 um (one SRAM MY, one R0). SRAMs 0 and 2, which share the low write word and feed the low half of the buffer, face the west channel, and SRAMs 1 and 3 the east one, so that no write word crosses the lane. The channels hold the read multiplexers, the write-data fan-out and the texel pins. The logic region lies to the north, with the two register files at the north edge beside the link pins. The 134 link pins stand on M5 at 0.192 um (four M5 tracks), in bus order from the east end, in the gaps between the top's M5 straps over the lane.
    * - south strip
      - 3 tall
      - ``tex*`` port buffers, under each lane
@@ -502,7 +502,7 @@ The band carries about 300 signal wires in its busiest section (two links of abo
 Clock plan
 ----------
 
-The PLL output feeds a trunk on M6, with a double-width, double-spacing rule, along the band to the centre. From there four branches of equal length reach the lanes' ``clk`` pins at the middle of their north edges. The trunk is about 410 um and the longest branch about 315 um. At about 35 ps per 100 um for the wide trunk and 42 ps for the branches, a lane pin is reached about 280 ps after the PLL pin, and the lane's own tree adds about 180 ps (estimates). Registers of both levels are therefore clocked about 460 ps after the PLL pin, against the 595 ps insertion limit.
+The PLL output feeds a trunk on M6, with a double-width, double-spacing rule, along the band to the centre. The kit has no legal M4 to M7 width between the minimum and five times it, so the router draws these wires at the minimum width with double spacing, and the tree's estimates price them wider than they are built. From there four branches of equal length reach the lanes' ``clk`` pins at the middle of their north edges. The trunk is about 410 um and the longest branch about 315 um. At about 35 ps per 100 um for the wide trunk and 42 ps for the branches, a lane pin is reached about 280 ps after the PLL pin, and the lane's own tree adds about 180 ps (estimates). The built lane's tree of LVT buffers takes about 207 ps. Registers of both levels are therefore clocked about 460 ps after the PLL pin, against the 595 ps insertion limit.
 
 The top's local trees start at the centre, where the clock arrives about 150 ps after the PLL pin (estimate), and are delayed to the same register arrival of about 460 ps, so that flat skew over every register of both levels stays within 100 ps and the lane budgets count from the same edge. The SRAMs hang on the register trees, not on a separate macro tree. A further branch from the centre drives ``core_clk_out`` on the north edge and is delayed to reach the port at the common register arrival, so that the neighbours clock their port registers in phase with the block's. Skew and insertion are measured flat, across both levels, by the project's own script.
 
@@ -539,7 +539,7 @@ A lane has M1 and M2 rails, M5 and M6 straps and its power pins on M6. The top h
      - 10.8 um
      - crosses the lanes and lands on their M6 pins
    * - M7
-     - 0.8 um
+     - 0.6 um
      - one VDD and VSS pair a lane
      - astride the centre of each lane's supply pins, where the drop analysis feeds the lane's current
    * - M8
@@ -552,8 +552,8 @@ A lane has M1 and M2 rails, M5 and M6 straps and its power pins on M6. The top h
      - takes the bumps' current down to M8
    * - bumps
      - 16 um long on M9
-     - 25 um along a row, rows 18.5 um apart
-     - VDD and VSS alternate, so each rail's bumps are 50 um apart along a row
+     - columns 25 um apart, rows 18.5 um apart
+     - one column on the centre of each lane's supply pins and every 25 um across the lane, the slots and channels filled at 25 um or more; VDD and VSS alternate along each row and each column, so each rail's bumps are 50 um apart along a row
 
 M8 and M9 are as resistive as M7 in this kit (about 0.4 ohm a square), so the mesh is as dense as the deck's 2 um width limit and 1 um spacing allow. The PLL's M8 straps lie on the core's M8 tracks, and its VSS straps are joined to the core's across the 4 um halo, because the grid cuts the core's straps round the PLL. The PLL's ``VDD_PLL`` and ``VSS`` pins are on M7 inside its outline, and ``VDD_PLL`` reaches them over M8 and M9 from two dedicated bumps. Over the PLL, M1 to M7 carry no signal wire and no core strap, and no cell stands within 4 um of it.
 

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block and how to load its views. The exact ports, formats and protocols are in the interface document. Every figure below comes from run r17, the clean-clone build of both levels, and is to be refreshed when the layout is rebuilt.
+TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block and how to load its views. The exact ports, formats and protocols are in the interface document. Figures marked r17 come from the clean-clone build of both levels before the clock trunk and the lane's new floorplan; figures marked r21 come from the current layout.
 
 Outline and ports
 -----------------
@@ -285,12 +285,12 @@ The block makes its own core clock from ``ref_clk`` (38.4 MHz) in its PLL, and f
      - FF
      - source
    * - core clock arrival at ``core_clk_out`` from the PLL pin, early to late
-     - 598.2 to 683.8 ps
-     - 365.8 to 418.5 ps
-     - flat timing with extracted parasitics, one corner a session (``make port-budgets``, run r17)
+     - 510.7 to 585.2 ps
+     - 345.3 to 394.2 ps
+     - flat timing with extracted parasitics, one corner a session (``make port-budgets``, run r21)
    * - mean register arrival in each lane, lane 0 to lane 3
-     - 631.5 to 657.7 ps
-     - 381.7 to 422.5 ps
+     - 545.0 to 554.9 ps
+     - 371.7 to 385.9 ps
      - the same sessions
    * - core clock period
      - 943 ps
@@ -300,7 +300,7 @@ The block makes its own core clock from ``ref_clk`` (38.4 MHz) in its PLL, and f
 Port budgets
 ------------
 
-Your side of each port path may take the specification's budget from the edge of ``core_clk_out`` at its pin: 420 ps on the north edge and 380 ps on the south edge, and 5 ns on APB from ``pclk``. The built top leaves these margins (run r17, flat timing with extracted parasitics, ``make port-budgets``):
+Your side of each port path may take the specification's budget from the edge of ``core_clk_out`` at its pin: 420 ps on the north edge and 380 ps on the south edge, and 5 ns on APB from ``pclk``. The built top leaves these margins (run r21, flat timing with extracted parasitics, ``make port-budgets``):
 
 .. list-table::
    :header-rows: 1
@@ -312,41 +312,41 @@ Your side of each port path may take the specification's budget from the edge of
      - state
    * - north inputs
      - 420 / 0
-     - -27.9 / 95.3
-     - 217.9 / 31.2
-     - max broken by 27.9 ps at ``l2_req_ready``
+     - 28.1 / 75.0
+     - 214.1 / 32.8
+     - met
    * - north outputs
      - 420 / 0
-     - 138.6 / 51.6
-     - 317.7 / 3.3
-     - met
+     - 87.2 / 76.3
+     - 294.2 / -2.0
+     - min broken by 2.0 ps at FF
    * - south inputs
      - 380 / 0
-     - -20.5 / 130.2
-     - 221.8 / 30.9
-     - max broken by 20.5 ps at ``tex_ready[0]``
+     - 3.3 / 98.6
+     - 244.9 / 23.8
+     - met
    * - south outputs
      - 380 / 0
-     - -98.5 / 82.8
-     - 244.4 / 31.0
-     - max broken by 98.5 ps at ``tex_valid[0]``
+     - 83.3 / 69.3
+     - 270.0 / 16.1
+     - met
    * - APB inputs
      - 5000 / 0
-     - 4472.8 / 36.0
-     - 4735.8 / 11.9
+     - 4459.3 / 38.9
+     - 4728.6 / 13.4
      - met
    * - APB outputs
      - 5000 / 0
-     - 4790.4 / 116.8
-     - 4887.3 / 51.2
+     - 4801.7 / 116.1
+     - 4891.2 / 51.1
      - met
 
-Three budgets are broken at SS, so until the layout is rebuilt you must give the north inputs 28 ps, the south inputs 21 ps and the south outputs 99 ps less than the specification's budget. The lanes' own budgets and what the top leaves them are in the specification, section "Lane port budgets".
+One budget is broken, so until the layout is rebuilt your north-edge registers that capture the block's outputs must hold their data 2 ps longer than the specification's minimum of 0 ps at FF. The lanes' own budgets and what the top leaves them are in the specification, section "Lane port budgets".
 
 Power
 -----
 
-The block takes ``VDD`` and ``VSS`` from a bump array on M9 over the whole strip. Each bump is 1.8 x 16 um. There are four rows, whose lower edges are at y = 11, 29.5, 48 and 66.5 um, so the rows are 18.5 um apart. Along a row, ``VDD`` and ``VSS`` alternate 24 to 27 um apart, and each rail's bumps are 48 or 54 um apart. There are 68 ``VDD`` and 66 ``VSS`` bumps (run r17). The block's abstract carries them as its supply pins.
+The block takes ``VDD`` and ``VSS`` from a bump array on M9 over the whole strip. Each bump is 1.8 x 16 um. There are four rows, whose lower edges are at y = 11, 29.5, 48 and 66.5 um, so the rows are 18.5 um apart. One column of bumps stands on the centre of each lane's supply pins, where the lane draws its current, and further columns every 25 um across the lane, with the slots and channels between filled at 25 um or more. ``VDD`` and ``VSS`` alternate along each row and each column, so each rail's bumps are about 50 um apart along a row. There are 63 ``VDD`` and 63 ``VSS`` bumps (run r21), and ``signoff/txd_top.bumps.toml`` lists their supply points. The block's abstract carries them as its supply pins.
 
 The PLL has its own 0.7 V supply, ``VDD_PLL``, fed from two dedicated bumps shared with no other supply:
 
@@ -366,7 +366,7 @@ The PLL has its own 0.7 V supply, ``VDD_PLL``, fed from two dedicated bumps shar
      - 19.2 to 20.8
      - 56.0 to 72.0
 
-They reach the PLL's M7 pins over M8 and M9. With the datasheet's 3 mW as the only load, the static drop from the two bumps to the PLL is 2.62 mV, 0.374% of 0.7 V, against the top's share of 1.5% (``scripts/pll_check.tcl``, run r17). The drop limit of 2% on every rail is shared as 0.5% in each lane and 1.5% at the top.
+They reach the PLL's M7 pins over M8 and M9. With the datasheet's 3 mW as the only load, the static drop from the two bumps to the PLL is 2.67 mV, 0.381% of 0.7 V, against the top's share of 1.5% (``scripts/pll_check.tcl``, run r21). The sign-off's own analysis of the rail, with the PLL's supply points, reads 0.45%. The drop limit of 2% on every rail is shared as 0.5% in each lane and 1.5% at the top.
 
 The block draws about 198 mW at TT and 187 mW at SS in the testbench's sustained workload (run r17, estimate, because the SRAM views are typical only). The run record of the power analysis gives the split.
 
@@ -501,7 +501,7 @@ What was not checked
 
 * No capture cycle and no ATPG pattern was run. Scan is checked by shifting patterns through every chain of the placed lane and by shift-mode timing only.
 * The SRAM views exist at the typical corner only. Their timing at SS and FF is the typical view with a 10% derate, and every power figure that includes them is an estimate.
-* The flow's ``make lvs`` was not used, because it fails as installed. Layout against netlist is checked by the sign-off command alone, which still reports 5 shorts at the top (run r17).
-* The top is not signed off, and the layout will be rebuilt (clock tree and lane pins). Every figure here is from run r17.
+* The flow's ``make lvs`` was not used, because it fails as installed. Layout against netlist is checked by the sign-off command alone, which reports no short at either level (run r21).
+* The top is not signed off: clock skew, the router's markers and the deck's markers stay open (``signoff/pending``). Figures marked r17 were not measured again on the current layout.
 * The core ports' arcs in the top's timing model are single values and do not follow your load or slew.
-* The lanes' timing models of run r17 were written before the lane's extracted wires were read, so their clock tree is about 56 ps short at SS (126 to 150 ps in the model against 183 to 206 ps with the wires). The top's timing model, whose texel arcs pass through the lanes' models, carries that error. The netlists and parasitics are not affected.
+* The lanes' timing models of run r17 were written before the lane's extracted wires were read, so their clock tree was about 56 ps short at SS. The views are now written after the wires are read, and flat timing compares every lane pin of the top against them (within 2.8 ps in run r21).

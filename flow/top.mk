@@ -188,7 +188,8 @@ pll-check:
 	  openroad -no_init -no_splash -exit scripts/pll_check.tcl 2>&1 | tee $(FLAT_BUILD)/pll_check.log
 
 # Estimate the static drop of the top's grid at its floorplan, in a minute or two, to judge a change of
-# the grid or the bumps before routing. It read 0.03 (VDD) and 0.10 (VSS) points below the sign-off of run r19.
+# the grid or the bumps before routing. On the grid of run r21 it read 0.01 (VDD) and 0.09 (VSS) points below
+# the sign-off.
 IR_ESTIMATE_DEF ?= $(TOP_BUILD)/floorplan.def
 ir-estimate:
 	mkdir -p $(TOP_BUILD)/ir_estimate

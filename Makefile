@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
-.PHONY: ci ci-flow help signoff views synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane \
+.PHONY: ci ci-flow help signoff views doc-images synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane \
   cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane
 
 BUILD := build
@@ -174,6 +174,11 @@ signoff:
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
+
+# Copy the routed pictures of both levels into doc/images, the lane's scaled down to 640 pixels wide.
+doc-images:
+	magick $(LANE_BUILD)/final.png -resize 640x doc/images/txd_lane.png
+	cp $(BUILD)/top/final.png doc/images/txd_top.png
 
 # integration checks, as run on every landing
 ci:

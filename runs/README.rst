@@ -26,3 +26,4 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r18, top, ffa8ce3, ECO stage (stopped), -1.1 (ECO session), -, -, -, -, -, "0.6 um M7 pairs; the ECO check refused its edit: setup -1.1 ps at SS before, -2.9 ps after; drop and DRC not rechecked"
    r19, top, 9cb8913, "sign-off, only slack, electrical, ir and routing", +25.9, 0, +12.1 (FF), 0 edges short, "101 (ECO stage)", -, "setup margin of 10 ps in the routing stage: the ECO stage passes (+24.1 ps before, +26.3 ps after) and the slack check passes; electrical passes; ir 1.657% VDD at u_lane3, 1.764% VSS at u_lane0, both at the lanes' centre feeds (top-closure.rst)"
    r20, top, da08cb7 (grid and bumps), "sign-off, only ir", -, -, -, -, -, -, "bump columns centred on the lanes' feeds: 1.50% VDD and 1.45% VSS, worst in the band over lane 1's link pins where the M5 straps are cleared; VDD_PLL 0.45%; the floorplan-stage estimate read 1.31% and 1.25% (top-closure.rst)"
+   r21, both, "0ea55e8 with the ECO setup repair of the next commit", "sign-off check by check (no function checks), flat checks", "top +14.6, flat +2.3", 0, "top +1.2 (FF), flat +5.8 (FF)", 0 edges short, "3 (router), 25 (sign-off)", "lane 3,725, top 5,594", "trunk and new lane floorplan: LVS clean, ir 1.32%/1.34%, slack and electrical pass; FAIL clocks port skew 54.7 ps at u_req.accepted; insertion 590.3 ps, skew 115.6 ps (SS); lane views agree with flat timing within 2.8 ps; scan-flat passes; SLVT 11.34% (top-closure.rst)"

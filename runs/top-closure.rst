@@ -58,7 +58,7 @@ The 134 link pins now stand 0.192 um apart (four M5 tracks) in bus order, in the
    router markers after detailed routing, 89, 3
    sign-off routing markers, 89, 25
    LVS shorts, 5, 0
-   DRC markers, 23, see run r22
+   DRC markers (deck), 23, 0
 
 Of run r21's 25 routing markers, 22 are M3 end-of-line keep-outs between VSS via stacks and signal wires in the band over lane 2's link pins (x = 518 to 525 um), which the router does not count; two stand at lane 0's ``scan_en`` pin, which ``place_pins`` put under a top VSS strap on M5; one is beside tag SRAM 0. They stay open.
 

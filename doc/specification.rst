@@ -649,7 +649,7 @@ The lane testbench ``txd_lane_tb`` has the runs ``+test=stream``, ``+test=cases`
 
 The link protocol and the header-cache pipeline are model-checked in Murphi before their RTL is written, with ``formal/txd_link.m`` and ``formal/txd_hcache.m``, run by ``make model`` outside CI. The link model holds the request, credit, beat and reset messages at the smallest size at which beats collide (two lanes of two slots and one header fill), treats a message that a state does not expect as an error, and checks that no beat arrives without a credit or overruns a slot, that beats reach their destination in order, that no response of a request accepted before a reset is used after it, and that traffic cannot deadlock. The cache model follows the lookup pipeline cycle by cycle with one set of two ways, three headers, the squash and replay and the flush, and checks that no set holds a tag twice, that every lookup uses the header in L2, that requests complete in order and that a flush leaves no old header. Both models pass, and each of their faulty variants fails with its own counterexample. The protocol models chapter gives their sizes, what they found and decided, what they leave out, and the bench case that each counterexample became. Its main finding is that a link slot's credit may be on the port at the earliest three cycles before the slot's last quarter leaves. A release two cycles ahead keeps one cycle of margin. The RTL releases at the three-cycle limit, which a separate run of the link model with that timing passed (2.3 million states in 330 s, over the five-minute bound of ``make model`` and so not part of it), so any extra register on the return path would overflow a slot.
 
-The project's own checks cover what the sign-off command does not measure. ``scripts/check_floorplan.tcl`` and ``scripts/check_top_floorplan.tcl`` hold the placed levels to the floorplan and scan targets, the lane's in CI. ``make scan-lane`` shifts patterns through every chain of the placed lane, ``make xcheck-lane`` and ``make xcheck-top`` run the synthesized netlists in four states and fail on an unknown control output after reset, ``make latency`` measures the two latency figures and the output buffer's read latency on the RTL, and ``make vt-lane`` measures the SLVT share. ``scripts/flat_timing.tcl`` times both levels flat with extracted parasitics, ``scripts/clock_check.tcl`` measures insertion and skew over every register of both levels, and ``scripts/pll_check.tcl`` checks the PLL keep-out and its rail. The tests README gives what each check leaves out. The figures in this document that are marked as estimates come from the wiring and cell estimates above, not from any run.
+The project's own checks cover what the sign-off command does not measure. ``scripts/check_floorplan.tcl`` and ``scripts/check_top_floorplan.tcl`` hold the placed levels to the floorplan and scan targets, the lane's in CI. ``make scan-lane`` shifts patterns through every chain of the placed lane and ``make scan-flat`` through every chain of the routed top with its four lanes, clocked from ``scan_clk`` through the PLL bypass, ``make xcheck-lane`` and ``make xcheck-top`` run the synthesized netlists in four states and fail on an unknown control output after reset, ``make latency`` measures the two latency figures and the output buffer's read latency on the RTL, and ``make vt-lane`` measures the SLVT share of the whole design and of each level. ``scripts/flat_timing.tcl`` times both levels flat with extracted parasitics and compares every lane pin with the top's timing against the lane's views, ``scripts/clock_check.tcl`` measures insertion and skew over every register of both levels, and ``scripts/pll_check.tcl`` checks the PLL keep-out and its rail. The tests README gives what each check leaves out. The figures in this document that are marked as estimates come from the wiring and cell estimates above, not from any run.
 
 RTL freeze
 ----------

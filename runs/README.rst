@@ -27,3 +27,4 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r19, top, 9cb8913, "sign-off, only slack, electrical, ir and routing", +25.9, 0, +12.1 (FF), 0 edges short, "101 (ECO stage)", -, "setup margin of 10 ps in the routing stage: the ECO stage passes (+24.1 ps before, +26.3 ps after) and the slack check passes; electrical passes; ir 1.657% VDD at u_lane3, 1.764% VSS at u_lane0, both at the lanes' centre feeds (top-closure.rst)"
    r20, top, da08cb7 (grid and bumps), "sign-off, only ir", -, -, -, -, -, -, "bump columns centred on the lanes' feeds: 1.50% VDD and 1.45% VSS, worst in the band over lane 1's link pins where the M5 straps are cleared; VDD_PLL 0.45%; the floorplan-stage estimate read 1.31% and 1.25% (top-closure.rst)"
    r21, both, "0ea55e8 with the ECO setup repair of the next commit", "sign-off check by check (no function checks), flat checks", "top +14.6, flat +2.3", 0, "top +1.2 (FF), flat +5.8 (FF)", 0 edges short, "3 (router), 25 (sign-off)", "lane 3,725, top 5,594", "trunk and new lane floorplan: LVS clean, ir 1.32%/1.34%, slack and electrical pass; FAIL clocks port skew 54.7 ps at u_req.accepted; insertion 590.3 ps, skew 115.6 ps (SS); lane views agree with flat timing within 2.8 ps; scan-flat passes; SLVT 11.34% (top-closure.rst)"
+   r22, both, "db86eb5, then 0f41b18 from the top's sign-off on", make signoff from a clean clone, "lane +16.1, top +14.6, flat +2.3", 0, "lane +8.9 (FF), top +1.2 (FF), flat +5.8 (FF)", 0 edges short, "top 25 (sign-off)", "lane 3,725, top 5,594", "recorded in signoff.csv; lane SIGNOFF PASS, 27 passed; top SIGNOFF OPEN, 26 passed, open routing (25 markers) and clocks (port skew 54.7 ps at u_req.accepted); LVS, DRC, ir (1.32%/1.34%) pass; insertion 590.3 ps, skew 115.6 ps (SS), 112.4 ps (FF); flat timing, PLL, scan-flat, scan, xcheck, latency, SLVT 11.34%, views readback pass; power 193.3 mW TT; the make was stopped at the top's sign-off, the clone fast-forwarded over a pending-list commit and the remaining targets run (top-closure.rst)"

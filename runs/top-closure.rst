@@ -1,7 +1,7 @@
 Closure of both levels
 ======================
 
-Runs r19 to r22 took the misses of run r17 down class by class: the build at the head of main, the clock tree, the lane's views against flat timing, the link pins, the drop, the SLVT share and the flat scan check. Run r21 is the build of both levels in the working build folder at the flow of commit ``0ea55e8`` with the ECO change of the next commit, timed flat and signed off check by check (every check but the function checks, which the RTL did not change). Run r22 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone, recorded in the runs table; its figures are those of the README.
+Runs r19 to r22 took the misses of run r17 down class by class: the build at the head of main, the clock tree, the lane's views against flat timing, the link pins, the drop, the SLVT share and the flat scan check. Run r21 is the build of both levels in the working build folder at the flow of commit ``0ea55e8`` with the ECO change of the next commit, timed flat and signed off check by check (every check but the function checks, which the RTL did not change). Run r22 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit ``db86eb5``. It built both levels and passed the lane's sign-off; it was then stopped at the start of the top's sign-off, because run r21's DRC had passed and the pending list still held a DRC row. The clone was brought to commit ``0f41b18``, which changes only the pending list, the runs table and a picture target, and the rest of ``make signoff`` was run in it with every layout stage unchanged. Its figures equal run r21's and are those of the README: lane SIGNOFF PASS (27 passed), top SIGNOFF OPEN (26 passed, open routing and clocks).
 
 Build at the head of main
 -------------------------

@@ -155,6 +155,59 @@ set_io_pin_constraint -pin_names [concat $texels_a tex_valid] -region bottom:$ch
 set_io_pin_constraint -pin_names [concat $texels_b tex_ready] -region bottom:$channel_b-[expr {$channel_b + $channel}]
 place_pins -hor_layers M4 -ver_layers M5
 
+# Move any reset or scan pin that the pin placer put under the top's M5 straps to the nearest free M5
+# track beside them, as the link pins are kept. Left there, lane 0's scan_en stood under a top VSS strap,
+# and the top's router left two markers at it (run r22). The pins are moved after the placer rather than
+# kept out by it, because excluding spans of the edge made it deal every pin again, and the texel pins
+# that it then put in the south channels left the lane's router with 150 violations.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set edge_pins {}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$box yMax] == round($lane_height * $dbu)} {
+    lappend edge_pins [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+proc under_strap {x} {
+  global strap_step strap_x0 strap_x1
+  set phase [expr {fmod($x, $strap_step)}]
+  expr {$phase >= $strap_x0 && $phase <= $strap_x1}
+}
+proc pin_free {x name} {
+  global edge_pins
+  foreach {other other_x} $edge_pins {
+    if {$other ne $name && abs($other_x - $x) < 0.19} {
+      return 0
+    }
+  }
+  return 1
+}
+set moved 0
+foreach {name x} $edge_pins {
+  if {![regexp {^(rst_n|scan_)} $name] || ![under_strap $x]} {
+    continue
+  }
+  set best ""
+  set track [expr {round(($x - $m5_offset) / $m5_pitch)}]
+  for {set step 1} {$step < 200 && $best eq ""} {incr step} {
+    foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+      set candidate_x [expr {$m5_offset + $candidate * $m5_pitch}]
+      if {![under_strap $candidate_x] && [pin_free $candidate_x $name]} {
+        set best $candidate_x
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "floorplan: no free M5 track beside the straps for $name"
+  }
+  place_pin -pin_name $name -layer M5 -location [list $best $lane_height] -pin_size {0.024 0.084} -force_to_die_boundary
+  set edge_pins [lreplace $edge_pins [expr {[lsearch -exact $edge_pins $name] + 1}] [expr {[lsearch -exact $edge_pins $name] + 1}] $best]
+  puts [format "floorplan: %s moved from %.3f to %.3f um, off the top's straps" $name $x $best]
+  incr moved
+}
+
 # Replace every flop by its scan twin before the grid is built.
 source [file dirname [info script]]/scan.tcl
 replace_scan_flops

@@ -122,8 +122,8 @@ foreach lane [macros_of txd_lane] {
     }
   }
 
-  # Stop on an M5 strap of the band within 0.1 um of a link pin. The lane sets its link pins between the
-  # straps at every lane position, and a strap there would leave the pin's wire no way up.
+  # Stop on an M5 strap of the band within 0.1 um of a link, reset or scan pin. The lane sets those pins
+  # between the straps at every lane position, and a strap there would leave the pin's wire no way up.
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach wire [$swire getWires] {
@@ -132,7 +132,7 @@ foreach lane [macros_of txd_lane] {
         }
         foreach box $pin_boxes {
           lassign $box pin_x0 pin_x1 pin_name
-          if {[string match link_* $pin_name] && [$wire xMin] < $pin_x1 + $strap_gap && [$wire xMax] > $pin_x0 - $strap_gap} {
+          if {[regexp {^(link_|rst_n|scan_)} $pin_name] && [$wire xMin] < $pin_x1 + $strap_gap && [$wire xMax] > $pin_x0 - $strap_gap} {
             puts "pdn: $net_name M5 strap at [expr {[$wire xMin] / double($dbu)}] um is within 0.1 um of [$lane getName]/$pin_name"
             incr crowded
           }
@@ -142,7 +142,7 @@ foreach lane [macros_of txd_lane] {
   }
 }
 if {$crowded} {
-  error "pdn: $crowded M5 straps stand within 0.1 um of the lanes' link pins"
+  error "pdn: $crowded M5 straps stand within 0.1 um of the lanes' link, reset or scan pins"
 }
 
 # Model the bumps as M9 pins on the straps, 16 um long. Four rows stand 18.5 um apart, within the reach of

@@ -28,3 +28,16 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r20, top, da08cb7 (grid and bumps), "sign-off, only ir", -, -, -, -, -, -, "bump columns centred on the lanes' feeds: 1.50% VDD and 1.45% VSS, worst in the band over lane 1's link pins where the M5 straps are cleared; VDD_PLL 0.45%; the floorplan-stage estimate read 1.31% and 1.25% (top-closure.rst)"
    r21, both, "0ea55e8 with the ECO setup repair of the next commit", "sign-off check by check (no function checks), flat checks", "top +14.6, flat +2.3", 0, "top +1.2 (FF), flat +5.8 (FF)", 0 edges short, "3 (router), 25 (sign-off)", "lane 3,725, top 5,594", "trunk and new lane floorplan: LVS clean, ir 1.32%/1.34%, slack and electrical pass; FAIL clocks port skew 54.7 ps at u_req.accepted; insertion 590.3 ps, skew 115.6 ps (SS); lane views agree with flat timing within 2.8 ps; scan-flat passes; SLVT 11.34% (top-closure.rst)"
    r22, both, "db86eb5, then 0f41b18 from the top's sign-off on", make signoff from a clean clone, "lane +16.1, top +14.6, flat +2.3", 0, "lane +8.9 (FF), top +1.2 (FF), flat +5.8 (FF)", 0 edges short, "top 25 (sign-off)", "lane 3,725, top 5,594", "recorded in signoff.csv; lane SIGNOFF PASS, 27 passed; top SIGNOFF OPEN, 26 passed, open routing (25 markers) and clocks (port skew 54.7 ps at u_req.accepted); LVS, DRC, ir (1.32%/1.34%) pass; insertion 590.3 ps, skew 115.6 ps (SS), 112.4 ps (FF); flat timing, PLL, scan-flat, scan, xcheck, latency, SLVT 11.34%, views readback pass; power 193.3 mW TT; the make was stopped at the top's sign-off, the clone fast-forwarded over a pending-list commit and the remaining targets run (top-closure.rst)"
+   r23, top, "bd3fc9b with the tree changes of the next commit, lane of r22", "route, flat clock check", -, -, -, 0 edges short, -, -, "trunk rule double spacing only, small gates in clusters: skew 83.6 ps (SS), 70.6 ps (FF), insertion 617.5 ps fails (top-clock-alignment.rst)"
+   r24, top, "as r23", "route, flat clock check", -, -, -, 0 edges short, -, -, "delay chains at the trunk buffers: skew 96.6 ps, insertion 590.0 ps; the top's registers 32 ps after the lanes'"
+   r25, both, "as r23, lane at bd3fc9b", "lane sign-off; top route, flat clock check", "lane +17.6, top -9.0 (own session)", 0, "lane +1.5 (FF)", 0 edges short, "lane 0", "lane 3,685", "lane SIGNOFF PASS, 29 passed, with scan_en off the straps (a first lane build that kept the pins out in the pin placer was stopped in detailed routing at about 150 violations); top aligned on global routes: skew 80.0 ps, insertion 557.2 ps, tex_ready[3] -9.0 ps"
+   r26, top, "as r23", ECO stage (refused), -39.6 (ECO session), -, -, -, -, -, "branches balanced on global routes, target 20 ps earlier: hold buffers on tex_ready"
+   r27, top, "as r23", ECO stage (stopped), -23.7 (ECO session), -, -, -, -, -, "as r26 without the 20 ps; one slew over its limit; three hold buffers on tex_ready[0]"
+   r28, top, "as r23", ECO stage (refused), -58.2 (ECO session), -, -, -, -, -, "LVT tap trees and delay chains"
+   r29, top, "as r23", ECO stage (stopped), -23.7 (ECO session), -, -, -, -, -, "tex_ready's hold margin relieved in the routing stage: equal to r27"
+   r30, top, "as r23", ECO stage (refused), -45.0 (ECO session), -, -, -, -, -, "hold into the lanes relieved by 12 ps in the routing stage"
+   r31, top, "as r23", ECO stage (stopped), -13.1 (ECO session), -, "shift -0.17 (FF)", -, -, -, "no shift-mode input margin on tex_ready; correlation of the tree stage's estimates measured on its tree"
+   r32, top, "as r23", "finish, flat clock check", -7.2 (ECO session), -, +6.1 (FF), 0 edges short, -, -, "clock layers at 0.7 R and 0.9 C on the tree stage's global routes, ECO repairs functional hold: skew 63.4 ps, insertion 549.5 ps; tex_ready[3] -11.5 ps"
+   r33, top, "as r23", ECO stage (stopped), -, -, -, -, -, -, "ECO lane-pin balancing: the new code overwrote the ECO's record of the cells"
+   r34, top, "as r23", "finish, flat clock check", -1.2 (ECO session), -, +4.5 (FF), 0 edges short, -, -, "lane pins within 2.6 ps: skew 61.9 ps, insertion 555.6 ps"
+   r35, top, "as r23", "finish; sign-off of slack, electrical, routing and clocks", "+1.0 (ECO session)", 0, "+6.8 (FF)", 0 edges short, "15 (sign-off)", -, "hold into the lanes repaired only where global routes read it 18 ps short: slack and electrical pass; routing 14 end-of-line markers at VSS via stacks in the band and 1 beside tag SRAM 0; skew 66.8 ps (SS), 54.6 ps (FF), insertion 561.5 ps (top-clock-alignment.rst)"

@@ -198,11 +198,11 @@ foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getNam
 }
 puts "cts: four branches of $branch_stages buffers each"
 
-# Give trunk and branches double width and spacing, so that their long runs along the band keep their
-# slew and couple less. Note that double width is no legal width on M4 to M7 in this kit (the width
-# tables jump from the minimum to five times it), so the router writes these wires at the minimum width
-# as taper, while the estimates here price them wide and put the lane pins about 40 ps early.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Give trunk and branches double spacing, so that their long runs along the band couple less. They keep
+# the minimum width: the kit has no legal M4 to M7 width between the minimum and five times it, so the
+# router drew a double-width rule at the minimum width anyway, while the estimates here priced the wires
+# wide and put the lane pins 40 to 50 ps early against the routed layout (runs r21 and r22).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net [concat $trunk_nets $branch_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -216,8 +216,21 @@ foreach net [concat $trunk_nets $branch_nets] {
   }
 }
 
+# Estimate the wires from placement, or from global routes once the tree stage routes them. In the
+# second case the router is in incremental mode between two estimates, so that every edit is routed.
+set ::estimate_source placement
+proc update_estimates {} {
+  if {$::estimate_source eq "global_routing"} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 proc lane_pin_arrivals {lane_pins} {
-  estimate_parasitics -placement
+  update_estimates
   set arrivals {}
   foreach iterm $lane_pins {
     dict set arrivals [[$iterm getInst] getName] [rise_arrival [$iterm getName]]
@@ -226,10 +239,12 @@ proc lane_pin_arrivals {lane_pins} {
 }
 
 # Put one more strong buffer at the head of a branch, at the centre.
+set branch_head_count 0
 proc add_branch_head {lane index} {
-  global branch_cells branch_nets hub_net centre_x band_y trunk_cell
+  global branch_cells branch_nets hub_net centre_x band_y trunk_cell branch_head_count
   set head [lindex [dict get $branch_cells $lane] 0]
-  set net [clock_buffer clk_${lane}_head$index $trunk_cell $centre_x $band_y $hub_net]
+  set net [clock_buffer clk_${lane}_head$branch_head_count $trunk_cell $centre_x $band_y $hub_net]
+  incr branch_head_count
   [$head findITerm A] disconnect
   [$head findITerm A] connect $net
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -254,43 +269,47 @@ proc remove_branch_head {lane} {
 # at the head while one more does not overshoot, then weaker buffers from the lane end. The lanes are the
 # same block, so equal pins give equal registers.
 set_propagated_clock [all_clocks]
-set weaker {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f}
-set arrivals [lane_pin_arrivals $lane_pins]
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-dict for {lane cells} $branch_cells {
-  for {set index 0} {[dict get $arrivals $lane] < $latest - 2.0} {incr index} {
-    set before [dict get $arrivals $lane]
-    add_branch_head $lane $index
-    detailed_placement
-    set arrivals [lane_pin_arrivals $lane_pins]
-    if {[dict get $arrivals $lane] > $latest + 2.0} {
-      remove_branch_head $lane
+proc balance_branches {lane_pins} {
+  global branch_cells
+  set weaker {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f}
+  set arrivals [lane_pin_arrivals $lane_pins]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  dict for {lane cells} $branch_cells {
+    for {set index 0} {[dict get $arrivals $lane] < $latest - 2.0} {incr index} {
+      set before [dict get $arrivals $lane]
+      add_branch_head $lane $index
+      detailed_placement
       set arrivals [lane_pin_arrivals $lane_pins]
-      break
+      if {[dict get $arrivals $lane] > $latest + 2.0} {
+        remove_branch_head $lane
+        set arrivals [lane_pin_arrivals $lane_pins]
+        break
+      }
     }
-  }
-  set cells [lreverse [dict get $branch_cells $lane]]
-  set stage 0
-  set tries 0
-  while {[dict get $arrivals $lane] < $latest - 2.0 && $tries < 4 * [llength $cells]} {
-    incr tries
-    set cell [lindex $cells $stage]
-    set stage [expr {($stage + 1) % [llength $cells]}]
-    set size [lsearch $weaker [regsub {_ASAP7_75t_.*} [[$cell getMaster] getName] {}]]
-    if {$size < 0 || $size + 1 >= [llength $weaker]} {
-      continue
-    }
-    set before [dict get $arrivals $lane]
-    set master [$cell getMaster]
-    $cell swapMaster [[ord::get_db] findMaster [lindex $weaker [expr {$size + 1}]]_ASAP7_75t_SL]
-    set arrivals [lane_pin_arrivals $lane_pins]
-    if {[dict get $arrivals $lane] - $latest > $latest - $before} {
-      $cell swapMaster $master
+    set cells [lreverse [dict get $branch_cells $lane]]
+    set stage 0
+    set tries 0
+    while {[dict get $arrivals $lane] < $latest - 2.0 && $tries < 4 * [llength $cells]} {
+      incr tries
+      set cell [lindex $cells $stage]
+      set stage [expr {($stage + 1) % [llength $cells]}]
+      set size [lsearch $weaker [regsub {_ASAP7_75t_.*} [[$cell getMaster] getName] {}]]
+      if {$size < 0 || $size + 1 >= [llength $weaker]} {
+        continue
+      }
+      set before [dict get $arrivals $lane]
+      set master [$cell getMaster]
+      $cell swapMaster [[ord::get_db] findMaster [lindex $weaker [expr {$size + 1}]]_ASAP7_75t_SL]
       set arrivals [lane_pin_arrivals $lane_pins]
-      break
+      if {[dict get $arrivals $lane] - $latest > $latest - $before} {
+        $cell swapMaster $master
+        set arrivals [lane_pin_arrivals $lane_pins]
+        break
+      }
     }
   }
 }
+balance_branches $lane_pins
 detailed_placement
 foreach cells [dict values $branch_cells] {
   foreach inst $cells {
@@ -302,4 +321,4 @@ dict for {lane arrival} $arrivals {
   puts [format "cts: %s clock pin at %.1f ps through %d buffers" $lane $arrival [llength [dict get $branch_cells $lane]]]
 }
 set branch_heads [lmap cells [dict values $branch_cells] {lindex $cells 0}]
-puts "cts: [llength [concat $trunk_nets $branch_nets]] trunk and branch nets with double width and spacing"
+puts "cts: [llength [concat $trunk_nets $branch_nets]] trunk and branch nets with double spacing"

@@ -85,7 +85,9 @@ foreach gate $gates {
 foreach port {pclk ref_clk} {
   lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
-# Build with SLVT buffers, as the lanes' trees are, so that the two levels move alike between corners.
+# Build with SLVT buffers, which keep the insertion short. LVT buffers here and in the delay chains, as
+# the lanes' trees have, put the top's registers later against the lanes' at SS and earlier at FF, not
+# nearer, and broke setup from tex_ready by 65 ps (run r28).
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 unset_dont_use [get_lib_cells $clock_buffers]
 clock_tree_synthesis -clk_nets $tree_nets -max_skew 20 -sink_clustering_size 64 -sink_clustering_max_diameter 100 \
@@ -144,14 +146,14 @@ proc group_arrival {sinks {side max}} {
 
 # The builder does not balance the trees behind the clock gates against the rest of a tap. A gate whose
 # registers land more than 15 ps off the tap's ungated registers is taken off the tap and fed from the
-# tap's trunk buffer through a chain of its own. Gates of 8 registers or fewer share one driver a tap,
-# because their trees are alike.
+# tap's trunk buffer through a chain of its own. Gates of 8 registers or fewer share a driver with up to
+# seven neighbours, because their trees are alike.
+set small_cluster 8
 estimate_parasitics -placement
 set gates_off 0
 dict for {name net} $taps {
   set ungated [group_arrival [lindex [dict get $groups tap_$name] 1]]
   set small_pins {}
-  set small_sinks {}
   foreach iterm [tree_sinks $net 0 1] {
     set gate [$iterm getInst]
     if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -165,33 +167,50 @@ dict for {name net} $taps {
     incr gates_off
     if {[llength $sinks] <= 8} {
       lappend small_pins $iterm
-      lappend small_sinks {*}$sinks
     } else {
       dict set groups [$gate getName] [list $iterm $sinks [dict get $tap_sources $name]]
     }
   }
-  if {[llength $small_pins]} {
+  # Feed the small gates in clusters of neighbours, each cluster from a driver and a group of its own. On
+  # one driver for the whole tap, the west tap's 60 small gates spread their registers over 50 ps after
+  # routing (run r22), because the gates far from the driver were clocked late.
+  set small_pins [lsort -command {apply {{a b} {
+    expr {[lindex [inst_centre [$a getInst]] 0] < [lindex [inst_centre [$b getInst]] 0] ? -1 : 1}
+  }}} $small_pins]
+  set clusters [expr {int(ceil([llength $small_pins] / double($small_cluster)))}]
+  for {set cluster 0} {$cluster < $clusters} {incr cluster} {
+    set size [expr {int(ceil([llength $small_pins] / double($clusters)))}]
+    set pins [lrange $small_pins [expr {$cluster * $size}] [expr {($cluster + 1) * $size - 1}]]
+    if {![llength $pins]} {
+      continue
+    }
     set x 0.0
     set y 0.0
-    foreach iterm $small_pins {
+    set sinks {}
+    foreach iterm $pins {
       lassign [inst_centre [$iterm getInst]] gate_x gate_y
-      set x [expr {$x + $gate_x / [llength $small_pins]}]
-      set y [expr {$y + $gate_y / [llength $small_pins]}]
+      set x [expr {$x + $gate_x / [llength $pins]}]
+      set y [expr {$y + $gate_y / [llength $pins]}]
+      lappend sinks {*}[tree_sinks [[[$iterm getInst] findITerm GCLK] getNet]]
     }
     set source [dict get $tap_sources $name]
-    set gate_net [clock_buffer clk_gates_$name BUFx8_ASAP7_75t_SL $x $y $source]
-    foreach iterm $small_pins {
+    set gate_net [clock_buffer clk_gates_${name}_$cluster BUFx8_ASAP7_75t_SL $x $y $source]
+    foreach iterm $pins {
       $iterm connect $gate_net
     }
-    dict set groups gates_$name [list [[net_driver_inst $gate_net] findITerm A] $small_sinks $source]
-    puts "cts: [llength $small_pins] small clock gates of tap $name on one driver"
+    dict set groups gates_${name}_$cluster [list [[net_driver_inst $gate_net] findITerm A] $sinks $source]
+  }
+  if {[llength $small_pins]} {
+    puts "cts: [llength $small_pins] small clock gates of tap $name on $clusters drivers"
   }
 }
 puts "cts: $gates_off clock gates fed apart from their taps"
 detailed_placement
 
 # Return the end of a group's chain of delay buffers from its source net. Each group has its own, so
-# that moving one group leaves the others' delays alone.
+# that moving one group leaves the others' delays alone. The chain stands at the trunk buffer that feeds
+# it and its last buffer drives the wire to the group, so that the trunk carries short stubs only. With
+# the chains at their groups, the trunk's long wires to them delayed the lane pins by 45 ps (run r23).
 set chains {}
 set chain_count 0
 proc chain_net {name source count near} {
@@ -251,7 +270,7 @@ proc align_groups {} {
       set new [expr {max(0, $count - round($error / $step_delay))}]
       if {$new != $count && abs($error) > 0.6 * $step_delay} {
         $entry disconnect
-        $entry connect [chain_net $name $source $new [inst_centre [$entry getInst]]]
+        $entry connect [chain_net $name $source $new [inst_centre [net_driver_inst $source]]]
         dict set chain_lengths $name $new
         incr changed
       }
@@ -298,6 +317,45 @@ if {$late > $step_delay / 2} {
   align_groups
 }
 
+# Align the groups again, and balance the branches again, on global routes. Against the routed layout,
+# placement estimates read the tap and gate trees up to 40 ps early and the delay chains and branches up
+# to 30 ps late, so that the groups' routed means spread over 70 ps (run r24), and they put the four lane
+# pins within 2 ps of each other where lane 3's was 12 ps early once routed (run r25).
+#
+# The kit's layer values read the clock wires slower than extraction does, the long wires of the
+# branches most: on run r31's tree, global routes read the lane pins 52 to 63 ps late and the groups
+# 36 ps late (12 to 53), so that the top's registers came out 20 ps after the lanes' (run r25). With the
+# resistance of M2 to M7 at 0.7 and their capacitance at 0.9 of those values, the two read alike, and the
+# outer lanes' pins, whose branches are long wires, about as late against the inner ones' as extraction
+# reads them. The kit's values are restored after. Aligned on the kit's values with 20 ps taken off the
+# target instead, the top's registers met the lanes' but tex_ready took hold buffers in the routing stage
+# that broke its setup by 39 ps (run r26).
+proc scale_layer_rc {resistance capacitance} {
+  set handle [open $::platform/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set found 0
+  foreach {match layer r c} [regexp -all -inline {set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $text] {
+    set_layer_rc -layer $layer -resistance [expr {$r * $resistance}] -capacitance [expr {$c * $capacitance}]
+    incr found
+  }
+  if {$found != 6} {
+    error "cts: found the values of $found of the layers M2 to M7 in the kit's RC settings"
+  }
+}
+scale_layer_rc 0.7 0.9
+global_route -congestion_iterations 50
+set ::estimate_source global_routing
+global_route -start_incremental
+balance_branches $lane_pins
+set arrivals [lane_pin_arrivals $lane_pins]
+dict for {lane arrival} $arrivals {
+  puts [format "cts: %s clock pin at %.1f ps on global routes" $lane $arrival]
+}
+set target [expr {([tcl::mathfunc::max {*}[dict values $arrivals]] + [tcl::mathfunc::min {*}[dict values $arrivals]]) / 2 + $lane_insertion}]
+puts [format "cts: on global routes, register target %.1f ps" $target]
+align_groups
+
 set used 0
 foreach inst [$block getInsts] {
   if {[string match clk_delay_* [$inst getName]]} {
@@ -322,6 +380,11 @@ dict for {name group} $groups {
     $slow [expr {$slow - $target}] $fast [expr {$fast - $target_fast}]]
 }
 
+global_route -end_incremental
+scale_layer_rc 1.0 1.0
+set ::estimate_source placement
+estimate_parasitics -placement
+
 # Stitch the chains again in the order of the tree's leaves, before hold repair.
 source [file dirname [info script]]/scan_chains.tcl
 restitch_by_leaf core_clk {16 17 18 19}
@@ -341,6 +404,17 @@ estimate_parasitics -placement
 # straight from the neighbouring flop, so the buffer allowance is raised.
 repair_design
 repair_timing -setup -skip_pin_swap
+# Placement estimates read the lanes' clock pins 15 to 30 ps later than extraction does (run r24), so they
+# read the hold of paths into the lanes' functional inputs that much worse: at the 2 ps margin, hold repair
+# put a buffer on tex_ready[0] and [3] that took 20 ps from their setup at SS (run r32). Those paths are
+# repaired to 15 ps less here, and again on global routes in the routing stage.
+set lane_inputs {}
+foreach pin [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"] {
+  if {![regexp {^(clk|scan_)} [get_property $pin lib_pin_name]]} {
+    lappend lane_inputs $pin
+  }
+}
+set_path_margin -hold -to $lane_inputs -15
 repair_timing -hold -hold_margin 2 -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
@@ -358,6 +432,13 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_clock_skew -setup
 report_clock_skew -hold
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+dict for {lane arrival} [lane_pin_arrivals $lane_pins] {
+  puts [format "cts: %s clock pin at %.1f ps after repair" $lane $arrival]
+}
 
 write_db $results/cts.odb
 write_def $results/cts.def

@@ -111,6 +111,36 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# Balance the lanes' clock pins on the extracted wires. The tree stage balances them on estimates,
+# which left lane 3's pin 12 ps before lane 0's once routed and broke setup from tex_ready[3] by 11.5 ps
+# (run r32). The branch buffers of an early lane are swapped from SLVT to LVT one at a time while its pin
+# stays more than 2 ps before the latest; the cells keep their size and pins.
+proc lane_pin_arrival {lane} {
+  get_property [get_pins $lane/clk] arrival_max_rise
+}
+set_mode func
+set lanes [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "txd_lane" ? [$inst getName] : [continue]}}]
+set latest [tcl::mathfunc::max {*}[lmap lane $lanes {lane_pin_arrival $lane}]]
+foreach lane $lanes {
+  set branch_names [lsort -decreasing -dictionary [lmap inst [$block getInsts] {
+    expr {[string match clk_${lane}_* [$inst getName]] && [string match *_ASAP7_75t_SL [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+  }]]
+  foreach name $branch_names {
+    set before_swap [lane_pin_arrival $lane]
+    if {$before_swap >= $latest - 2.0} {
+      break
+    }
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [$master getName] {_L}]]
+    if {[lane_pin_arrival $lane] - $latest > $latest - $before_swap} {
+      $inst swapMaster $master
+      break
+    }
+  }
+  puts [format "eco: %s clock pin at %.1f ps, the latest at %.1f ps" $lane [lane_pin_arrival $lane] $latest]
+}
+
 # Repair the slews of scan_en's tree with its case analysis lifted. The constant that both modes put on
 # scan_en makes the timer skip the whole tree, so repair_design never sees it, while sign-off's
 # electrical check still reads its slews. The margin of 20% covers the wires of the buffers that this
@@ -125,8 +155,13 @@ scan_enable_free 0
 shift_hold_margins 8 28
 repair_timing -hold -hold_margin 0 -hold_missed_only
 
-# Win back functional setup that the slew and hold buffers took, with a margin for the new wires.
+# Repair functional hold at the ends that miss it on the extracted wires, with a margin for the new
+# ones. The routing stage repairs hold on global routes, and a register of the link slots read -0.2 ps
+# at FF once extracted (run r31).
 set_mode func
+repair_timing -hold -hold_margin 3 -hold_missed_only
+
+# Win back functional setup that the slew and hold buffers took, with a margin for the new wires.
 repair_timing -setup -skip_pin_swap -setup_margin 8
 global_connect
 

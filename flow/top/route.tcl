@@ -14,6 +14,20 @@ global_route -congestion_iterations 50 -congestion_report_file $results/route_co
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 10
+# Global routes read the hold of paths into the lanes' functional inputs far worse than extraction does:
+# tex_ready[3] read -4 ps at FF on global routes, and about +30 ps once extracted without the buffer
+# that repair then gave it (run r34), because they read the lanes' clock pins later against the top's
+# registers than the routed layout has them. At the 12 ps
+# margin, hold repair put up to three buffers on tex_ready, which took 20 to 55 ps from its setup at SS
+# (runs r27 and r34). Those paths are repaired here only where they read 18 ps short; the ECO stage
+# repairs any that miss on the extracted wires.
+set lane_inputs {}
+foreach pin [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"] {
+  if {![regexp {^(clk|scan_)} [get_property $pin lib_pin_name]]} {
+    lappend lane_inputs $pin
+  }
+}
+set_path_margin -hold -to $lane_inputs -30
 repair_timing -hold -hold_margin 12 -max_buffer_percent 60
 
 # Repair shift-mode hold on the same estimates, keeping in hand what the ECO stage keeps (8 ps from the
@@ -31,8 +45,12 @@ foreach {mode sdc} [list func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC)] {
 }
 set_mode shift
 estimate_parasitics -global_routing
-set_path_margin -hold -from [all_inputs -no_clocks] 8
+# tex_ready keeps no margin here: its paths end in the lanes, whose inputs global routes read about 20 ps
+# worse than extraction does, and the ECO stage keeps its margin on extracted wires.
+set shift_inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] {get_full_name $port}] tex_ready*]
+set_path_margin -hold -from [get_ports $shift_inputs] 8
 set_path_margin -hold -from [get_ports scan_in*] 28
+set_path_margin -hold -to $lane_inputs -30
 repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent 60
 set_mode func
 global_route -start_incremental

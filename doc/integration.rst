@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block and how to load its views. The exact ports, formats and protocols are in the interface document. Figures marked r17 come from the clean-clone build of both levels before the clock trunk and the lane's new floorplan; figures marked r21 come from the current layout.
+TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block and how to load its views. The exact ports, formats and protocols are in the interface document. Figures marked r17 come from the clean-clone build of both levels before the clock trunk and the lane's new floorplan, and figures marked r21 from the layout before the clock tree was aligned again; the grid, bumps and outline did not change after r21. Figures marked r35 and r37 come from the current layout, which the clean-clone run r37 rebuilt.
 
 Outline and ports
 -----------------
@@ -285,12 +285,12 @@ The block makes its own core clock from ``ref_clk`` (38.4 MHz) in its PLL, and f
      - FF
      - source
    * - core clock arrival at ``core_clk_out`` from the PLL pin, early to late
-     - 510.7 to 585.2 ps
-     - 345.3 to 394.2 ps
-     - flat timing with extracted parasitics, one corner a session (``make port-budgets``, run r21)
+     - 474 to 542 ps
+     - 311 to 353 ps
+     - flat timing with extracted parasitics, one corner a session (``make port-budgets``, run r35)
    * - mean register arrival in each lane, lane 0 to lane 3
-     - 545.0 to 554.9 ps
-     - 371.7 to 385.9 ps
+     - 509.7, 507.5, 507.8 and 508.5 ps
+     - 342.2, 335.5, 333.6 and 335.7 ps
      - the same sessions
    * - core clock period
      - 943 ps
@@ -300,7 +300,7 @@ The block makes its own core clock from ``ref_clk`` (38.4 MHz) in its PLL, and f
 Port budgets
 ------------
 
-Your side of each port path may take the specification's budget from the edge of ``core_clk_out`` at its pin: 420 ps on the north edge and 380 ps on the south edge, and 5 ns on APB from ``pclk``. The built top leaves these margins (run r21, flat timing with extracted parasitics, ``make port-budgets``):
+Your side of each port path may take the specification's budget from the edge of ``core_clk_out`` at its pin: 420 ps on the north edge and 380 ps on the south edge, and 5 ns on APB from ``pclk``. The built top leaves these margins (run r35, flat timing with extracted parasitics, ``make port-budgets``):
 
 .. list-table::
    :header-rows: 1
@@ -312,36 +312,36 @@ Your side of each port path may take the specification's budget from the edge of
      - state
    * - north inputs
      - 420 / 0
-     - 28.1 / 75.0
-     - 214.1 / 32.8
+     - 34.3 / 53.1
+     - 210.8 / 14.8
      - met
    * - north outputs
      - 420 / 0
-     - 87.2 / 76.3
-     - 294.2 / -2.0
-     - min broken by 2.0 ps at FF
+     - 102.1 / 118.3
+     - 308.2 / 39.0
+     - met
    * - south inputs
      - 380 / 0
-     - 3.3 / 98.6
-     - 244.9 / 23.8
+     - 16.3 / 76.1
+     - 241.0 / 26.4
      - met
    * - south outputs
      - 380 / 0
-     - 83.3 / 69.3
-     - 270.0 / 16.1
+     - 68.2 / 79.5
+     - 231.8 / 25.2
      - met
    * - APB inputs
      - 5000 / 0
-     - 4459.3 / 38.9
-     - 4728.6 / 13.4
+     - 4481.3 / 40.5
+     - 4742.1 / 13.6
      - met
    * - APB outputs
      - 5000 / 0
-     - 4801.7 / 116.1
-     - 4891.2 / 51.1
+     - 4796.8 / 119.3
+     - 4890.7 / 52.0
      - met
 
-One budget is broken, so until the layout is rebuilt your north-edge registers that capture the block's outputs must hold their data 2 ps longer than the specification's minimum of 0 ps at FF. The lanes' own budgets and what the top leaves them are in the specification, section "Lane port budgets".
+Every budget is met. The lanes' own budgets and what the top leaves them are in the specification, section "Lane port budgets".
 
 Power
 -----
@@ -366,7 +366,7 @@ The PLL has its own 0.7 V supply, ``VDD_PLL``, fed from two dedicated bumps shar
      - 19.2 to 20.8
      - 56.0 to 72.0
 
-They reach the PLL's M7 pins over M8 and M9. With the datasheet's 3 mW as the only load, the static drop from the two bumps to the PLL is 2.67 mV, 0.381% of 0.7 V, against the top's share of 1.5% (``scripts/pll_check.tcl``, run r21). The sign-off's own analysis of the rail, with the PLL's supply points, reads 0.45%. The drop limit of 2% on every rail is shared as 0.5% in each lane and 1.5% at the top.
+They reach the PLL's M7 pins over M8 and M9. With the datasheet's 3 mW as the only load, the static drop from the two bumps to the PLL is 2.62 mV, 0.374% of 0.7 V, against the top's share of 1.5% (``scripts/pll_check.tcl``, run r35). The sign-off's own analysis of the rail, with the PLL's supply points, reads 0.45%. The drop limit of 2% on every rail is shared as 0.5% in each lane and 1.5% at the top.
 
 The block draws about 198 mW at TT and 187 mW at SS in the testbench's sustained workload (run r17, estimate, because the SRAM views are typical only). The run record of the power analysis gives the split.
 
@@ -499,9 +499,9 @@ The readback of run r17 loaded every view and passed: each netlist with its para
 What was not checked
 --------------------
 
-* No capture cycle and no ATPG pattern was run. Scan is checked by shifting patterns through every chain of the placed lane and by shift-mode timing only.
+* No capture cycle and no ATPG pattern was run. Scan is checked by shifting patterns through every chain of the placed lane and of the routed top with its four lanes (``make scan-flat``), and by shift-mode timing.
 * The SRAM views exist at the typical corner only. Their timing at SS and FF is the typical view with a 10% derate, and every power figure that includes them is an estimate.
-* The flow's ``make lvs`` was not used, because it fails as installed. Layout against netlist is checked by the sign-off command alone, which reports no short at either level (run r21).
-* The top is not signed off: clock skew, the router's markers and the deck's markers stay open (``signoff/pending``). Figures marked r17 were not measured again on the current layout.
+* The flow's ``make lvs`` was not used, because it fails as installed. Layout against netlist is checked by the sign-off command alone, which reports no short at either level (run r37).
+* The top is not signed off: 15 routing markers stay open, 14 of them end-of-line keep-outs between the grid's via stacks and signal wires in the band (``signoff/pending``). Figures marked r17 were not measured again on the current layout.
 * The core ports' arcs in the top's timing model are single values and do not follow your load or slew.
-* The lanes' timing models of run r17 were written before the lane's extracted wires were read, so their clock tree was about 56 ps short at SS. The views are now written after the wires are read, and flat timing compares every lane pin of the top against them (within 2.8 ps in run r21).
+* The lanes' timing models of run r17 were written before the lane's extracted wires were read, so their clock tree was about 56 ps short at SS. The views are now written after the wires are read, and flat timing compares every lane pin of the top against them (within 2.2 ps in run r35).

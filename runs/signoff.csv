@@ -1,29 +1,29 @@
 name,figure,value
 txd_lane,bench_texels_per_cycle,8
-txd_lane,cell_area_um2,3724.91
+txd_lane,cell_area_um2,3685.43
 txd_lane,core_area_um2,14097
 txd_lane,die_area_um2,14658
 txd_lane,excepted_endpoints,0
 txd_lane,exceptions,2
-txd_lane,hold_slack_ns,0.008916
+txd_lane,hold_slack_ns,0.001459
 txd_lane,period_ns,0.943
-txd_lane,power_mw,57.1382
-txd_lane,setup_slack_ns,0.016053
+txd_lane,power_mw,56.8822
+txd_lane,setup_slack_ns,0.017556
 txd_lane,synth_cells,20549
 txd_lane,timed_endpoints,17550
-txd_lane,wire_length_um,319314
+txd_lane,wire_length_um,315851
 txd_top,bench_beat_to_texel_cycles,13
 txd_top,bench_texels_per_cycle,32
-txd_top,cell_area_um2,5593.76
+txd_top,cell_area_um2,5473.62
 txd_top,core_area_um2,88125.6
 txd_top,die_area_um2,88125.6
 txd_top,excepted_endpoints,534
 txd_top,exceptions,35
-txd_top,hold_slack_ns,0.001151
+txd_top,hold_slack_ns,0.008268
 txd_top,max_delays_ns,10.943
 txd_top,period_ns,26.042
-txd_top,power_mw,270.682
-txd_top,setup_slack_ns,0.014638
-txd_top,synth_cells,18439
+txd_top,power_mw,269.924
+txd_top,setup_slack_ns,0.006251
+txd_top,synth_cells,18390
 txd_top,timed_endpoints,40308
-txd_top,wire_length_um,416624
+txd_top,wire_length_um,422124

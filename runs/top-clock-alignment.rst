@@ -1,7 +1,7 @@
 Top clock tree against the routed layout (runs r23 to r35)
 =========================================================
 
-Run r22 left the top open on the clock checks: the flat skew read 115.6 ps at SS against the specification's 100 ps, and one port register, ``u_req.accepted``, was clocked 54.7 ps before the mean of the port registers against 47.2 ps. This record covers the runs that took the tree stage (``flow/top/cts.tcl``, ``flow/top/clock_trunk.tcl``) and the stages after it from there. Runs r23 to r35 are builds of the top in the working build folder, each timed flat with ``make clock-check`` and a session of its own at SS on the routed database; the lane of runs r23 and r24 is run r22's, and from run r25 on the lane with ``scan_en`` moved (next section). Arrivals are without derates, at SS unless named.
+Run r22 left the top open on the clock checks: the flat skew read 115.6 ps at SS against the specification's 100 ps, and one port register, ``u_req.accepted``, was clocked 54.7 ps before the mean of the port registers against 47.2 ps. This record covers the runs that took the tree stage (``flow/top/cts.tcl``, ``flow/top/clock_trunk.tcl``) and the stages after it from there. Runs r23 to r35 are builds of the top in the working build folder, each timed flat with ``make clock-check`` and a session of its own at SS on the routed database; the lane of runs r23 and r24 is run r22's, and from run r25 on the lane with ``scan_en`` moved off the top's straps, which passes its whole sign-off (run r25). Arrivals are without derates, at SS unless named.
 
 Cause
 -----
@@ -64,4 +64,18 @@ What was not done
 
 * The alignment rests on a correlation of layer values measured on one tree (run r31); a later tree may read differently, and the tree stage does not check it. The ECO stage balances the lane pins on extracted wires, but not the top's groups.
 * The top's registers still come about 10 ps after the lanes' on average, and the groups spread about 60 ps, so the skew is bounded by the top's groups, not by the lanes.
+* The delay chains stand together at the trunk buffers, and the top's worst static drop is now at one of them, beside the trunk buffer over lane 1: 1.38% on VDD and 1.43% on VSS against 1.5% (run r37; 1.32% and 1.34% in run r21).
+* The lane's hold at FF is +1.5 ps in its sign-off (run r25), down from +8.9 ps on the earlier floorplan.
 * The lane port budget for tex_ready (380 ps outside, about 240 ps of setup at the lane pin) leaves the narrowest window of any port; it was not re-derived.
+
+Routing markers
+---------------
+
+Run r35's top leaves 15 of the sign-off's routing markers: 14 M3 end-of-line keep-outs at seven spots in the band (x 324 to 541 um, y 87 to 104 um), each between the M3 pad of a VSS via stack under an M5 strap and a signal wire, and 1 M4 spacing beside tag SRAM 0. The two at lane 0's ``scan_en`` pin are gone since the lane moved that pin off the straps (run r25). The router counts none of the keep-outs: the kit's M3 rule reaches 0.031 um past a line's end and 0.0125 um beside its corners, and the router does not hold its wires to it against the grid's vias.
+
+Run r36 put an M3 blockage round each of the 20,904 M3 pads of the grid's via stacks above the lanes, covering the keep-out. The placement and the clock tree came out differently with it, and the ECO stage refused its edit at -39.4 ps of setup (``u_ret.u_cg.u_icg/ENA`` -40.7 ps, tex_ready[3] -18.5 ps), so the markers were not judged, and the change was taken back. The routing markers stay open after three attempts: the link pins' pitch and the strip below the band (run r21, 89 to 25), the reset and scan pins off the straps (run r25, 25 to 15) and the blockages (run r36, stopped).
+
+Run r37
+-------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit ``26bdafd`` rebuilt both levels and gave every figure of run r35's layout again: lane SIGNOFF PASS (28 passed), top SIGNOFF OPEN (28 passed, open routing with 15 markers), flat skew 66.8 ps at SS and 54.6 ps at FF, insertion 561.5 ps, top setup +6.3 ps and hold +8.3 ps in the sign-off, flat setup +5.8 ps and hold +5.9 ps. ``runs/r37-signoff-excerpt.txt`` holds the lines of its log that give the verdicts.

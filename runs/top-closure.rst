@@ -26,6 +26,8 @@ The rows marked h are trial builds at the lane of run r17. The check judged the 
 
 Insertion now meets the specification's 595 ps, by 4.7 ps. Skew does not: the lane alone spreads its registers over 163 to 287 ps at SS, because the tree builder leaves the lane's gated branches (the output buffer's clock gates) unbalanced, and the LVT buffers that the lane now uses for its SLVT share lengthened its tree from 182 to 207 ps. The earliest registers of the top are ``u_fetch``'s pending registers behind clock gates that share one driver. The plan's double-width trunk is not drawn as such: the kit has no legal M4 to M7 width between the minimum and five times it, so the router draws those wires at the minimum width with double spacing, and the tree stage's estimates price them wider than they are built. Lane pins arrived 40 to 48 ps later than planned in the first trunk build.
 
+Correction (after run r22): the figure of 163 to 287 ps is the lane view's early and late clock tree paths, with their derates and slews, not a spread of arrivals. Timed directly, the routed lane spreads its registers over 33 ps at SS without derates (205 to 238 ps from its clock pin), and the top's registers, clocked up to 70 ps early, bounded the skew. ``runs/top-clock-alignment.rst`` records the fix.
+
 The routing stage's 12 ps hold margin was compared with extraction on 2,785 hold endpoints of the first trunk build at FF: median +0.1 ps, 1% tail -3.3 ps, worst -9.8 ps, so it stays. The hold buffers did not go down. Run r21's tree stage inserted 4,029 and its routing stage 3,762, against 3,557 and 2,859 in r17, because the corrected lane views (next section) ask for 50 ps more hold at the link inputs than the old ones did. Most of the tree stage's are on ``u_ret.beat_data``, whose inputs have a minimum delay of 0 and go straight into registers, and most of the routing stage's on the link data into the links' registers and the lanes' ``link_qtr_data`` pins.
 
 Lane views against flat timing

@@ -368,7 +368,7 @@ The PLL has its own 0.7 V supply, ``VDD_PLL``, fed from two dedicated bumps shar
 
 They reach the PLL's M7 pins over M8 and M9. With the datasheet's 3 mW as the only load, the static drop from the two bumps to the PLL is 2.62 mV, 0.374% of 0.7 V, against the top's share of 1.5% (``scripts/pll_check.tcl``, run r35). The sign-off's own analysis of the rail, with the PLL's supply points, reads 0.45%. The drop limit of 2% on every rail is shared as 0.5% in each lane and 1.5% at the top.
 
-The block draws about 198 mW at TT and 187 mW at SS in the testbench's sustained workload (run r17, estimate, because the SRAM views are typical only). The run record of the power analysis gives the split.
+The block draws about 192 mW at TT and 180 mW at SS in the testbench's sustained workload (run r37, estimate, because the SRAM views are typical only). The run record of the power analysis gives the split.
 
 PLL
 ---

@@ -104,3 +104,20 @@ What it leaves out
 * No drop analysis was run with these figures.
 
 Commands and times (3 cores): ``make power`` took 1 min 48 s, of which the build of the gate-level simulation took 10 s, the simulation 72 s and each power session about 12 s. The logs are ``build/power/sim.log``, ``build/flat/power_tt.log`` and ``build/flat/power_ss.log``.
+
+Run r37
+-------
+
+The same analysis on run r37's layout (``make power`` in the clean-clone ``make signoff``), with the same workload:
+
+.. csv-table::
+   :header: part, TT (mW), share, SS (mW), share
+
+   "four lanes, logic", 58.44, 30.4%, 49.89, 27.7%
+   "top, logic", 22.10, 11.5%, 18.33, 10.2%
+   "SRAMs, 24 in the lanes and 4 at the top (estimate)", 108.72, 56.6%, 108.71, 60.4%
+   "PLL, the datasheet's 3 mW", 3.00, 1.6%, 3.00, 1.7%
+   "total (estimate)", 192.26, -, 179.93, -
+   "clock tree of both levels, within the logic above", 10.93, 5.7%, 9.31, 5.2%
+
+The clock tree takes 5.84 mW in the four lanes and 5.09 mW at the top at TT; the top's share rose from run r17's 3.11 mW with the trunk's delay chains. The figures above of runs r17 and r37 are both estimates, because the SRAM views are typical only.

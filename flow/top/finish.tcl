@@ -3,53 +3,6 @@
 source [file dirname [info script]]/setup.tcl
 set_propagated_clock [all_clocks]
 
-# Remove the M3 and M4 pads that the cleared via stacks over the lanes' link pins left behind in the
-# band. They join nothing, and the grid check counts them as cut off.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die_top [[$block getDieArea] yMax]
-set removed 0
-foreach lane [macros_of txd_lane] {
-  set lane_top [[$lane getBBox] yMax]
-  set pin_xs [lsort -integer [lmap iterm [$lane getITerms] {
-    expr {[$iterm getSigType] ni {POWER GROUND} && [[$iterm getBBox] yMax] == $lane_top ? [[$iterm getBBox] xMin] : -1}
-  }]]
-  set spans {}
-  foreach x $pin_xs {
-    if {$x < 0} {
-      continue
-    }
-    if {[llength $spans] && $x - [lindex $spans end 1] < 3 * $dbu} {
-      lset spans end 1 $x
-    } else {
-      lappend spans [list $x $x]
-    }
-  }
-  foreach span $spans {
-    lassign $span x0 x1
-    if {$x1 - $x0 < 5 * $dbu} {
-      continue
-    }
-    set x0 [expr {$x0 - $dbu}]
-    set x1 [expr {$x1 + $dbu}]
-    foreach net_name {VDD VSS} {
-      foreach swire [[$block findNet $net_name] getSWires] {
-        foreach wire [$swire getWires] {
-          if {[$wire isVia] || [$wire xMax] <= $x0 || [$wire xMin] >= $x1 || [$wire yMin] < $lane_top ||
-              [$wire yMax] > $die_top} {
-            continue
-          }
-          if {[[$wire getTechLayer] getName] in {M3 M4}} {
-            odb::dbSBox_destroy $wire
-            incr removed
-          }
-        }
-      }
-    }
-  }
-}
-puts "finish: $removed supply pads removed over the lanes' link pins"
-
 # Fill every gap in the rows. Plain fillers only, because decap cells added after routing can break the
 # spacing to wires already there.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \

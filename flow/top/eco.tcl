@@ -97,18 +97,115 @@ set markers_before [router_markers $block]
 puts "eco: before, $markers_before router markers"
 
 # Note each cell's master and place and each net's pins, to find what the edits change.
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { $iterm getName }]
 }
-set pins {}
-foreach net [$block getNets] {
-  dict set pins [$net getName] [net_pins $net]
+proc layout_snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set pins {}
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [net_pins $net]
+  }
+  list $cells $pins
 }
 
+# Legalize the new and resized cells of an edit, route every net whose pins changed or moved, and return
+# the router's markers. The edit runs between global_route -start_incremental and this.
+proc route_edits {block snapshot markers_before} {
+  lassign $snapshot cells pins
+
+  # Sort the cells into new, resized and untouched.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  puts "eco: [llength $changed] new or resized cells"
+
+  # Legalize only the new and resized cells.
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Destroy the wires of every net whose pins changed or moved.
+  set touched {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] ||
+        [lrange [dict get $cells $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]] ||
+        [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: [dict size $touched] nets changed, wires of $destroyed destroyed"
+
+  global_route -end_incremental -congestion_report_file $::results/eco_congestion.rpt
+
+  # Route the changed nets in detail. The router can stop on a pin that it finds no way into
+  # (DRT-1231), also on a net that the edits did not touch: destroy that net's wires too and route again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::results/eco_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![string match *DRT-1231* $message$route_log] || ![llength $blocked] || $attempt > 3} {
+      error "eco: detailed routing failed: $message"
+    }
+    foreach {line pin_name} $blocked {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        puts "eco: no access to $pin_name, routing [[$iterm getNet] getName] anew"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+      }
+    }
+  }
+  set markers_after [router_markers $block]
+  puts "eco: after, $markers_after router markers"
+
+  # Route again from the wires that stand while the router leaves more markers than it found, because a
+  # further call goes on from the last.
+  for {set round 1} {$markers_after > $markers_before && $round <= 6} {incr round} {
+    detailed_route -output_drc $::results/eco_drc.rpt -verbose 1
+    set markers_after [router_markers $block]
+    puts "eco: after round $round more, $markers_after router markers"
+  }
+  return $markers_after
+}
+
+set snapshot [layout_snapshot $block]
 global_route -start_incremental
 
 # Balance the lanes' clock pins on the extracted wires. The tree stage balances them on estimates,
@@ -165,104 +262,37 @@ repair_timing -hold -hold_margin 3 -hold_missed_only
 repair_timing -setup -skip_pin_swap -setup_margin 8
 global_connect
 
-# Sort the cells into new, resized and untouched.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-puts "eco: [llength $changed] new or resized cells"
+set markers_after [route_edits $block $snapshot $markers_before]
 
-# Legalize only the new and resized cells.
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Extract the routed ECO.
+extract_routed $spef
+set slews_after [slew_violations after]
 
-# Destroy the wires of every net whose pins changed or moved.
-set touched {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name] ||
-      [lrange [dict get $cells $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]] ||
-      [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "eco: [dict size $touched] nets changed, wires of $destroyed destroyed"
-
-global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
-
-# Route the changed nets in detail. The router can stop on a pin that it finds no way into (DRT-1231),
-# also on a net that the edits did not touch: destroy that net's wires too and route again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $results/eco_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {![string match *DRT-1231* $message$route_log] || ![llength $blocked] || $attempt > 3} {
-    error "eco: detailed routing failed: $message"
-  }
-  foreach {line pin_name} $blocked {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      puts "eco: no access to $pin_name, routing [[$iterm getNet] getName] anew"
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-    }
-  }
-}
-set markers_after [router_markers $block]
-puts "eco: after, $markers_after router markers"
-
-# Route again from the wires that stand while the router leaves more markers than it found, because a
-# further call goes on from the last.
-for {set round 1} {$markers_after > $markers_before && $round <= 6} {incr round} {
-  detailed_route -output_drc $results/eco_drc.rpt -verbose 1
-  set markers_after [router_markers $block]
-  puts "eco: after round $round more, $markers_after router markers"
+# Repair the slews that the routed wires of new buffers still break, on the extracted wires, and route
+# again. The margin of 20% left one wire of the slew repair at 339 ps against the 320 ps limit in the
+# band (run r40): a BUFx2 that drove 56 um there.
+for {set round 1} {$slews_after > 0 && $round <= 2} {incr round} {
+  set snapshot [layout_snapshot $block]
+  global_route -start_incremental
+  scan_enable_free 1
+  repair_design -slew_margin 20
+  scan_enable_free 0
+  global_connect
+  set markers_after [route_edits $block $snapshot $markers_before]
+  extract_routed $spef
+  set slews_after [slew_violations "after slew round $round,"]
 }
 
 # Time the routed ECO on fresh parasitics. On run r14's routed database this session read hold from
 # the north inputs about 2 ps and from scan_in 8 to 18 ps more optimistic than sign-off did, so the
 # check keeps that much in hand. The repair aims 6 to 8 ps further, because the new wires took up to 6 ps
 # (run r16).
-extract_routed $spef
 shift_hold_margins 2 20
 set after [report_modes after]
 set_mode shift
 report_checks -path_delay min -from [all_inputs -no_clocks] -scenes [get_scenes shift_*] -group_path_count 8 \
   -endpoint_path_count 1 -format end
 set_mode func
-set slews_after [slew_violations after]
 
 write_db $results/eco.odb
 

@@ -100,7 +100,11 @@ set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late 1.0 -net_delay
 estimate_parasitics -placement
 
-# Hang each SRAM on the nearest leaf of the centre tap that clocks registers alone.
+# Hang each SRAM on the nearest leaf of the centre tap that clocks registers alone, and give that leaf a
+# BUFx12f driver. The SRAM's clock pin takes 25 fF, several times a leaf's registers together. With the
+# tag SRAMs one row apart, the builder gave all four SRAMs' leaves BUFx4 drivers, and the registers on
+# them read 68 to 73 ps of clock slew at TT, against the limit of 60 ps (run r39).
+set sram_leaf_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set leaves {}
 foreach iterm [tree_sinks [dict get $taps centre] 0] {
   set net [$iterm getNet]
@@ -121,7 +125,13 @@ foreach iterm $sram_pins {
     }
   }
   $iterm connect $nearest
-  puts [format "cts: %s hung on %s, %.1f um away" [$iterm getName] [$nearest getName] $best]
+  set driver [net_driver_inst $nearest]
+  set was [[$driver getMaster] getName]
+  if {[$driver getMaster] ne $sram_leaf_buffer && $was ne "BUFx16f_ASAP7_75t_SL"} {
+    $driver swapMaster $sram_leaf_buffer
+  }
+  puts [format "cts: %s hung on %s, %.1f um away, driver %s from %s" [$iterm getName] [$nearest getName] $best \
+    [[$driver getMaster] getName] $was]
 }
 
 # Group the sinks by the pin where their delay is set: a tap's driver for the registers of its tree,

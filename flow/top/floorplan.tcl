@@ -65,15 +65,19 @@ place_macro -macro_name [$pll getName] -location [list $pll_x $pll_y] -orientati
 
 # Put the data SRAMs against the centre slot's edges, pins facing inward, and stack the tag SRAMs between
 # them, pins facing east. The west channel serves data SRAM 0, the wider east one the tags and data SRAM 1.
-# The 0.5 um gaps keep place_macro's snap to the tracks off the lanes.
+# The 0.5 um gaps keep place_macro's snap to the tracks off the lanes. Tag SRAM 0 stands one row lower than
+# the south strip, so that the tags do not abut: abutted, the upper one's lowest output pin (on M4, 0.048 um
+# above its edge) lay 0.048 um from the lower one's M4 obstruction, where the rules want 0.072 um beside
+# wide metal, and the wire on that pin was the sign-off's one M4 spacing marker in runs r35 to r38.
 set sram_gap 0.5
+set tag_drop $row_height
 set west_channel 18.0
 set data0_x [expr {$centre_x + $sram_gap}]
 set tag_x [expr {$data0_x + $data_width + $west_channel}]
 set data1_x [expr {$centre_x + $centre_slot - $sram_gap - $data_width}]
 place_macro -macro_name [[lindex $data_srams 0] getName] -location [list $data0_x $south_strip] -orientation MY
 place_macro -macro_name [[lindex $data_srams 1] getName] -location [list $data1_x $south_strip] -orientation R0
-foreach tag $tag_srams y [list $south_strip [expr {$south_strip + $tag_height}]] {
+foreach tag $tag_srams y [list [expr {$south_strip - $tag_drop}] [expr {$south_strip + $tag_height}]] {
   place_macro -macro_name [$tag getName] -location [list $tag_x $y] -orientation MY
 }
 foreach inst [concat $lanes $plls $data_srams $tag_srams] {

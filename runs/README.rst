@@ -43,3 +43,7 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r35, top, "as r23", "finish; sign-off of slack, electrical, routing and clocks", "+1.0 (ECO session)", 0, "+6.8 (FF)", 0 edges short, "15 (sign-off)", -, "hold into the lanes repaired only where global routes read it 18 ps short: slack and electrical pass; routing 14 end-of-line markers at VSS via stacks in the band and 1 beside tag SRAM 0; skew 66.8 ps (SS), 54.6 ps (FF), insertion 561.5 ps (top-clock-alignment.rst)"
    r36, top, "26bdafd with M3 blockages round the grid's via stacks above the lanes", ECO stage (refused), -39.4 (ECO session), -, +2.2 (FF), 0 edges short, -, -, "20,904 M3 blockages round the M3 pads of the VSS and VDD stacks, for the end-of-line keep-out that the router does not hold against the grid; the placement and tree changed with them and setup broke at u_ret.u_cg.u_icg/ENA (-40.7 ps) and tex_ready[3] (-18.5 ps); the routing markers were not reached, and the change was taken back (top-clock-alignment.rst)"
    r37, both, 26bdafd, make signoff from a clean clone, "lane +17.6, top +6.3, flat +5.8", 0, "lane +1.5 (FF), top +8.3 (FF), flat +5.9 (FF, both modes)", 0 edges short, "top 15 (sign-off)", "lane 3,685, top 5,474", "recorded in signoff.csv, excerpt in r37-signoff-excerpt.txt; release 1.0; lane SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 28 passed, open routing (14 M3 end-of-line keep-outs at the grid's VSS via stacks in the band, 1 M4 spacing at tag SRAM 0); clocks (port skew), slack, electrical, LVS, DRC and ir (1.38%/1.43%, PLL 0.45%) pass; flat skew 66.8 ps (SS), 54.6 ps (FF), insertion 561.5 ps; lane views agree with flat timing within 2.2 ps; PLL, scan-flat, scan, xcheck, latency, SLVT 11.75% and views readback pass; power 192.3 mW TT; every figure equals run r35's layout (top-clock-alignment.rst)"
+   r38, top, "93bdc2b (run r37's layout, finish stage only)", "sign-off, only routing and grid", -, -, -, -, "1 (sign-off)", -, "the finish stage keeps the grid's M3 and M4 pads over the link pins: the 14 M3 end-of-line markers at the VSS via stacks are gone; 1 M4 spacing beside tag SRAM 0 remains; grid passes (top-routing-markers.rst)"
+   r39, top, "93bdc2b with the tag SRAM floorplan of 973481c", "sign-off, only slack, clocks, routing and electrical", +5.1, 0, +10.0 (FF), 0 edges short, "0 (sign-off)", -, "tag SRAM 0 one row lower: routing 0 markers; clocks fail, 42 clock pins over 60 ps of slew at TT (72.96 ps) on the four SRAMs' BUFx4 leaves; flat setup +4.9 ps, hold +5.9 ps"
+   r40, top, "as r39 with the SRAM leaf drivers of 973481c", ECO stage (stopped), +5.2 (ECO session), -, -, -, -, -, "one wire of the ECO's slew repair at 339.0 ps against 320 ps once routed"
+   r41, top, "973481c (comments aside)", "sign-off, only slack, clocks, routing and electrical", +8.1, 0, +7.7 (FF), 0 edges short, "0 (sign-off)", -, "ECO repairs slews again on extracted wires: slack, clocks (slew at most 37.2 ps), routing and electrical pass; flat setup +10.4 ps, hold +5.9 ps; skew 61.6 ps (SS), 50.3 ps (FF), insertion 559.1 ps (top-routing-markers.rst)"

@@ -71,9 +71,9 @@ What was not done
 Routing markers
 ---------------
 
-Run r35's top leaves 15 of the sign-off's routing markers: 14 M3 end-of-line keep-outs at seven spots in the band (x 324 to 541 um, y 87 to 104 um), each between the M3 pad of a VSS via stack under an M5 strap and a signal wire, and 1 M4 spacing beside tag SRAM 0. The two at lane 0's ``scan_en`` pin are gone since the lane moved that pin off the straps (run r25). The router counts none of the keep-outs: the kit's M3 rule reaches 0.031 um past a line's end and 0.0125 um beside its corners, and the router does not hold its wires to it against the grid's vias.
+Run r35's top leaves 15 of the sign-off's routing markers: 14 M3 end-of-line keep-outs at seven spots in the band (x 324 to 541 um, y 87 to 104 um), each between the M3 pad of a VSS via stack under an M5 strap and a signal wire, and 1 M4 spacing beside tag SRAM 0. The two at lane 0's ``scan_en`` pin are gone since the lane moved that pin off the straps (run r25). The router counts none of the keep-outs: the kit's M3 rule reaches 0.031 um past a line's end and 0.0125 um beside its corners, and the router does not hold its wires to it against the grid's vias. That reading was wrong: the router's wires were legal against the pads it saw, which the finish stage removed after routing (run r38).
 
-Run r36 put an M3 blockage round each of the 20,904 M3 pads of the grid's via stacks above the lanes, covering the keep-out. The placement and the clock tree came out differently with it, and the ECO stage refused its edit at -39.4 ps of setup (``u_ret.u_cg.u_icg/ENA`` -40.7 ps, tex_ready[3] -18.5 ps), so the markers were not judged, and the change was taken back. The routing markers stay open after three attempts: the link pins' pitch and the strip below the band (run r21, 89 to 25), the reset and scan pins off the straps (run r25, 25 to 15) and the blockages (run r36, stopped).
+Run r36 put an M3 blockage round each of the 20,904 M3 pads of the grid's via stacks above the lanes, covering the keep-out. The placement and the clock tree came out differently with it, and the ECO stage refused its edit at -39.4 ps of setup (``u_ret.u_cg.u_icg/ENA`` -40.7 ps, tex_ready[3] -18.5 ps), so the markers were not judged, and the change was taken back. The routing markers stay open after three attempts: the link pins' pitch and the strip below the band (run r21, 89 to 25), the reset and scan pins off the straps (run r25, 25 to 15) and the blockages (run r36, stopped). Runs r38 to r41 found the causes: the finish stage removed the stacks' pads after routing, and the tag SRAMs abutted; both are closed (top-routing-markers.rst).
 
 Run r37
 -------

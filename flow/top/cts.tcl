@@ -221,6 +221,11 @@ detailed_placement
 # that moving one group leaves the others' delays alone. The chain stands at the trunk buffer that feeds
 # it and its last buffer drives the wire to the group, so that the trunk carries short stubs only. With
 # the chains at their groups, the trunk's long wires to them delayed the lane pins by 45 ps (run r23).
+#
+# Each delay buffer keeps 8 free sites on either side, its own width, so that the chains spread over
+# three times the area. Packed, the 373 buffers at the trunk buffer over lane 1 filled about 12 x 7 um,
+# and VSS dropped 1.55% there at sign-off, over the 1.5% of the top (run r42); spread, 0.85% (run r44).
+set_placement_padding -masters $delay_cell -left 8 -right 8
 set chains {}
 set chain_count 0
 proc chain_net {name source count near} {
@@ -264,6 +269,12 @@ proc align_groups {} {
   global groups chain_lengths target step_delay chains lane_pins lane_insertion
   for {set round 1} {$round <= 8} {incr round} {
     set changed 0
+    set standing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match clk_delay_* [$inst getName]]} {
+        dict set standing [$inst getName] 1
+      }
+    }
     dict for {name group} $groups {
       lassign $group entry sinks source
       if {![dict exists $chain_lengths $name]} {
@@ -287,7 +298,20 @@ proc align_groups {} {
     }
     set chains {}
     remove_unused_chains
+    # Hold the delay buffers that stand from the round before, so that only new ones are placed. With
+    # their padding, the new ones otherwise pushed the standing ones about, and the groups' arrivals
+    # moved from round to round without settling (run r43).
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
     detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
     set arrivals [lane_pin_arrivals $lane_pins]
     set target [expr {([tcl::mathfunc::max {*}[dict values $arrivals]] + [tcl::mathfunc::min {*}[dict values $arrivals]]) / 2 + $lane_insertion}]
     puts [format "cts: round %d changed %d delay chains, register target %.1f ps" $round $changed $target]

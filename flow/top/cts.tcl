@@ -224,7 +224,8 @@ detailed_placement
 #
 # Each delay buffer keeps 8 free sites on either side, its own width, so that the chains spread over
 # three times the area. Packed, the 373 buffers at the trunk buffer over lane 1 filled about 12 x 7 um,
-# and VSS dropped 1.55% there at sign-off, over the 1.5% of the top (run r42); spread, 0.85% (run r44).
+# and VSS dropped 1.55% there at sign-off, over the 1.5% of the top (run r42). Spread, the worst drop is
+# 1.33%, at lane 1's feed (run r45).
 set_placement_padding -masters $delay_cell -left 8 -right 8
 set chains {}
 set chain_count 0

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block and how to load its views. The exact ports, formats and protocols are in the interface document. Figures marked r17 come from the clean-clone build of both levels before the clock trunk and the lane's new floorplan, and figures marked r21 from the layout before the clock tree was aligned again; the grid, bumps and outline did not change after r21. Figures marked r35 and r37 come from the current layout, which the clean-clone run r37 rebuilt.
+TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block and how to load its views. The exact ports, formats and protocols are in the interface document. Figures marked r17 come from the clean-clone build of both levels before the clock trunk and the lane's new floorplan, and figures marked r21 from the layout before the clock tree was aligned again; the grid, bumps and outline did not change after r21. Figures marked r45 come from the current layout, built by the clean-clone run r45, which moved tag SRAM 0 one row down and spread the clock tree's delay chains.
 
 Outline and ports
 -----------------
@@ -285,12 +285,12 @@ The block makes its own core clock from ``ref_clk`` (38.4 MHz) in its PLL, and f
      - FF
      - source
    * - core clock arrival at ``core_clk_out`` from the PLL pin, early to late
-     - 474 to 542 ps
-     - 311 to 353 ps
-     - flat timing with extracted parasitics, one corner a session (``make port-budgets``, run r35)
+     - 477 to 546 ps
+     - 311 to 354 ps
+     - flat timing with extracted parasitics, one corner a session (``make port-budgets``, run r45)
    * - mean register arrival in each lane, lane 0 to lane 3
-     - 509.7, 507.5, 507.8 and 508.5 ps
-     - 342.2, 335.5, 333.6 and 335.7 ps
+     - 506.0, 507.6, 506.0 and 505.9 ps
+     - 343.7, 334.2, 333.0 and 343.3 ps
      - the same sessions
    * - core clock period
      - 943 ps
@@ -300,7 +300,7 @@ The block makes its own core clock from ``ref_clk`` (38.4 MHz) in its PLL, and f
 Port budgets
 ------------
 
-Your side of each port path may take the specification's budget from the edge of ``core_clk_out`` at its pin: 420 ps on the north edge and 380 ps on the south edge, and 5 ns on APB from ``pclk``. The built top leaves these margins (run r35, flat timing with extracted parasitics, ``make port-budgets``):
+Your side of each port path may take the specification's budget from the edge of ``core_clk_out`` at its pin: 420 ps on the north edge and 380 ps on the south edge, and 5 ns on APB from ``pclk``. The built top leaves these margins (run r45, flat timing with extracted parasitics, ``make port-budgets``):
 
 .. list-table::
    :header-rows: 1
@@ -312,33 +312,33 @@ Your side of each port path may take the specification's budget from the edge of
      - state
    * - north inputs
      - 420 / 0
-     - 34.3 / 53.1
-     - 210.8 / 14.8
+     - 31.6 / 37.1
+     - 227.6 / 17.9
      - met
    * - north outputs
      - 420 / 0
-     - 102.1 / 118.3
-     - 308.2 / 39.0
+     - 64.9 / 136.0
+     - 289.3 / 47.9
      - met
    * - south inputs
      - 380 / 0
-     - 16.3 / 76.1
-     - 241.0 / 26.4
+     - 25.0 / 80.2
+     - 247.7 / 18.0
      - met
    * - south outputs
      - 380 / 0
-     - 68.2 / 79.5
-     - 231.8 / 25.2
+     - 74.1 / 74.3
+     - 230.2 / 24.0
      - met
    * - APB inputs
      - 5000 / 0
-     - 4481.3 / 40.5
-     - 4742.1 / 13.6
+     - 4489.6 / 42.7
+     - 4744.2 / 13.7
      - met
    * - APB outputs
      - 5000 / 0
-     - 4796.8 / 119.3
-     - 4890.7 / 52.0
+     - 4796.9 / 119.0
+     - 4890.5 / 53.9
      - met
 
 Every budget is met. The lanes' own budgets and what the top leaves them are in the specification, section "Lane port budgets".
@@ -366,9 +366,9 @@ The PLL has its own 0.7 V supply, ``VDD_PLL``, fed from two dedicated bumps shar
      - 19.2 to 20.8
      - 56.0 to 72.0
 
-They reach the PLL's M7 pins over M8 and M9. With the datasheet's 3 mW as the only load, the static drop from the two bumps to the PLL is 2.62 mV, 0.374% of 0.7 V, against the top's share of 1.5% (``scripts/pll_check.tcl``, run r35). The sign-off's own analysis of the rail, with the PLL's supply points, reads 0.45%. The drop limit of 2% on every rail is shared as 0.5% in each lane and 1.5% at the top.
+They reach the PLL's M7 pins over M8 and M9. With the datasheet's 3 mW as the only load, the static drop from the two bumps to the PLL is 2.62 mV, 0.374% of 0.7 V, against the top's share of 1.5% (``scripts/pll_check.tcl``, run r45). The sign-off's own analysis of the rail, with the PLL's supply points, reads 0.45%. The drop limit of 2% on every rail is shared as 0.5% in each lane and 1.5% at the top.
 
-The block draws about 192 mW at TT and 180 mW at SS in the testbench's sustained workload (run r37, estimate, because the SRAM views are typical only). The run record of the power analysis gives the split.
+The block draws about 193 mW at TT and 181 mW at SS in the testbench's sustained workload (run r45, estimate, because the SRAM views are typical only). The run record of the power analysis gives the split.
 
 PLL
 ---
@@ -501,7 +501,7 @@ What was not checked
 
 * No capture cycle and no ATPG pattern was run. Scan is checked by shifting patterns through every chain of the placed lane and of the routed top with its four lanes (``make scan-flat``), and by shift-mode timing.
 * The SRAM views exist at the typical corner only. Their timing at SS and FF is the typical view with a 10% derate, and every power figure that includes them is an estimate.
-* The flow's ``make lvs`` was not used, because it fails as installed. Layout against netlist is checked by the sign-off command alone, which reports no short at either level (run r37).
-* The top is not signed off: 15 routing markers stay open, 14 of them end-of-line keep-outs between the grid's via stacks and signal wires in the band (``signoff/pending``). Figures marked r17 were not measured again on the current layout.
+* The flow's ``make lvs`` was not used, because it fails as installed. Layout against netlist is checked by the sign-off command alone, which reports no short at either level (run r45).
+* Both levels give SIGNOFF PASS (run r45). The top's hold at FF is +1.4 ps in its sign-off, the thinnest margin of the block. Figures marked r17 were not measured again on the current layout.
 * The core ports' arcs in the top's timing model are single values and do not follow your load or slew.
-* The lanes' timing models of run r17 were written before the lane's extracted wires were read, so their clock tree was about 56 ps short at SS. The views are now written after the wires are read, and flat timing compares every lane pin of the top against them (within 2.2 ps in run r35).
+* The lanes' timing models of run r17 were written before the lane's extracted wires were read, so their clock tree was about 56 ps short at SS. The views are now written after the wires are read, and flat timing compares every lane pin of the top against them (within 1.9 ps in run r45).

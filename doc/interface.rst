@@ -39,7 +39,7 @@ Clocks
 
 The clocks are asynchronous to each other. The PLL multiplies ``ref_clk`` by DIV/2, so the reset value DIV = 55 gives 1056 MHz. DIV must lie between 1 and 55, because the design is timed at 943 ps and DIV = 56 would give 930 ps. The block does not check the value written.
 
-The block forwards its core clock on ``core_clk_out`` at the north edge. The output is a branch of the core clock tree, delayed to reach the port close to the mean arrival of the clock at the block's registers: 3.0 ps after it at SS (516.3 ps after the PLL pin) and 0.1 ps after it at FF (run r35, flat with extracted parasitics, ``make clock-check``). Neighbours on the north and south edges must clock their registers from it, and the port delays below count from its edge at the port. It toggles whenever the PLL runs, through every reset, and carries ``scan_clk`` in the shift mode.
+The block forwards its core clock on ``core_clk_out`` at the north edge. The output is a branch of the core clock tree, delayed to reach the port close to the mean arrival of the clock at the block's registers: 4.5 ps after it at SS (519.8 ps after the PLL pin) and 2.3 ps before it at FF (run r45, flat with extracted parasitics, ``make clock-check``). Neighbours on the north and south edges must clock their registers from it, and the port delays below count from its edge at the port. It toggles whenever the PLL runs, through every reset, and carries ``scan_clk`` in the shift mode.
 
 .. list-table::
    :header-rows: 1

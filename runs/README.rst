@@ -47,3 +47,7 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r39, top, "93bdc2b with the tag SRAM floorplan of 973481c", "sign-off, only slack, clocks, routing and electrical", +5.1, 0, +10.0 (FF), 0 edges short, "0 (sign-off)", -, "tag SRAM 0 one row lower: routing 0 markers; clocks fail, 42 clock pins over 60 ps of slew at TT (72.96 ps) on the four SRAMs' BUFx4 leaves; flat setup +4.9 ps, hold +5.9 ps"
    r40, top, "as r39 with the SRAM leaf drivers of 973481c", ECO stage (stopped), +5.2 (ECO session), -, -, -, -, -, "one wire of the ECO's slew repair at 339.0 ps against 320 ps once routed"
    r41, top, "973481c (comments aside)", "sign-off, only slack, clocks, routing and electrical", +8.1, 0, +7.7 (FF), 0 edges short, "0 (sign-off)", -, "ECO repairs slews again on extracted wires: slack, clocks (slew at most 37.2 ps), routing and electrical pass; flat setup +10.4 ps, hold +5.9 ps; skew 61.6 ps (SS), 50.3 ps (FF), insertion 559.1 ps (top-routing-markers.rst)"
+   r42, both, 973481c, make signoff from a clean clone, "lane +17.6, top +8.1, flat +10.4", 0, "lane +1.5 (FF), top +7.7 (FF), flat +5.9 (FF, both modes)", 0 edges short, "top 0 (sign-off)", "lane 3,685, top 5,562", "run r41's layout again; lane SIGNOFF PASS, 28 passed; top SIGNOFF FAIL, 28 passed, failed ir: VSS 1.55% against 1.5% at the delay chains beside the trunk buffer over lane 1 (VDD 1.39%); routing, clocks, LVS, DRC pass; every project check passes (top-routing-markers.rst)"
+   r43, top, "10e2413 without the held chains", "sign-off, only ir, slack, clocks, routing and electrical; flat checks", +4.9 (top), 0, -, 0 edges short, "0 (sign-off)", -, "delay buffers padded: drop 0.83% VDD, 0.81% VSS in a run of ir without the other checks, which reads lower than the whole sign-off; the alignment did not settle, flat setup -1.1 ps at tex_ready[3], skew 87.7 ps"
+   r44, top, "10e2413 (comments aside)", "sign-off, only ir, slack, clocks, routing and electrical; flat checks", +6.2, 0, "+1.4 (FF), flat +5.0 (FF)", 0 edges short, "0 (sign-off)", -, "standing delay buffers held while aligning: all five pass; drop 0.87% VDD, 0.85% VSS in that partial run (the whole sign-off of this layout, run r45, reads 1.32% and 1.33%); flat setup +10.4 ps, skew 85.7 ps (SS), 74.0 ps (FF), insertion 564.8 ps (top-routing-markers.rst)"
+   r45, both, 10e2413, make signoff from a clean clone, "lane +17.6, top +6.2, flat +10.4", 0, "lane +1.5 (FF), top +1.4 (FF), flat +5.0 (FF, both modes)", 0 edges short, "lane 0, top 0 (sign-off)", "lane 3,685, top 5,653", "recorded in signoff.csv, excerpt in r45-signoff-excerpt.txt; release 1.1; run r44's layout again; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed: routing, LVS, DRC, clocks and ir (1.32% VDD, 1.33% VSS, PLL 0.45%) pass; flat skew 85.7 ps (SS), 74.0 ps (FF), insertion 564.8 ps; lane views agree with flat timing within 1.9 ps; PLL, scan-flat, scan, xcheck, latency, SLVT 11.66% and views readback pass; power 193.2 mW TT (top-routing-markers.rst)"

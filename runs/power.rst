@@ -121,3 +121,20 @@ The same analysis on run r37's layout (``make power`` in the clean-clone ``make 
    "clock tree of both levels, within the logic above", 10.93, 5.7%, 9.31, 5.2%
 
 The clock tree takes 5.84 mW in the four lanes and 5.09 mW at the top at TT; the top's share rose from run r17's 3.11 mW with the trunk's delay chains. The figures above of runs r17 and r37 are both estimates, because the SRAM views are typical only.
+
+Run r45
+-------
+
+The same analysis on run r45's layout (``make power`` in the clean-clone ``make signoff`` of commit ``10e2413``), with the same workload:
+
+.. csv-table::
+   :header: part, TT (mW), share, SS (mW), share
+
+   "four lanes, logic", 58.44, 30.3%, 49.89, 27.6%
+   "top, logic", 23.00, 11.9%, 19.07, 10.6%
+   "SRAMs, 24 in the lanes and 4 at the top (estimate)", 108.71, 56.3%, 108.70, 60.2%
+   "PLL, the datasheet's 3 mW", 3.00, 1.6%, 3.00, 1.7%
+   "total (estimate)", 193.15, -, 180.66, -
+   "clock tree of both levels, within the logic above", 11.20, 5.8%, 9.55, 5.3%
+
+The clock tree takes 5.84 mW in the four lanes and 5.36 mW at the top at TT, against 5.09 mW at the top in run r37: the SRAMs' leaves now have BUFx12f drivers and the delay chains are spread. The top's logic rose from 22.10 to 23.00 mW at TT. These figures are estimates, because the SRAM views are typical only.

@@ -14,16 +14,16 @@ txd_lane,timed_endpoints,17550
 txd_lane,wire_length_um,315851
 txd_top,bench_beat_to_texel_cycles,13
 txd_top,bench_texels_per_cycle,32
-txd_top,cell_area_um2,5473.62
+txd_top,cell_area_um2,5652.81
 txd_top,core_area_um2,88125.6
 txd_top,die_area_um2,88125.6
 txd_top,excepted_endpoints,534
 txd_top,exceptions,35
-txd_top,hold_slack_ns,0.008268
+txd_top,hold_slack_ns,0.001377
 txd_top,max_delays_ns,10.943
 txd_top,period_ns,26.042
-txd_top,power_mw,269.924
-txd_top,setup_slack_ns,0.006251
+txd_top,power_mw,270.488
+txd_top,setup_slack_ns,0.006237
 txd_top,synth_cells,18390
 txd_top,timed_endpoints,40308
-txd_top,wire_length_um,422124
+txd_top,wire_length_um,427992

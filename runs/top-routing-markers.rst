@@ -1,7 +1,7 @@
-Top routing markers (runs r38 to r42)
-====================================
+Top routing markers and the drop at the delay chains (runs r38 to r45)
+=====================================================================
 
-Run r37 left the top at SIGNOFF OPEN on one check, routing, with 15 markers. This record covers the runs that found their causes and closed them. Runs r38 to r41 are builds in working build folders with the lane of run r37, each judged by the sign-off command run on the checks named (``--only``); run r42 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone.
+Run r37 left the top at SIGNOFF OPEN on one check, routing, with 15 markers. This record covers the runs that found their causes and closed them, and the static drop that the first clean-clone run after them missed. Runs r38 to r41, r43 and r44 are builds in working build folders with the lane of run r37, each judged by the sign-off command run on the checks named (``--only``) and by the project's flat checks; runs r42 and r45 are ``make signoff SIGNOFF_ARGS=--record`` from a clean clone.
 
 The markers
 -----------
@@ -59,9 +59,30 @@ ECO slews in run r40: the ECO stage's slew repair (margin 20%) put a BUFx2 at 56
    "insertion SS / FF", "561.5 / 368.7 ps", "559.1 / 368.7 ps"
    "ECO stage setup at SS, own session", "+1.0 ps (run r35)", "+5.2 ps"
 
+Static drop at the delay chains (runs r42 to r45)
+-------------------------------------------------
+
+Run r42, ``make signoff`` from a clean clone of commit ``973481c``, gave the layout of run r41 again (equal DEF files) and passed every check of both levels and every project check but one: the top's static drop on VSS read 1.5501% against 1.5%, 10.9 mV at ``clk_delay_137_6`` (277.9, 96.1 um), and 1.39% on VDD. Run r37's worst spot had been at the same place, 1.43% on VSS at ``clk_delay_107_9``. The spot lies in the delay chains of the clock tree, which stand at the trunk buffer over lane 1: 373 BUFx4f buffers, each switching twice a cycle, packed into about 12 x 7 um (x 270.8 to 282.8 um, y 92.6 to 99.9 um), against 392 in run r37.
+
+The tree stage now gives each delay buffer 8 free sites on either side (``set_placement_padding``), its own width, so that the chains take about three times the area.
+
+.. csv-table::
+   :header: run, change, drop VDD / VSS, flat setup SS / hold FF, skew SS / FF, outcome
+   :widths: 6, 34, 12, 14, 12, 22
+
+   r42, "(clean clone of 973481c)", "1.39% / 1.55%", "+10.4 / +5.9 ps", "61.6 / 50.3 ps", "SIGNOFF FAIL on ir alone, 28 checks passed"
+   r43, "padding on the delay buffers", "0.83% / 0.81% (partial run)", "-1.1 / +5.9 ps", "87.7 / 78.6 ps", "the alignment on global routes did not settle in 8 rounds (15 chains changed in the last), lanes' registers 17 ps later; flat setup fails at tex_ready[3]"
+   r44, "standing delay buffers held in place while new ones are placed", "0.87% / 0.85% (partial run)", "+10.4 / +5.0 ps", "85.7 / 74.0 ps", "ir, slack (+6.2 ps setup, +1.4 ps hold), clocks, routing and electrical pass"
+   r45, "(clean clone of 10e2413, run r44's layout)", "1.32% / 1.33%", "+10.4 / +5.0 ps", "85.7 / 74.0 ps", "SIGNOFF PASS at both levels, every project check passes"
+
+The drops of runs r43 and r44 come from sign-off runs of ir, slack, clocks, routing and electrical alone (``--only``), and read lower than the whole sign-off: on the layout of run r44, the partial run put the worst VDD drop at 0.87% at ``clk_trunk_3``, and the whole run r45 put it at 1.32% at lane 0's feed (123.2, 42.8 um) and VSS at 1.33% at lane 1's feed (307.7, 45.1 um). Run r42's figures come from a whole run. So the spread chains moved the worst spot from the delay chains to the lanes' feeds, where run r19 had it, and the margin is 0.17% of the 1.5%. The partial runs' drop was not taken as a figure of the layout.
+
+In run r43 each round of the alignment placed its new chains among the standing ones with their padding, which pushed the standing ones about, so that the groups' arrivals moved from round to round. Holding the buffers that stand from the round before, and placing only the new ones, let the alignment settle as before (2 chains changed in the last round, as in run r41).
+
 What was not done
 -----------------
 
 * The finish stage no longer checks for pads that a cleared stack leaves. None exists in this grid; a later grid that clears stacks must remove its own.
 * The BUFx12f is given to an SRAM's leaf whatever its load; the leaf's delay shrinks with it, and the tree stage's alignment that follows takes the new delay in. It was not sized from the slew.
-* Runs r38 to r41 did not run the sign-off's drc, lvs, ir or the function checks; run r42 runs them all.
+* The flat skew rose from 61.6 ps (run r41) to 85.7 ps at SS with the spread chains, and the top's hold in the sign-off fell from +7.7 ps to +1.4 ps at FF. Both pass; neither was worked on.
+* The padding was set at the width of one buffer on either side, from the area that the drop asked for, and not tried at other values.

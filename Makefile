@@ -61,6 +61,7 @@ include tools/tools.mk
 -include formal/model.mk
 -include flow/top.mk
 -include tools/checks.mk
+include eco/eco.mk
 
 # lane stages
 LANE_NETLIST := $(LANE_BUILD)/synth/txd_lane.v

@@ -298,7 +298,7 @@ index 9105c5b..6345059 100644
    );
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 765f59e..04354e7 100644
+index 765f59e..e002ecb 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -16,7 +16,7 @@ Files
@@ -319,6 +319,23 @@ index 765f59e..04354e7 100644
     * - ``pll``
       - ``PLL_DIV`` and ``PLL_BAND`` writes during traffic: ``PREADY`` held for at least two wait states, the core reset, lock regained and traffic resumed, and the core clock period of the new DIV. Then the core runs on ``scan_clk`` through the PLL bypass (``scan_mode`` high, ``scan_en`` low), switched in and out with ``rst_n`` low. Every core clock edge must be a ``scan_clk`` edge, the period must be 10 ns within 1%, and 1500 cycles of traffic with misses must deliver at least 400 texel words. After the return the period of DIV 55 is checked again.
     * - ``reset_core``
+@@ -167,6 +167,7 @@ Limits of the benches
+ 
+ * Shifting (``scan_en`` high) and the scan chains are not exercised here. The ``pll`` run uses ``scan_clk`` only as the functional core clock through the bypass.
+ * Counter wrap-around, the effect of a ``FLUSH`` write while a flush is busy (only its completion without error is checked), and the window of 4 core cycles after a ``COUNT_EN`` change or a ``FLUSH`` write are not checked, because the order there is free or the count would take too long.
++* ``BEAT_COUNT`` is checked in the ``apb`` run alone. The ``presetn`` sweep of ``reset_apb`` reads ``REQ_COUNT`` only, through the snapshot handshake that the three counters share.
+ * The L2 model waits for the second credit of a two-beat response before it sends the first beat, and counts the cycles that it waits. The rate at L2 latencies above 54 cycles is not measured.
+ * The PLL runs use DIV values of 54 and 55 only, because the design is timed for 55 at most.
+ * A stale tag word in the tag memories after a reset is met only where the simulator fills memories at random, as in the gate-level runs, because the bench does not reach inside the design.
+@@ -188,7 +189,7 @@ The sign-off mutant check draws its mutants afresh from the RTL, so the list bel
+    * - ``txd_cg`` clock inverted at the clock gate of staging read slot 0 in lane 0
+      - The slot then loads on the falling edge, half a cycle early, with the same read data. A slot is never read in the cycle in which it is loaded, because a row is fetched only after the row before it in that slot has left, so only timing analysis can see the change.
+    * - ``txd_apb`` snapshot select register loaded in every pclk cycle instead of only at the snapshot request
+-     - ``apb_paddr`` holds from the setup phase until ``apb_pready``, and the core takes the snapshot before it acknowledges, so the register holds the same value whenever the core reads it. A snapshot abandoned by ``presetn`` is dropped, and the next counter read waits for its handshake to end before it sends its own.
++     - ``apb_paddr`` holds from the setup phase until ``apb_pready``, and the core takes the snapshot before it acknowledges, so the register holds the same value whenever the core reads it. A snapshot abandoned by ``presetn`` is dropped, and the next counter read waits for its handshake to end before it sends its own. The select register of ``BEAT_COUNT`` is loaded in the same way, so the same change to it would pass unseen for the same reason.
+    * - ``txd_apb`` synchronized ``ref_rst_n`` on pclk stuck at 1 in the reference-ready condition
+      - The condition then follows ``REF_READY`` on pclk alone, which falls a few pclk cycles after the synchronized reset falls and rises after it rises. A PLL word write that starts in those cycles then waits a few cycles before it ends with ``apb_pslverr``, instead of ending at once. The specification limits the wait states of the other transfers only, so both are correct.
+    * - ``txd_link`` quarter counter of lane 3 advancing while its beat buffer is empty
 diff --git a/tb/txd_l2_model.sv b/tb/txd_l2_model.sv
 index 7fc262b..8b6a0aa 100644
 --- a/tb/txd_l2_model.sv

@@ -60,6 +60,7 @@ endef
 include tools/tools.mk
 -include formal/model.mk
 -include flow/top.mk
+-include flow/eco.mk
 -include tools/checks.mk
 
 # lane stages

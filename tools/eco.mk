@@ -1,0 +1,19 @@
+# Tool recipes of the top's ECO
+
+# synthesis of the patched copy, as the top's
+run_synth_eco = mkdir -p $(1) && SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  RTL_FILES="$(ECO_RTL)" SDC_FILE=$(TOP_FUNC_SDC) MACRO_LIB_FILES="$(TOP_MACRO_LIB_FILES)" LEF_FILES="$(TOP_LEF_FILES)" \
+  $(GATESYN) tools/synth.tcl top $(1) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+
+# One ECO stage, one session of the router's OpenROAD shell with the top's settings, threads pinned. Its
+# results go to the ECO's folder, and the log is searched for errors and unmatched constraints.
+#   $(call run_layout_eco,SCRIPT,EXTRA ENVIRONMENT,LOG STEM)
+run_layout_eco = TOP_BUILD=$(ECO_BUILD) TOP_SDC=$(TOP_FUNC_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK) \
+  TOP_LEF_FILES="$(TOP_LEF_FILES)" TOP_MACRO_LIB_FILES="$(TOP_MACRO_LIB_FILES)" $(2) \
+  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(ECO_BUILD)/$(3).log $(1) > /dev/null 2>&1 \
+  || { tail -30 $(ECO_BUILD)/$(3).log; exit 1; }; \
+  if grep -E '^\[?ERROR|STA-(0366|0349|0350|0351|0352|0471)|not found\.' $(ECO_BUILD)/$(3).log; then \
+    echo "eco $(3): errors or unmatched constraints"; exit 1; fi
+
+# the router's own settings for the ECO's timing repair
+ECO_REPAIR_HOOK := tools/eco_repair_hook.tcl

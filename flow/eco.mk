@@ -1,6 +1,6 @@
 # BEAT_COUNT ECO on the released top
 
-.PHONY: synth-eco edit-eco route-eco finish-eco views-eco eco signoff-eco-try
+.PHONY: synth-eco edit-eco repair-eco finish-eco views-eco eco-top
 
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC ?= $(ECO_BUILD)/src
@@ -11,11 +11,11 @@ ECO_NETLIST := $(ECO_BUILD)/synth/txd_top.v
 ECO_START ?= $(TOP_BUILD)/final.odb
 ECO_START_DEF ?= $(TOP_BUILD)/final.def
 
-include tools/eco.mk
+include tools/eco_layout.mk
 
 # Run an ECO stage only when the hash of its inputs and settings differs from its stamp or an output is missing.
-#   $(call eco_stage,NAME,INPUTS,OUTPUTS,SETTINGS,COMMAND)
-define eco_stage
+#   $(call layout_eco_stage,NAME,INPUTS,OUTPUTS,SETTINGS,COMMAND)
+define layout_eco_stage
 $(shell mkdir -p $(ECO_BUILD))$(file >$(ECO_BUILD)/$(1).settings,$(4))
 @sum=$$(cat $(2) $(ECO_BUILD)/$(1).settings | sha256sum | cut -d' ' -f1); \
 if [ -f $(ECO_BUILD)/$(1).stamp ] && [ "$$(cat $(ECO_BUILD)/$(1).stamp)" = "$$sum" ] && ls $(3) >/dev/null 2>&1; then \
@@ -29,9 +29,11 @@ else \
 fi
 endef
 
-# synthesis of the patched copy, the reference of the ECO's equivalence check
-synth-eco:
-	$(call eco_stage,synth,$(ECO_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_MACRO_LIB_FILES),$(ECO_NETLIST),\
+# synthesis of the patched copy, the reference of the ECO's equivalence check. The ECO's own make include
+# writes the copy, where it is present.
+ECO_SRC_STAGE ?= $(if $(wildcard eco/eco.mk),eco-src)
+synth-eco: $(ECO_SRC_STAGE)
+	$(call layout_eco_stage,synth,$(ECO_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_MACRO_LIB_FILES),$(ECO_NETLIST),\
 	  $(LIB_FILES) $(TOP_MACRO_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_SETTINGS),\
 	  $(call run_synth_eco,$(ECO_BUILD)/synth))
 
@@ -40,14 +42,51 @@ ECO_FLOW := $(TOP_FLOW_COMMON) flow/top/scan_chains.tcl flow/eco/changes.tcl
 # new registers and their fan-in from the patched netlist, the address alias and the snapshot select,
 # placed among the locked start cells and routed incrementally
 edit-eco: synth-eco
-	$(call eco_stage,edit,$(ECO_START) $(ECO_NETLIST) $(TOP_FUNC_SDC) $(ECO_FLOW) flow/eco/edit.tcl,\
+	$(call layout_eco_stage,edit,$(ECO_START) $(ECO_NETLIST) $(TOP_FUNC_SDC) $(ECO_FLOW) flow/eco/edit.tcl,\
 	  $(ECO_BUILD)/edit.odb,$(LAYOUT_SETTINGS),\
 	  $(call run_layout_eco,flow/eco/edit.tcl,TOP_DB=$(ECO_START) ECO_NETLIST=$(ECO_NETLIST),edit))
 
 # setup, hold and slews of the new cells and nets, repaired on extracted wires and routed again
 repair-eco: edit-eco
-	$(call eco_stage,repair,$(ECO_BUILD)/edit.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(ECO_FLOW) flow/eco/repair.tcl \
+	$(call layout_eco_stage,repair,$(ECO_BUILD)/edit.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(ECO_FLOW) flow/eco/repair.tcl \
 	    $(ECO_REPAIR_HOOK) $(TOP_FAST_LIB_FILES),\
 	  $(ECO_BUILD)/repair.odb,$(LAYOUT_SETTINGS),\
 	  $(call run_layout_eco,flow/eco/repair.tcl,TOP_DB=$(ECO_BUILD)/edit.odb TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	    FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" CLOCK_TREE_BUILT=1 ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK),repair))
+
+# fill, the final database, netlist and parasitics, and the GDS merged as the top's finish merges it
+finish-eco: repair-eco
+	$(call layout_eco_stage,finish,$(ECO_BUILD)/repair.odb $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/eco/finish.tcl \
+	    $(TOP_CELL_GDS) $(LANE_GDS),\
+	  $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds,$(LAYOUT_SETTINGS) $(LANE_GDS),\
+	  $(call run_layout_eco,flow/eco/finish.tcl,TOP_DB=$(ECO_BUILD)/repair.odb FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" \
+	    CLOCK_TREE_BUILT=1,finish) && \
+	  $(call run_gds_merge_eco,$(ECO_BUILD)/final.def,$(TOP_CELL_GDS) $(LANE_GDS),$(ECO_BUILD)/final.gds))
+
+# Hand-off views of the ECO's top, written as the top's views rule writes them. The ECO changes no port
+# or pin, so its abstract must equal the released one, and the stage fails where it does not.
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_RELEASED_LEF ?= $(TOP_HANDOFF)/txd_top.lef
+ECO_VIEW_FILES := $(foreach f,txd_top.gds txd_top.lef txd_top_ss.lib txd_top_tt.lib txd_top_ff.lib txd_top.v \
+  txd_top_ss.spef txd_top_tt.spef txd_top_ff.spef txd_top.func.sdc txd_top.shift.sdc,$(ECO_VIEWS)/$(f))
+eco_view_corner = VIEW_LEVEL=top VIEW_DIR=$(ECO_VIEWS) VIEW_SDC=$(ECO_BUILD)/views.sdc VIEW_CORNER=$(2) \
+  LIB_FILES="$(call cell_libs,$(1))" TOP_MACRO_LIB_FILES="$(filter-out $(call cell_libs,$(1)),$(call top_corner_libs,$(1),$(2)))"
+eco_view_mode = VIEW_LEVEL=top VIEW_DIR=$(ECO_VIEWS) VIEW_SDC=$(1) VIEW_MODE=$(2)
+
+views-eco: finish-eco
+	$(call layout_eco_stage,views,$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds $(TOP_FUNC_SDC) \
+	    $(TOP_SHIFT_SDC) $(TOP_FLOW_COMMON) flow/top/views.tcl $(ECO_RELEASED_LEF) \
+	    $(LANE_FINAL_VIEWS)/txd_lane_tt.lib $(LANE_FINAL_VIEWS)/txd_lane_ff.lib,\
+	  $(ECO_VIEW_FILES),$(LAYOUT_SETTINGS) $(call top_corner_libs,TT,tt) $(call top_corner_libs,FF,ff),\
+	  mkdir -p $(ECO_VIEWS) && grep -v '^ *set_driving_cell' $(TOP_FUNC_SDC) > $(ECO_BUILD)/views.sdc && \
+	  $(call run_layout_eco,flow/top/views.tcl,$(call eco_view_corner,SS,ss),views_ss) && \
+	  $(call run_layout_eco,flow/top/views.tcl,$(call eco_view_corner,TT,tt),views_tt) && \
+	  $(call run_layout_eco,flow/top/views.tcl,$(call eco_view_corner,FF,ff),views_ff) && \
+	  $(call run_layout_eco,flow/top/views.tcl,$(call eco_view_mode,$(TOP_FUNC_SDC),func),views_func) && \
+	  $(call run_layout_eco,flow/top/views.tcl,$(call eco_view_mode,$(TOP_SHIFT_SDC),shift),views_shift) && \
+	  cp $(ECO_BUILD)/final.v $(ECO_VIEWS)/txd_top.v && cp $(ECO_BUILD)/final.gds $(ECO_VIEWS)/txd_top.gds && \
+	  { cmp $(ECO_VIEWS)/txd_top.lef $(ECO_RELEASED_LEF) && echo "eco views: abstract equals $(ECO_RELEASED_LEF)"; } || \
+	  { echo "eco views: the abstract differs from $(ECO_RELEASED_LEF)"; exit 1; })
+
+# the whole ECO, from the patched copy's synthesis to the hand-off views
+eco-top: views-eco

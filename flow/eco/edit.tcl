@@ -174,20 +174,21 @@ set bit3_loads [lmap iterm [$bit3 getITerms] {
 }]
 
 # decode 0x1C
-set high_zero [add_cell NOR3x1_ASAP7_75t_R eco_beat_address_high]
-set low_zero [add_cell NOR2x1_ASAP7_75t_R eco_beat_address_low]
-set middle_one [add_cell AND3x1_ASAP7_75t_R eco_beat_address_middle]
-set not_beat [add_cell NAND3x1_ASAP7_75t_R eco_beat_address]
-set alias [add_cell AND2x2_ASAP7_75t_R eco_beat_address_alias]
+set high_zero [add_cell NOR3x1_ASAP7_75t_R eco_beat_decode_high]
+set low_zero [add_cell NOR2x1_ASAP7_75t_R eco_beat_decode_low]
+set middle_one [add_cell AND3x1_ASAP7_75t_R eco_beat_decode_middle]
+set not_beat [add_cell NAND3x1_ASAP7_75t_R eco_beat_decode]
+set alias [add_cell AND2x2_ASAP7_75t_R eco_beat_alias]
 foreach {inst pin bit} [list $high_zero A 7 $high_zero B 6 $high_zero C 5 $low_zero A 1 $low_zero B 0 \
     $middle_one A 4 $middle_one B 3 $middle_one C 2] {
   [$inst findITerm $pin] connect [lindex $address $bit]
 }
-foreach {inst pin source} [list $not_beat A $high_zero $not_beat B $low_zero $not_beat C $middle_one] {
-  [$inst findITerm $pin] connect [output_net $source Y [$source getName]]
+foreach {inst pin source net} [list $not_beat A $high_zero eco_address_high_zero $not_beat B $low_zero eco_address_low_zero \
+    $not_beat C $middle_one eco_address_middle_one] {
+  [$inst findITerm $pin] connect [output_net $source Y $net]
 }
 [$alias findITerm A] connect $bit3
-[$alias findITerm B] connect [output_net $not_beat Y eco_beat_address_n]
+[$alias findITerm B] connect [output_net $not_beat Y eco_address_not_beat]
 set bit3_alias [output_net $alias Y eco_apb_paddr_3_alias]
 
 # move the start decode onto the aliased bit
@@ -208,8 +209,8 @@ set load_idle [add_cell NOR3x1_ASAP7_75t_R eco_snap_beat_idle]
 [$load_idle findITerm A] connect [register_output u_ctl.u_csr.ready_q]
 [$load_idle findITerm B] connect [register_output u_ctl.u_csr.u_sync_snap_req.sync]
 [$load_idle findITerm C] connect [register_output u_ctl.u_apb.snap_sel_beat_q]
-set load [add_cell AND2x2_ASAP7_75t_R eco_snap_beat_load]
-[$load findITerm A] connect [output_net $load_idle Y eco_snap_beat_idle]
+set load [add_cell AND2x2_ASAP7_75t_R eco_snap_beat_enable]
+[$load findITerm A] connect [output_net $load_idle Y eco_snap_beat_ready]
 [$load findITerm B] connect [register_output u_ctl.u_csr.snap_ack_q]
 set load_net [output_net $load Y eco_snap_beat_load]
 
@@ -220,12 +221,12 @@ while {![catch {register u_ctl.u_csr.snap_count_q\[$bits\]} snapshot_name]} {
   set beat_bit [add_cell NAND2x1_ASAP7_75t_R eco_snap_beat_bit_$bits]
   [$beat_bit findITerm A] connect $load_net
   [$beat_bit findITerm B] connect [register_output u_ctl.u_csr.beat_count\[$bits\]]
-  set next [add_cell OA21x2_ASAP7_75t_R eco_snap_beat_next_$bits]
+  set next [add_cell OA21x2_ASAP7_75t_R eco_snap_beat_select_$bits]
   [$next findITerm A1] connect $load_net
   [$next findITerm A2] connect $old_next
-  [$next findITerm B] connect [output_net $beat_bit Y eco_snap_beat_bit_$bits]
+  [$next findITerm B] connect [output_net $beat_bit Y eco_snap_beat_value_$bits]
   [$snapshot_flop findITerm D] disconnect
-  [$snapshot_flop findITerm D] connect [output_net $next Y eco_snap_beat_next_$bits]
+  [$snapshot_flop findITerm D] connect [output_net $next Y eco_snap_next_$bits]
   incr bits
 }
 if {$bits != 32} {

@@ -17,3 +17,13 @@ run_layout_eco = TOP_BUILD=$(ECO_BUILD) TOP_SDC=$(TOP_FUNC_SDC) LAYOUT_HOOK=$(LA
 
 # the router's own settings for the ECO's timing repair
 ECO_REPAIR_HOOK := tools/eco_repair_hook.tcl
+
+# GDS merge of the ECO's DEF in KLayout, as the top's finish does it, with the technology file and log
+# in the ECO's folder
+#   $(call run_gds_merge_eco,DEF,GDS FILES,OUTPUT)
+run_gds_merge_eco = python3 $(FLOW_UTILS)/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --output $(ECO_BUILD)/klayout.lyt --lef-files $(TOP_LEF_FILES) --reference-dir $(ECO_BUILD) > $(ECO_BUILD)/gds.log 2>&1 && \
+  GDS_ALLOW_EMPTY='fake.*|txd_pll' klayout -zz -rd design_name=txd_top -rd in_def=$(1) -rd in_files="$(2)" -rd seal_file="" \
+  -rd out_file=$(3) -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_UTILS)/def2stream.py \
+  >> $(ECO_BUILD)/gds.log 2>&1 || { tail -30 $(ECO_BUILD)/gds.log; exit 1; }; \
+  if grep -E '^\[ERROR|Error' $(ECO_BUILD)/gds.log; then echo "eco gds: merge errors"; exit 1; fi

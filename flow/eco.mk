@@ -1,6 +1,6 @@
 # BEAT_COUNT ECO on the released top
 
-.PHONY: synth-eco edit-eco repair-eco finish-eco views-eco eco-top
+.PHONY: synth-eco edit-eco repair-eco finish-eco views-eco eco-beat-count signoff-eco
 
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC ?= $(ECO_BUILD)/src
@@ -89,4 +89,13 @@ views-eco: finish-eco
 	  { echo "eco views: the abstract differs from $(ECO_RELEASED_LEF)"; exit 1; })
 
 # the whole ECO, from the patched copy's synthesis to the hand-off views
-eco-top: views-eco
+eco-beat-count: views-eco
+
+# The ECO's sign-off checks of what it changes: the frozen start, equivalence with the patched synthesis,
+# routing, slack, electrical limits and clocks. The goals are left to the whole run, because the locked
+# ones need the bench's and the placement check's figures.
+ECO_SIGNOFF ?= signoff/txd_top_eco.toml
+ECO_SIGNOFF_CHECKS ?= frozen,equiv,routing,slack,electrical,clocks
+signoff-eco: views-eco
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) -D lane_views=$(TOP_LANE_VIEWS) -D lane_gds=$(LANE_GDS) \
+	  -D eco_start=$(ECO_START_DEF) --only $(ECO_SIGNOFF_CHECKS) --out $(BUILD)/signoff/txd_top_eco

@@ -24,12 +24,15 @@ keep = [
   "ports", "pins", "pin_order",
   # The die and core are the start's.
   "outline",
-  # No clock cell is added, moved or resized. The new flops hang on the leaves of their neighbours.
+  # No clock cell is added, moved or resized. The new flops hang on the leaves of their neighbours and
+  # are the tree's only new sinks, listed below.
   "clock_tree",
-  # No start cell moves. Only fillers are removed, where the new cells stand.
+  # No start cell moves or changes size. The edit and repair remove fillers where the new cells stand,
+  # which this check does not count, and the finish fills the gaps left as ECO_FILLER_* cells.
   "placement",
 ]
-except = []
+# the ECO's new flops, new sinks of the clock tree
+except = ["u_ctl.u_csr.beat_count*", "u_ctl.u_csr.beat_event_q*", "u_ctl.u_apb.snap_sel_beat_q*"]
 reason = "functional ECO: BEAT_COUNT added as netlist edits on the released routed top"
 
 [[mode]]
@@ -39,6 +42,34 @@ sdc = ["constraints/txd_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/txd_top.shift.sdc"]
+
+# The ECO's own targets. The edit adds 257 cells (34 flops, 152 gates of their fan-in, 71 gates of the
+# address alias and the snapshot select), and repair on the r45 database added 3 buffers. The bound
+# leaves about 40 cells for repair on a later start.
+[[goal]]
+figure = "cells_added"
+max = 300
+
+# No start cell may move, change size or go, fillers aside.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# The edit rewires the nets of the new cells, the snapshot's 32 data inputs, the three loads of
+# apb_paddr[3], the clock leaves, scan_en nets and scan links it joins; with repair that rerouted 385 nets
+# on the r45 database. The bound leaves room for repair on a later start, and stops a run whose router
+# ripped up much of the band.
+[[goal]]
+figure = "nets_rerouted"
+max = 450
 
 # Clocks, resets and scan controls at the west edge, and the forwarded clock on the north edge
 [[timing.port]]

@@ -91,7 +91,7 @@ proc make_room {block changed record {factor 2}} {
       break
     }
   }
-  set file [open $record a]
+  set file [open $record w]
   puts $file [join $removed "\n"]
   close $file
   return [llength $removed]
@@ -119,8 +119,9 @@ proc place_changed {block snapshot {spread 0}} {
 }
 
 # Destroy the wires of every net whose pins changed or whose cells moved, route them again, and return
-# the router's markers. The edits run between global_route -start_incremental and this.
-proc route_changes {block snapshot results} {
+# the router's markers. The edits run between global_route -start_incremental and this. The names of
+# the rerouted nets go to a file for the record.
+proc route_changes {block snapshot results record} {
   lassign $snapshot cells pins
   set touched [dict create]
   foreach net [$block getNets] {
@@ -153,7 +154,7 @@ proc route_changes {block snapshot results} {
     }
   }
   puts "eco: [dict size $touched] nets changed, wires of $destroyed destroyed"
-  set file [open $results/rerouted_nets.txt a]
+  set file [open $record w]
   puts $file [join [dict keys $touched] "\n"]
   close $file
 

@@ -7,7 +7,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-file delete $results/fillers_removed.txt $results/rerouted_nets.txt
 
 # Read the patched synthesis netlist: each cell's master and pins, and the driver of each net.
 proc read_netlist {path} {
@@ -130,7 +129,7 @@ proc database_net {net} {
   dict get $copied $net
 }
 
-# Time the start database on its global routes' estimates, for the record.
+# Note the start's cells and nets, and open its global routes to incremental changes.
 set snapshot [layout_snapshot $block]
 puts "eco: start database has [dict size [lindex $snapshot 0]] cells"
 global_route -start_incremental
@@ -311,7 +310,7 @@ foreach inst $added {
 # Clear fillers round the new cells, four times their area, and place them there with every start cell
 # locked. Legalizing them straight from these places strung the new counter's carry chain over the gaps,
 # with twice the start counter's wire on each net, and it missed setup by 110 ps.
-set fillers_removed [make_room $block $added $results/fillers_removed.txt 4]
+set fillers_removed [make_room $block $added $results/edit_fillers.txt 4]
 place_changed $block $snapshot 1
 
 # Clock each new register from the leaf of its module's registers nearest to it, as the start clocks
@@ -413,7 +412,7 @@ dict for {domain flops} $domains {
 global_connect
 
 # Route what changed.
-set markers [route_changes $block $snapshot $results]
+set markers [route_changes $block $snapshot $results $results/edit_nets.txt]
 
 # Record the edit.
 set file [open $results/eco_cells.txt w]

@@ -152,10 +152,10 @@ foreach {inst status} $start_status {
 set changed [changed_cells $block $snapshot]
 puts "eco: repair added or resized [llength $changed] cells"
 if {[llength $changed]} {
-  make_room $block $changed $results/fillers_removed.txt
+  make_room $block $changed $results/repair_fillers.txt
   place_changed $block $snapshot
 }
-set markers [route_changes $block $snapshot $results]
+set markers [route_changes $block $snapshot $results $results/repair_nets.txt]
 
 # Time the repaired ECO on fresh parasitics.
 extract_routed $spef

@@ -51,3 +51,4 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r43, top, "10e2413 without the held chains", "sign-off, only ir, slack, clocks, routing and electrical; flat checks", +4.9 (top), 0, -, 0 edges short, "0 (sign-off)", -, "delay buffers padded: drop 0.83% VDD, 0.81% VSS in a run of ir without the other checks, which reads lower than the whole sign-off; the alignment did not settle, flat setup -1.1 ps at tex_ready[3], skew 87.7 ps"
    r44, top, "10e2413 (comments aside)", "sign-off, only ir, slack, clocks, routing and electrical; flat checks", +6.2, 0, "+1.4 (FF), flat +5.0 (FF)", 0 edges short, "0 (sign-off)", -, "standing delay buffers held while aligning: all five pass; drop 0.87% VDD, 0.85% VSS in that partial run (the whole sign-off of this layout, run r45, reads 1.32% and 1.33%); flat setup +10.4 ps, skew 85.7 ps (SS), 74.0 ps (FF), insertion 564.8 ps (top-routing-markers.rst)"
    r45, both, 10e2413, make signoff from a clean clone, "lane +17.6, top +6.2, flat +10.4", 0, "lane +1.5 (FF), top +1.4 (FF), flat +5.0 (FF, both modes)", 0 edges short, "lane 0, top 0 (sign-off)", "lane 3,685, top 5,653", "recorded in signoff.csv, excerpt in r45-signoff-excerpt.txt; release 1.1; run r44's layout again; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed: routing, LVS, DRC, clocks and ir (1.32% VDD, 1.33% VSS, PLL 0.45%) pass; flat skew 85.7 ps (SS), 74.0 ps (FF), insertion 564.8 ps; lane views agree with flat timing within 1.9 ps; PLL, scan-flat, scan, xcheck, latency, SLVT 11.66% and views readback pass; power 193.2 mW TT (top-routing-markers.rst)"
+   r46, top (BEAT_COUNT ECO), "cf11964, from run r45's routed top", "ECO edit to views; sign-off only frozen, equiv, routing, slack, electrical and clocks", +4.9, 0, "+1.4 (FF)", -, "0 (sign-off)", -, "6 checks pass, SIGNOFF PARTIAL; 260 cells added, none moved, resized or removed, 385 nets rerouted; abstract equal to release 1.1's; scan-flat passes (eco-beat-count.rst)"

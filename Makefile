@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 .PHONY: ci ci-flow help signoff views doc-images synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane \
-  cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane
+  cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane lane-budgets check-lane-budgets
 
 BUILD := build
 LANE_BUILD ?= $(BUILD)/lane
@@ -162,6 +162,14 @@ LANE_SIGNOFF ?= signoff/txd_lane.toml
 early-lane: place-lane
 	signoff run $(LANE_SIGNOFF) -j $(THREADS) --early $(LANE_BUILD)/place.def --out $(BUILD)/signoff/txd_lane.early
 
+# Write the lane's port budgets into its constraints and sign-off configuration from their table, and
+# check that the committed files match it.
+lane-budgets:
+	python3 scripts/lane_budgets.py write
+
+check-lane-budgets:
+	python3 scripts/lane_budgets.py check
+
 # continuous integration, about three minutes
 # the lane part of the integration checks
 ci-flow: synth-lane place-lane check-lane-floorplan equivalence-lane early-lane
@@ -170,7 +178,7 @@ ci-flow: synth-lane place-lane check-lane-floorplan equivalence-lane early-lane
 # when an earlier one fails, so that one run lists every miss.
 signoff:
 	@status=0; \
-	for target in lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views power; do \
+	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views power; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -28,21 +28,23 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# link from the band
-set link_inputs [get_ports {link_cmd_* link_qtr_* rst_n}]
-set_input_delay {*}$outside -max 350 $link_inputs
-set_input_delay {*}$outside -min 20 $link_inputs
-set_output_delay {*}$outside -max 450 [get_ports link_free]
-set_output_delay {*}$outside -min 0 [get_ports link_free]
-
-# texel port to the south strip
-set_input_delay {*}$outside -max 420 [get_ports tex_ready]
-set_input_delay {*}$outside -min 20 [get_ports tex_ready]
-set_output_delay {*}$outside -max 420 [get_ports {tex_valid tex_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {tex_valid tex_data*}]
-
-# scan ports run along the band like the link
-set_input_delay {*}$outside -max 350 [get_ports {scan_in*}]
-set_input_delay {*}$outside -min 20 [get_ports {scan_in*}]
-set_output_delay {*}$outside -max 450 [get_ports {scan_out*}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
+# port budgets, written by scripts/lane_budgets.py from constraints/txd_lane.budgets.tsv
+set_input_delay {*}$outside -max 530 [get_ports {link_cmd_*}]
+set_input_delay {*}$outside -min 15 [get_ports {link_cmd_*}]
+set_input_delay {*}$outside -max 710 [get_ports {link_qtr_*}]
+set_input_delay {*}$outside -min 0 [get_ports {link_qtr_*}]
+set_input_delay {*}$outside -max 720 [get_ports {rst_n}]
+set_input_delay {*}$outside -min 25 [get_ports {rst_n}]
+set_output_delay {*}$outside -max 535 [get_ports {link_free}]
+set_output_delay {*}$outside -min -30 [get_ports {link_free}]
+set_input_delay {*}$outside -max 525 [get_ports {tex_ready}]
+set_input_delay {*}$outside -min -35 [get_ports {tex_ready}]
+set_output_delay {*}$outside -max 455 [get_ports {tex_valid}]
+set_output_delay {*}$outside -min -10 [get_ports {tex_valid}]
+set_output_delay {*}$outside -max 465 [get_ports {tex_data*}]
+set_output_delay {*}$outside -min -15 [get_ports {tex_data*}]
+set_input_delay {*}$outside -max 710 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 55 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max 535 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 30 [get_ports {scan_out*}]
+# end of port budgets

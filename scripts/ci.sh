@@ -35,6 +35,7 @@ signoff_step() {
 
 mkdir -p build/ci
 
+step lane-budgets make check-lane-budgets
 step lane-function signoff_step build/ci/lane_function signoff/txd_lane.toml --only lock,design,bench,mutants,coverage
 step top-function signoff_step build/ci/top_function signoff/txd_top.toml --only lock,design,bench,mutants,coverage
 step lane-flow make place-lane

@@ -1,5 +1,5 @@
 # Decode lane: configuration that follows the implementation
-include = "signoff/txd_lane.limits.toml"
+include = ["signoff/txd_lane.limits.toml", "signoff/txd_lane.budgets.toml"]
 design = "designs/txd_lane.json"
 
 [files]
@@ -7,24 +7,13 @@ synth = "build/lane/synth/txd_lane.v"
 def = "build/lane/final.def"
 gds = "build/lane/final.gds"
 
-# Port budgets, derived from the top's wiring in the specification (Lane port budgets)
+# Port drivers and loads. The budgets of each port group are in the included table, written from the
+# specification's "Lane port budgets".
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
-input_ns = [0.02, 0.35]
-output_ns = [0.0, 0.42]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
-
-[[timing.port]]
-name = "tex_ready"
-modes = ["func", "shift"]
-input_ns = [0.02, 0.42]
-
-[[timing.port]]
-name = "link_free"
-modes = ["func", "shift"]
-output_ns = [0.0, 0.45]
 
 [[mode]]
 name = "func"

@@ -271,14 +271,17 @@ views-readback: handoff-lane views-top
 	echo "views-readback: PASS"
 
 # Port budgets of the lanes and the top against the flat design, each mode and corner in a session of its
-# own, tabulated in build/flat/port_budgets.rst. A broken budget is listed, and only a group that cannot be
-# measured fails the target.
+# own, and the lane alone against its budgets in sessions of its own, tabulated in build/flat/port_budgets.rst.
+# A lane group whose budget the top or the lane does not keep fails the target.
 port-budgets:
 	@mkdir -p $(FLAT_BUILD)
 	@failed=0; \
 	for corner in slow fast; do \
 	  ( $(call run_flat,scripts/port_budgets.tcl,port_budgets_func_$$corner,FLAT_MODE=func FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=$$corner) ) || failed=1; \
 	  ( $(call run_flat,scripts/port_budgets.tcl,port_budgets_shift_$$corner,FLAT_MODE=shift FLAT_SDC=$(TOP_SHIFT_SDC) FLAT_CORNERS=$$corner) ) || failed=1; \
+	  for mode in func shift; do \
+	    ( $(call run_flat,scripts/port_budgets.tcl,port_budgets_alone_$${mode}_$$corner,FLAT_MODE=$$mode LANE_SDC=constraints/txd_lane.$$mode.sdc FLAT_CORNERS=$$corner) ) || failed=1; \
+	  done; \
 	done; \
 	test $$failed -eq 0
 	@FLAT_BUILD=$(FLAT_BUILD) BUDGET_TABLE=$(FLAT_BUILD)/port_budgets.rst tclsh scripts/port_budgets.tcl

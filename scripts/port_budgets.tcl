@@ -10,18 +10,14 @@ proc verdict {ok what} {
   }
 }
 
-# Lane port groups: ports, direction, the lane's budget max and min, and the mode that times them.
-set lane_groups {
-  {link_cmd_*}           input  350 20 func
-  {link_qtr_*}           input  350 20 func
-  {rst_n}                input  350 20 func
-  {link_free}            output 450 0  func
-  {tex_ready}            input  420 20 func
-  {tex_valid}            output 420 0  func
-  {tex_data*}            output 420 0  func
-  {scan_in*}             input  350 20 shift
-  {scan_out*}            output 450 0  shift
-}
+# Lane port groups: ports, direction, the lane's budget max and min, and the mode that times them, from
+# the budget table that the lane's constraints are written from.
+set lane_groups [exec python3 [file dirname [info script]]/lane_budgets.py tcl]
+
+# The top keeps at least 20 ps beyond its measured arrival at the max side and 10 ps at the min side, as
+# the specification's "Lane port budgets" sets them.
+set top_margin_max 20.0
+set top_margin_min 10.0
 # Top port groups: name, ports, direction, clock, budget max and min.
 set top_groups {
   north   {req_valid req_hdr* req_pair* l2_req_ready l2_rsp_valid l2_rsp_data*} input  core_clk 420  0
@@ -196,9 +192,61 @@ proc measure_top {corner results} {
   }
 }
 
+# Time the lane alone with its own constraints of one mode, as its sign-off does, and record the worst
+# setup and hold slack of each port group measured in that mode. This is the lane's share of the path.
+proc measure_lane_alone {mode corner results} {
+  set slow [expr {$corner eq "slow"}]
+  foreach lib $::env([expr {$slow ? "SLOW_LIB_FILES" : "FAST_LIB_FILES"}]) {
+    read_liberty $lib
+  }
+
+  # Drop the lane's fill and tap cells, which have no timing view.
+  set source [open $::env(LANE_NETLIST)]
+  set text [read $source]
+  close $source
+  regsub -all {\n\s*(FILLER|TAPCELL|DECAP)\w*\s+[^;]*;} $text "" text
+  set netlist $::env(FLAT_BUILD)/txd_lane_alone.v
+  set copy [open $netlist w]
+  puts $copy $text
+  close $copy
+  read_verilog $netlist
+  link_design txd_lane
+
+  # Read the constraints between two reads of the parasitics, as sign-off does.
+  set spef $::env([expr {$slow ? "LANE_SLOW_SPEF" : "LANE_FAST_SPEF"}])
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(LANE_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+
+  foreach {ports direction budget_max budget_min group_mode} $::lane_groups {
+    if {$group_mode ne $mode} {
+      continue
+    }
+    set from [expr {$direction eq "input" ? "-from" : "-to"}]
+    set slacks {}
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths $from [get_ports $ports] -path_delay $delay] 0]
+      if {$path eq ""} {
+        error "the lane alone has no $delay path at $ports in the $mode mode at $corner"
+      }
+      lappend slacks [get_property $path slack]
+    }
+    puts [format "budgets: lane alone %s %s %s: setup slack %.1f ps, hold slack %.1f ps" $ports $mode $corner {*}$slacks]
+    puts $results [list alone $ports $direction $corner {*}$slacks]
+  }
+}
+
 proc port_budgets {} {
   set mode $::env(FLAT_MODE)
   set corner $::env(FLAT_CORNERS)
+  if {[info exists ::env(LANE_SDC)]} {
+    set results [open $::env(FLAT_BUILD)/port_budgets_alone_${mode}_$corner.txt w]
+    measure_lane_alone $mode $corner $results
+    close $results
+    return
+  }
   source [file dirname [info script]]/flat_design.tcl
   set results [open $::env(FLAT_BUILD)/port_budgets_${mode}_$corner.txt w]
   # Measure the top first, and then read the constraints again, so that the lanes see the top's port
@@ -216,20 +264,28 @@ proc port_budgets {} {
 proc budget_table {} {
   set folder $::env(FLAT_BUILD)
   set rows {}
-  foreach mode {func shift} {
-    foreach corner {slow fast} {
-      set file [open $folder/port_budgets_${mode}_$corner.txt]
-      foreach line [split [string trim [read $file]] "\n"] {
-        lappend rows $line
+  foreach kind {{} alone_} {
+    foreach mode {func shift} {
+      foreach corner {slow fast} {
+        set file [open $folder/port_budgets_${kind}${mode}_$corner.txt]
+        foreach line [split [string trim [read $file]] "\n"] {
+          lappend rows $line
+        }
+        close $file
       }
-      close $file
     }
   }
+
+  # Judge each lane group at both ends: the top's margin beyond its measured figures, and the lane's own
+  # slack against the budget.
   set lane_rows {}
+  set broken_groups 0
   foreach {ports direction budget_max budget_min mode} $::lane_groups {
-    set cells [list "``$ports``" [expr {$direction eq "input" ? "input delay" : "output delay"}] \
+    set cells [list "``$ports``" [expr {$direction eq "input" ? "input delay" : "output delay"}] $mode \
       "$budget_max / $budget_min"]
     set margins {}
+    set setups {}
+    set holds {}
     foreach corner {slow fast} {
       set found [lsearch -inline -exact -index 1 [lsearch -all -inline -exact -index 3 \
         [lsearch -all -inline -exact -index 0 $rows lane] $corner] $ports]
@@ -239,16 +295,34 @@ proc budget_table {} {
       lassign $found - - - - - - late early
       lappend cells [format "%.1f / %.1f" $late $early]
       lappend margins [expr {$budget_max - $late}] [expr {$early - $budget_min}]
+      set alone [lsearch -inline -exact -index 1 [lsearch -all -inline -exact -index 3 \
+        [lsearch -all -inline -exact -index 0 $rows alone] $corner] $ports]
+      if {$alone eq ""} {
+        error "lane group $ports was not timed in the lane alone at the $corner corner"
+      }
+      lappend setups [lindex $alone 4]
+      lappend holds [lindex $alone 5]
     }
     set max_margin [expr {min([lindex $margins 0], [lindex $margins 2])}]
     set min_margin [expr {min([lindex $margins 1], [lindex $margins 3])}]
-    lappend cells [format "%.1f / %.1f" $max_margin $min_margin]
+    set lane_setup [tcl::mathfunc::min {*}$setups]
+    set lane_hold [tcl::mathfunc::min {*}$holds]
+    lappend cells [format "%.1f / %.1f" $max_margin $min_margin] [format "%.1f / %.1f" $lane_setup $lane_hold]
     set broken {}
-    if {$max_margin < 0} {
-      lappend broken [format "max broken by %.1f ps" [expr {-$max_margin}]]
+    if {$max_margin < $::top_margin_max} {
+      lappend broken [format "top keeps %.1f ps at max" $max_margin]
     }
-    if {$min_margin < 0} {
-      lappend broken [format "min broken by %.1f ps" [expr {-$min_margin}]]
+    if {$min_margin < $::top_margin_min} {
+      lappend broken [format "top keeps %.1f ps at min" $min_margin]
+    }
+    if {$lane_setup < 0} {
+      lappend broken [format "lane setup %.1f ps" $lane_setup]
+    }
+    if {$lane_hold < 0} {
+      lappend broken [format "lane hold %.1f ps" $lane_hold]
+    }
+    if {[llength $broken]} {
+      incr broken_groups
     }
     lappend cells [expr {[llength $broken] ? [join $broken ", "] : "met"}]
     lappend lane_rows $cells
@@ -299,8 +373,8 @@ proc budget_table {} {
   set text ""
   append text ".. list-table:: Lane ports, measured from the mean register arrival of each lane (ps)\n"
   append text "   :header-rows: 1\n\n"
-  append text [table_rows [concat [list [list "lane ports" "kind" "budget max / min" "SS max / min" \
-    "FF max / min" "margin max / min" "state"]] $lane_rows]]
+  append text [table_rows [concat [list [list "lane ports" "kind" "mode" "budget max / min" "SS max / min" \
+    "FF max / min" "top margin max / min" "lane slack setup / hold" "state"]] $lane_rows]]
   append text "\n.. list-table:: Top ports, margin of each budget (ps)\n"
   append text "   :header-rows: 1\n\n"
   append text [table_rows [concat [list [list "top ports" "counted from" "budget max / min" \
@@ -311,6 +385,7 @@ proc budget_table {} {
   close $file
   puts -nonewline $text
   puts "port_budgets: wrote $::env(BUDGET_TABLE)"
+  return $broken_groups
 }
 
 proc table_rows {rows} {
@@ -326,10 +401,15 @@ proc table_rows {rows} {
 }
 
 if {[info exists ::env(BUDGET_TABLE)]} {
-  if {[catch budget_table message]} {
-    puts "FAIL the budget table could not be written: $message"
+  if {[catch budget_table broken]} {
+    puts "FAIL the budget table could not be written: $broken"
     exit 1
   }
+  if {$broken} {
+    puts "port_budgets: FAIL, $broken lane port groups miss a budget at one end"
+    exit 1
+  }
+  puts "port_budgets: PASS, every lane port group keeps its budget at both ends"
   exit 0
 }
 

@@ -139,7 +139,10 @@ foreach pin $link_pins x [lrange $slots 0 [llength $link_pins]-1] {
 puts [format "floorplan: %d link pins from %.3f to %.3f um, %d slots" [llength $link_pins] \
   [lindex $slots [llength $link_pins]-1] [lindex $slots 0] [llength $slots]]
 
-# Put the texel port in the two SRAM channels on the south edge, half the bits in each.
+# Put the texel port in the two SRAM channels on the south edge, half the bits in each. Both handshake
+# pins go to the west channel, nearest the output buffer's control logic. tex_ready reaches the clock
+# gates of the output words through that logic, and from the east channel its path crossed the lane
+# twice and missed its budget by 19 ps (run r46).
 set channel_a [expr {[lindex $pair_x 0] + $sram_width}]
 set channel_b [expr {[lindex $pair_x 1] + $sram_width}]
 set texels_a {}
@@ -151,8 +154,8 @@ for {set bit 0} {$bit < 256} {incr bit} {
     lappend texels_b "tex_data\[$bit\]"
   }
 }
-set_io_pin_constraint -pin_names [concat $texels_a tex_valid] -region bottom:$channel_a-[expr {$channel_a + $channel}]
-set_io_pin_constraint -pin_names [concat $texels_b tex_ready] -region bottom:$channel_b-[expr {$channel_b + $channel}]
+set_io_pin_constraint -pin_names [concat $texels_a tex_valid tex_ready] -region bottom:$channel_a-[expr {$channel_a + $channel}]
+set_io_pin_constraint -pin_names $texels_b -region bottom:$channel_b-[expr {$channel_b + $channel}]
 place_pins -hor_layers M4 -ver_layers M5
 
 # Move any reset or scan pin that the pin placer put under the top's M5 straps to the nearest free M5

@@ -118,9 +118,9 @@ finish-lane: route-lane
 # drivers, which would be counted into every arc of the model.
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_VIEW_FILES := $(foreach f,txd_lane.lef txd_lane_ss.lib txd_lane_tt.lib txd_lane_ff.lib txd_lane.v txd_lane.sdc \
-  txd_lane_ss.spef txd_lane_tt.spef txd_lane_ff.spef,$(LANE_VIEWS)/$(f))
+  txd_lane_ss.spef txd_lane_tt.spef txd_lane_ff.spef txd_lane_ss.arrival txd_lane_ff.arrival,$(LANE_VIEWS)/$(f))
 views-lane: finish-lane
-	$(call stage,views,$(LANE_BUILD)/final.odb $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/views.tcl,\
+	$(call stage,views,$(LANE_BUILD)/final.odb $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/views.tcl flow/common/register_arrival.tcl,\
 	  $(LANE_VIEW_FILES),$(LAYOUT_SETTINGS) $(LANE_FAST_LIB_FILES) $(LANE_TYPICAL_LIB_FILES),\
 	  mkdir -p $(LANE_VIEWS) && grep -v '^ *set_driving_cell' $(LANE_FUNC_SDC) > $(LANE_VIEWS)/views.sdc && \
 	  $(call run_layout,flow/lane/views.tcl,$(LANE_VIEWS)/ss,VIEW_CORNER=ss VIEW_SDC=$(LANE_VIEWS)/views.sdc) && \

@@ -37,6 +37,10 @@ foreach line [split $annotation "\n"] {
 write_timing_model -library_name txd_lane_$corner -cell_name txd_lane $views/txd_lane_$corner.lib
 report_clock_latency -clock clk
 
+# Write the mean register arrival behind clk, from which the port budgets count, for the top's budget views.
+source [file dirname [info script]]/../common/register_arrival.tcl
+write_register_arrival clk $views/txd_lane_$corner.arrival
+
 # Write the abstract, the netlist and the constraints once, from the slow session.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/txd_lane.lef

@@ -33,3 +33,8 @@ if {$::env(WRITE_LEF) ne ""} {
 }
 write_timing_model -library_name txd_lane_$corner -cell_name txd_lane $out/txd_lane_$corner.lib
 puts "lane views: wrote $out/txd_lane_$corner.lib"
+
+# Write the mean register arrival behind clk, from which the port budgets count, for the top's budget views.
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/../common/register_arrival.tcl
+write_register_arrival clk $out/txd_lane_$corner.arrival

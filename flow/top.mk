@@ -1,6 +1,6 @@
 # Shared top: synthesis, floorplan, scan, placement, clock tree, routing, ECO, GDS and sign-off
 
-.PHONY: synth-top floorplan-top scan-top place-top cts-top route-top eco-top finish-top top check-top-floorplan \
+.PHONY: lane-budget-views synth-top floorplan-top scan-top place-top cts-top route-top eco-top finish-top top check-top-floorplan \
   bump-sources check-bump-sources \
   lane-views-early early-top signoff-top flat-timing clock-check pll-check picture-top ir-estimate \
   views-top handoff-lane views-readback port-budgets power
@@ -22,9 +22,25 @@ LANE_FINAL_VIEWS := $(LANE_BUILD)/views
 LANE_EARLY_VIEWS := $(LANE_BUILD)/views-early
 TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_FINAL_VIEWS)/txd_lane.lef),$(LANE_FINAL_VIEWS),$(LANE_EARLY_VIEWS))
 LANE_LEF ?= $(TOP_LANE_VIEWS)/txd_lane.lef
-LANE_LIB ?= $(TOP_LANE_VIEWS)/txd_lane_ss.lib
-LANE_FAST_LIB ?= $(TOP_LANE_VIEWS)/txd_lane_ff.lib
 LANE_VIEW_STAGE := $(if $(filter $(LANE_EARLY_VIEWS),$(TOP_LANE_VIEWS)),lane-views-early)
+
+# The top's own flow times the lanes on budget views (scripts/lane_budget_views.py): each lane port's check
+# or clock-to-output is what the lane's port budget leaves the top, less the top's margin, wherever that is
+# stricter than the lane's extracted model, so that the top's repair keeps the budgets. The margins are the
+# specification's. The top's checks count from the late or early arrival at a lane's clock pin, which lies
+# about 15 ps (SS) and 10 ps (FF) from the mean that the flat measurement uses on the top of run r47, so
+# each check gets a credit somewhat below that. Sign-off, flat timing and the hand-off views time the lanes
+# on their extracted models.
+LANE_BUDGET_VIEWS := $(TOP_BUILD)/lane_budget
+TOP_BUDGET_MARGIN_MAX ?= 20
+TOP_BUDGET_MARGIN_MIN ?= 10
+TOP_BUDGET_CREDIT_ss ?= 10
+TOP_BUDGET_CREDIT_ff ?= 8
+LANE_LIB ?= $(LANE_BUDGET_VIEWS)/txd_lane_ss.lib
+LANE_FAST_LIB ?= $(LANE_BUDGET_VIEWS)/txd_lane_ff.lib
+lane_budget_view = python3 scripts/lane_budget_views.py --corner $(1) --lib $(TOP_LANE_VIEWS)/txd_lane_$(1).lib \
+  --arrival $(TOP_LANE_VIEWS)/txd_lane_$(1).arrival --sdc $(TOP_FUNC_SDC) --margin-max $(TOP_BUDGET_MARGIN_MAX) \
+  --margin-min $(TOP_BUDGET_MARGIN_MIN) --credit $(TOP_BUDGET_CREDIT_$(1)) --out $(LANE_BUDGET_VIEWS)/txd_lane_$(1).lib
 
 TOP_MACROS := fakeram_256x128 fakeram7_256x34
 export TOP_MACRO_LIB_FILES := $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/txd_pll_ss.lib $(LANE_LIB)
@@ -65,7 +81,14 @@ lane-views-early: place-lane
 	$(call run_lane_views,tt,$(call cell_libs,TT),)
 	$(call run_lane_views,ff,$(call cell_libs,FF),)
 
-synth-top: $(LANE_VIEW_STAGE)
+lane-budget-views: $(LANE_VIEW_STAGE)
+	$(call top_stage,lane_budget,$(foreach c,ss ff,$(TOP_LANE_VIEWS)/txd_lane_$(c).lib $(TOP_LANE_VIEWS)/txd_lane_$(c).arrival) \
+	    $(TOP_FUNC_SDC) constraints/txd_lane.budgets.tsv scripts/lane_budget_views.py scripts/lane_budgets.py,\
+	  $(LANE_LIB) $(LANE_FAST_LIB),$(TOP_BUDGET_MARGIN_MAX) $(TOP_BUDGET_MARGIN_MIN) $(TOP_BUDGET_CREDIT_ss) $(TOP_BUDGET_CREDIT_ff),\
+	  mkdir -p $(LANE_BUDGET_VIEWS) && $(call lane_budget_view,ss) > $(LANE_BUDGET_VIEWS)/ss.log && \
+	    $(call lane_budget_view,ff) > $(LANE_BUDGET_VIEWS)/ff.log && cat $(LANE_BUDGET_VIEWS)/ss.log $(LANE_BUDGET_VIEWS)/ff.log)
+
+synth-top: lane-budget-views
 	$(call top_stage,synth,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_MACRO_LIB_FILES),$(TOP_NETLIST),\
 	  $(LIB_FILES) $(TOP_MACRO_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_SETTINGS),\
 	  $(call run_synth_top,$(TOP_BUILD)/synth))

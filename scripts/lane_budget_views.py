@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+# Lane budget views for the top's flow
+
+import argparse
+import fnmatch
+import pathlib
+import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import lane_budgets  # noqa: E402
+
+TABLES = ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")
+
+
+def fail(message):
+    sys.exit(f"lane_budget_views: {message}")
+
+
+def one(pattern, text, what):
+    found = re.findall(pattern, text, re.MULTILINE)
+    if len(found) != 1:
+        fail(f"{len(found)} lines in the top's constraints give the {what}, not one")
+    return float(found[0])
+
+
+def top_constraints(path):
+    text = pathlib.Path(path).read_text()
+    return {
+        "period": one(r"^create_clock -name core_clk -period (\S+) ", text, "core clock period"),
+        "setup": one(r"^set_clock_uncertainty -setup (\S+) \[all_clocks\]$", text, "setup uncertainty"),
+        "hold": one(r"^set_clock_uncertainty -hold (\S+) \[all_clocks\]$", text, "hold uncertainty"),
+        "late": one(r"^set_timing_derate -late (\S+) -cell_delay$", text, "late cell derate"),
+        "early": one(r"^set_timing_derate -early (\S+) -cell_delay$", text, "early cell derate"),
+    }
+
+
+def read_arrival(path):
+    fields = pathlib.Path(path).read_text().split()
+    if len(fields) != 3 or fields[0] != "mean_register_arrival":
+        fail(f"{path} does not hold one mean register arrival")
+    try:
+        return float(fields[1])
+    except ValueError:
+        fail(f"{path}: arrival {fields[1]} is not a number")
+
+
+def budget_of(pin, direction, rows):
+    """The functional-mode budget row whose ports match the pin, or None."""
+    found = [row for row in rows if "func" in row["modes"] and row["direction"] == direction and
+             any(fnmatch.fnmatchcase(pin, pattern) for pattern in row["ports"].split())]
+    if len(found) > 1:
+        fail(f"pin {pin} matches {len(found)} budget rows")
+    return found[0] if found else None
+
+
+def targets(row, corner, arrival, top, margin_max, margin_min, credit):
+    """The values to write for one port: {(timing_type, early arc): value}."""
+    # Count from the lane's clock pin, as the model does. The budgets count from the mean register
+    # arrival behind it, and the top's constraints add uncertainty and derate the lane's arcs, so take
+    # both back out. Each port takes its functional-mode budget, whose period the top's checks use.
+    # The top times a lane pin from the late or early arrival at the lane's clock pin, where the flat
+    # measurement counts from the mean register arrival midway between them, so each check gets about
+    # half of that clock path's derate spread back as a credit.
+    if corner == "ss":
+        if row["direction"] == "input":
+            value = top["period"] - arrival - row["max"] + margin_max - top["setup"] - credit
+            return {("setup_rising", False): value}
+        value = (top["period"] + arrival - row["max"] + margin_max - top["setup"] - credit) / top["late"]
+        return {("rising_edge", False): value}
+    if row["direction"] == "input":
+        value = arrival + row["min"] + margin_min - top["hold"] - credit
+        return {("hold_rising", False): value}
+    value = (arrival - row["min"] - margin_min + top["hold"] + credit) / top["early"]
+    return {("rising_edge", True): value}
+
+
+def rewrite(lines, corner, arrival, rows, top, margin_max, margin_min, credit):
+    out = []
+    pin = direction = None
+    timing = None
+    table = None
+    changed = {}
+    data_pins = []
+    for number, line in enumerate(lines, 1):
+        match = re.match(r'^\s*(pin|bus)\("([^"]+)"\) \{$', line)
+        if match:
+            pin = match.group(2) if match.group(1) == "pin" else None
+            direction = None
+        match = re.match(r"^\s*direction : (\w+);$", line)
+        if match and pin is not None:
+            direction = match.group(1)
+            if pin not in ("clk", "scan_en"):
+                data_pins.append(pin)
+        if re.match(r"^\s*timing\(\) \{$", line):
+            timing = {"type": None, "early": False, "related": None}
+        elif timing is not None and table is None:
+            match = re.match(r"^\s*timing_type : (\w+);$", line)
+            if match:
+                timing["type"] = match.group(1)
+            match = re.match(r'^\s*related_pin : "([^"]+)";$', line)
+            if match:
+                timing["related"] = match.group(1)
+            if re.match(r"^\s*sdf_cond :", line):
+                timing["early"] = True
+            match = re.match(r"^\s*(\w+)\((\w+)\) \{$", line)
+            if match and match.group(1) in TABLES:
+                table = {"value": None, "pick": None}
+                row = budget_of(pin, direction, rows) if pin not in ("clk", "scan_en") else None
+                if row is not None and timing["related"] == "clk":
+                    wanted = targets(row, corner, arrival, top, margin_max, margin_min, credit)
+                    key = (timing["type"], timing["early"])
+                    if key in wanted:
+                        table["value"] = wanted[key]
+                        table["pick"] = min if key == ("rising_edge", True) else max
+                        changed.setdefault(row["ports"], set()).add(pin)
+            elif re.match(r"^\s*\}$", line):
+                timing = None
+        elif table is not None:
+            if re.match(r"^\s*\}$", line):
+                table = None
+            elif table["value"] is not None:
+                if "index_" in line:
+                    fail(f"line {number}: a table of pin {pin} has its own index, which is not handled")
+                line = re.sub(r'"[^"]*"', lambda m: '"' + ",".join(
+                    f"{table['pick'](float(value), table['value']):.2f}"
+                    for value in m.group(0).strip('"').split(",")) + '"', line)
+        out.append(line)
+    return out, changed, data_pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--corner", choices=("ss", "ff"), required=True)
+    parser.add_argument("--lib", required=True, help="the lane's extracted timing model at that corner")
+    parser.add_argument("--arrival", required=True, help="the lane's mean register arrival at that corner")
+    parser.add_argument("--sdc", required=True, help="the top's functional-mode constraints")
+    parser.add_argument("--margin-max", type=float, required=True)
+    parser.add_argument("--margin-min", type=float, required=True)
+    parser.add_argument("--credit", type=float, required=True, help="ps given back to each check at this corner")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    rows = lane_budgets.read_table()
+    top = top_constraints(args.sdc)
+    arrival = read_arrival(args.arrival)
+    lines = pathlib.Path(args.lib).read_text().splitlines()
+    out, changed, data_pins = rewrite(lines, args.corner, arrival, rows, top, args.margin_max, args.margin_min,
+                                      args.credit)
+
+    unbudgeted = [pin for pin in data_pins if budget_of(pin, "input", rows) is None and
+                  budget_of(pin, "output", rows) is None]
+    if unbudgeted:
+        fail(f"{len(unbudgeted)} lane pins have no functional-mode budget: {' '.join(unbudgeted[:8])}")
+    written = set().union(*changed.values()) if changed else set()
+    missed = [pin for pin in data_pins if pin not in written]
+    if missed:
+        fail(f"{len(missed)} lane pins have no arc to set at {args.corner}: {' '.join(missed[:8])}")
+    out.insert(1, f"  /* Budget view written by scripts/lane_budget_views.py from {args.lib}, for the top's flow only. */")
+    pathlib.Path(args.out).write_text("\n".join(out) + "\n")
+    for row in rows:
+        if row["ports"] in changed and "func" in row["modes"]:
+            wanted = targets(row, args.corner, arrival, top, args.margin_max, args.margin_min, args.credit)
+            (kind, early), value = next(iter(wanted.items()))
+            print(f"lane_budget_views: {args.corner} {row['ports']}: {kind}{' (early)' if early else ''} "
+                  f"{'at most' if early else 'at least'} {value:.2f} ps on {len(changed[row['ports']])} pins")
+    print(f"lane_budget_views: mean register arrival {arrival:.2f} ps, wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()

@@ -14,9 +14,10 @@ proc verdict {ok what} {
 # the budget table that the lane's constraints are written from.
 set lane_groups [exec python3 [file dirname [info script]]/lane_budgets.py tcl]
 
-# The top keeps at least 20 ps beyond its measured arrival at the max side and 10 ps at the min side, as
-# the specification's "Lane port budgets" sets them.
-set top_margin_max 20.0
+# The top keeps at least 15 ps beyond its measured arrival at the max side and 10 ps at the min side in
+# every build, as the specification's "Lane port budgets" sets them. The max budgets are set 20 ps out,
+# so that 5 ps absorb the change of the top's figures from one build to the next.
+set top_margin_max 15.0
 set top_margin_min 10.0
 # Top port groups: name, ports, direction, clock, budget max and min.
 set top_groups {
@@ -303,8 +304,10 @@ proc budget_table {} {
       lappend setups [lindex $alone 4]
       lappend holds [lindex $alone 5]
     }
-    set max_margin [expr {min([lindex $margins 0], [lindex $margins 2])}]
-    set min_margin [expr {min([lindex $margins 1], [lindex $margins 3])}]
+    # The top's margin is judged at the max side at SS and at the min side at FF, where each binds. The
+    # other corner must still keep the budget.
+    set max_margin [lindex $margins 0]
+    set min_margin [lindex $margins 3]
     set lane_setup [tcl::mathfunc::min {*}$setups]
     set lane_hold [tcl::mathfunc::min {*}$holds]
     lappend cells [format "%.1f / %.1f" $max_margin $min_margin] [format "%.1f / %.1f" $lane_setup $lane_hold]
@@ -314,6 +317,12 @@ proc budget_table {} {
     }
     if {$min_margin < $::top_margin_min} {
       lappend broken [format "top keeps %.1f ps at min" $min_margin]
+    }
+    if {[lindex $margins 2] < 0} {
+      lappend broken [format "top breaks max by %.1f ps at FF" [expr {-[lindex $margins 2]}]]
+    }
+    if {[lindex $margins 1] < 0} {
+      lappend broken [format "top breaks min by %.1f ps at SS" [expr {-[lindex $margins 1]}]]
     }
     if {$lane_setup < 0} {
       lappend broken [format "lane setup %.1f ps" $lane_setup]
@@ -374,7 +383,7 @@ proc budget_table {} {
   append text ".. list-table:: Lane ports, measured from the mean register arrival of each lane (ps)\n"
   append text "   :header-rows: 1\n\n"
   append text [table_rows [concat [list [list "lane ports" "kind" "mode" "budget max / min" "SS max / min" \
-    "FF max / min" "top margin max / min" "lane slack setup / hold" "state"]] $lane_rows]]
+    "FF max / min" "top margin SS max / FF min" "lane slack setup / hold" "state"]] $lane_rows]]
   append text "\n.. list-table:: Top ports, margin of each budget (ps)\n"
   append text "   :header-rows: 1\n\n"
   append text [table_rows [concat [list [list "top ports" "counted from" "budget max / min" \

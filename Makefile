@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 .PHONY: ci ci-flow help signoff views doc-images synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane \
-  cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane
+  cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane lane-budgets check-lane-budgets
 
 BUILD := build
 LANE_BUILD ?= $(BUILD)/lane
@@ -120,9 +120,9 @@ finish-lane: route-lane
 # drivers, which would be counted into every arc of the model.
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_VIEW_FILES := $(foreach f,txd_lane.lef txd_lane_ss.lib txd_lane_tt.lib txd_lane_ff.lib txd_lane.v txd_lane.sdc \
-  txd_lane_ss.spef txd_lane_tt.spef txd_lane_ff.spef,$(LANE_VIEWS)/$(f))
+  txd_lane_ss.spef txd_lane_tt.spef txd_lane_ff.spef txd_lane_ss.arrival txd_lane_ff.arrival,$(LANE_VIEWS)/$(f))
 views-lane: finish-lane
-	$(call stage,views,$(LANE_BUILD)/final.odb $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/views.tcl,\
+	$(call stage,views,$(LANE_BUILD)/final.odb $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/views.tcl flow/common/register_arrival.tcl,\
 	  $(LANE_VIEW_FILES),$(LAYOUT_SETTINGS) $(LANE_FAST_LIB_FILES) $(LANE_TYPICAL_LIB_FILES),\
 	  mkdir -p $(LANE_VIEWS) && grep -v '^ *set_driving_cell' $(LANE_FUNC_SDC) > $(LANE_VIEWS)/views.sdc && \
 	  $(call run_layout,flow/lane/views.tcl,$(LANE_VIEWS)/ss,VIEW_CORNER=ss VIEW_SDC=$(LANE_VIEWS)/views.sdc) && \
@@ -164,6 +164,14 @@ LANE_SIGNOFF ?= signoff/txd_lane.toml
 early-lane: place-lane
 	signoff run $(LANE_SIGNOFF) -j $(THREADS) --early $(LANE_BUILD)/place.def --out $(BUILD)/signoff/txd_lane.early
 
+# Write the lane's port budgets into its constraints and sign-off configuration from their table, and
+# check that the committed files match it.
+lane-budgets:
+	python3 scripts/lane_budgets.py write
+
+check-lane-budgets:
+	python3 scripts/lane_budgets.py check
+
 # continuous integration, about three minutes
 # the lane part of the integration checks
 ci-flow: synth-lane place-lane check-lane-floorplan equivalence-lane early-lane
@@ -172,7 +180,7 @@ ci-flow: synth-lane place-lane check-lane-floorplan equivalence-lane early-lane
 # when an earlier one fails, so that one run lists every miss.
 signoff:
 	@status=0; \
-	for target in lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views power; do \
+	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views power; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -7,9 +7,11 @@ ECO_SRC ?= $(ECO_BUILD)/src
 ECO_RTL ?= $(foreach u,$(TOP_UNITS),$(ECO_SRC)/rtl/$(u).sv)
 ECO_NETLIST := $(ECO_BUILD)/synth/txd_top.v
 
-# The ECO starts from the released routed top. A release run points this at its own final database.
-ECO_START ?= $(TOP_BUILD)/final.odb
-ECO_START_DEF ?= $(TOP_BUILD)/final.def
+# The ECO starts from the released routed top. A release run points ECO_START at its own final database,
+# whose DEF the top's finish writes beside it. The path names build/top rather than TOP_BUILD, because
+# the ECO's checks below pass TOP_BUILD to the top's recipes as the ECO's folder.
+ECO_START ?= $(BUILD)/top/final.odb
+ECO_START_DEF := $(ECO_START:.odb=.def)
 
 include tools/eco_layout.mk
 
@@ -91,11 +93,12 @@ views-eco: finish-eco
 # the whole ECO, from the patched copy's synthesis to the hand-off views
 eco-beat-count: views-eco
 
-# The ECO's sign-off checks of what it changes: the frozen start, equivalence with the patched synthesis,
-# routing, slack, electrical limits and clocks. The goals are left to the whole run, because the locked
-# ones need the bench's and the placement check's figures.
+# The ECO's whole sign-off. ECO_SIGNOFF_CHECKS narrows it to some checks, which report to a folder of
+# their own.
 ECO_SIGNOFF ?= signoff/txd_top_eco.toml
-ECO_SIGNOFF_CHECKS ?= frozen,equiv,routing,slack,electrical,clocks
+ECO_SIGNOFF_CHECKS ?=
+ECO_SIGNOFF_OUT = $(BUILD)/signoff/txd_top_eco$(if $(ECO_SIGNOFF_CHECKS),.only)
 signoff-eco: views-eco
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) -D lane_views=$(TOP_LANE_VIEWS) -D lane_gds=$(LANE_GDS) \
-	  -D eco_start=$(ECO_START_DEF) --only $(ECO_SIGNOFF_CHECKS) --out $(BUILD)/signoff/txd_top_eco
+	  -D eco_start=$(ECO_START_DEF) $(if $(ECO_SIGNOFF_CHECKS),--only $(ECO_SIGNOFF_CHECKS)) --out $(ECO_SIGNOFF_OUT) \
+	  $(SIGNOFF_ARGS)

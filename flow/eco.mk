@@ -98,7 +98,26 @@ eco-beat-count: views-eco
 ECO_SIGNOFF ?= signoff/txd_top_eco.toml
 ECO_SIGNOFF_CHECKS ?=
 ECO_SIGNOFF_OUT = $(BUILD)/signoff/txd_top_eco$(if $(ECO_SIGNOFF_CHECKS),.only)
-signoff-eco: views-eco
+signoff-eco: views-eco check-bump-sources-eco
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) -D lane_views=$(TOP_LANE_VIEWS) -D lane_gds=$(LANE_GDS) \
 	  -D eco_start=$(ECO_START_DEF) $(if $(ECO_SIGNOFF_CHECKS),--only $(ECO_SIGNOFF_CHECKS)) --out $(ECO_SIGNOFF_OUT) \
 	  $(SIGNOFF_ARGS)
+
+# The project's own checks on the ECO's top: flat timing with the port budgets, the clock tree, the PLL's
+# keep-out and rail, the workload's power, the scan chains and unknown outputs after reset. Each runs the
+# base target's recipe with the ECO's netlist, parasitics, DEF, patched bench and folders. TOP_BUILD is
+# passed whole because the flat recipes find the top's netlist and parasitics in it, under the file names
+# that the ECO's finish keeps. The unknown-state check takes the ECO's routed netlist where the base takes
+# the synthesized one, because the ECO exists only as edits on the routed database.
+ECO_CHECK_SETTINGS = TOP_BUILD=$(ECO_BUILD) FLAT_BUILD=$(ECO_BUILD)/flat CHECKS_BUILD=$(ECO_BUILD)/checks \
+  POWER_BUILD=$(ECO_BUILD)/power SCAN_FLAT_TOP_NETLIST=$(ECO_BUILD)/final.v POWER_TOP_NETLIST=$(ECO_BUILD)/final.v \
+  TOP_SYNTH_NETLIST=$(ECO_BUILD)/final.v POWER_BENCH="$(addprefix $(ECO_SRC)/,$(POWER_BENCH))"
+ECO_CHECKS := check-bump-sources flat-timing clock-check pll-check power scan-flat xcheck-top
+ECO_CHECK_TARGETS := $(addsuffix -eco,$(ECO_CHECKS))
+.PHONY: $(ECO_CHECK_TARGETS)
+
+$(ECO_CHECK_TARGETS): finish-eco
+	$(MAKE) --no-print-directory $(@:-eco=) $(ECO_CHECK_SETTINGS)
+
+# The ECO's part of make signoff, after the base levels and their checks
+ECO_SIGNOFF_TARGETS := eco-beat-count signoff-eco $(filter-out check-bump-sources-eco,$(ECO_CHECK_TARGETS))

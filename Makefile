@@ -176,11 +176,13 @@ check-lane-budgets:
 # the lane part of the integration checks
 ci-flow: synth-lane place-lane check-lane-floorplan equivalence-lane early-lane
 
-# Rebuild every level to GDS, sign each off and run the project's own checks. Every step runs even
-# when an earlier one fails, so that one run lists every miss.
+# Rebuild every level to GDS, sign each off and run the project's own checks, then build the ECOs on the
+# routed top and do the same for them. Every step runs even when an earlier one fails, so that one run
+# lists every miss.
 signoff:
 	@status=0; \
-	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views power; do \
+	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views power \
+	    $(ECO_SIGNOFF_TARGETS); do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -104,15 +104,16 @@ signoff-eco: views-eco check-bump-sources-eco
 	  $(SIGNOFF_ARGS)
 
 # The project's own checks on the ECO's top: flat timing with the port budgets, the clock tree, the PLL's
-# keep-out and rail, the workload's power, the scan chains and unknown outputs after reset. Each runs the
-# base target's recipe with the ECO's netlist, parasitics, DEF, patched bench and folders. TOP_BUILD is
-# passed whole because the flat recipes find the top's netlist and parasitics in it, under the file names
-# that the ECO's finish keeps. The unknown-state check takes the ECO's routed netlist where the base takes
-# the synthesized one, because the ECO exists only as edits on the routed database.
+# keep-out and rail, the workload's power, the scan chains, unknown outputs after reset and the SLVT share
+# of the whole design, which the ECO's repair may raise. Each runs the base target's recipe with the ECO's
+# netlist, parasitics, DEF, patched bench and folders. TOP_BUILD is passed whole because the flat recipes
+# find the top's netlist and parasitics in it, under the file names that the ECO's finish keeps. The
+# unknown-state check takes the ECO's routed netlist where the base takes the synthesized one, because the
+# ECO exists only as edits on the routed database.
 ECO_CHECK_SETTINGS = TOP_BUILD=$(ECO_BUILD) FLAT_BUILD=$(ECO_BUILD)/flat CHECKS_BUILD=$(ECO_BUILD)/checks \
   POWER_BUILD=$(ECO_BUILD)/power SCAN_FLAT_TOP_NETLIST=$(ECO_BUILD)/final.v POWER_TOP_NETLIST=$(ECO_BUILD)/final.v \
   TOP_SYNTH_NETLIST=$(ECO_BUILD)/final.v POWER_BENCH="$(addprefix $(ECO_SRC)/,$(POWER_BENCH))"
-ECO_CHECKS := check-bump-sources flat-timing clock-check pll-check power scan-flat xcheck-top
+ECO_CHECKS := check-bump-sources flat-timing clock-check pll-check power scan-flat xcheck-top vt-lane
 ECO_CHECK_TARGETS := $(addsuffix -eco,$(ECO_CHECKS))
 .PHONY: $(ECO_CHECK_TARGETS)
 

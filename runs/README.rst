@@ -52,6 +52,6 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r44, top, "10e2413 (comments aside)", "sign-off, only ir, slack, clocks, routing and electrical; flat checks", +6.2, 0, "+1.4 (FF), flat +5.0 (FF)", 0 edges short, "0 (sign-off)", -, "standing delay buffers held while aligning: all five pass; drop 0.87% VDD, 0.85% VSS in that partial run (the whole sign-off of this layout, run r45, reads 1.32% and 1.33%); flat setup +10.4 ps, skew 85.7 ps (SS), 74.0 ps (FF), insertion 564.8 ps (top-routing-markers.rst)"
    r45, both, 10e2413, make signoff from a clean clone, "lane +17.6, top +6.2, flat +10.4", 0, "lane +1.5 (FF), top +1.4 (FF), flat +5.0 (FF, both modes)", 0 edges short, "lane 0, top 0 (sign-off)", "lane 3,685, top 5,653", "recorded in signoff.csv, excerpt in r45-signoff-excerpt.txt; release 1.1; run r44's layout again; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed: routing, LVS, DRC, clocks and ir (1.32% VDD, 1.33% VSS, PLL 0.45%) pass; flat skew 85.7 ps (SS), 74.0 ps (FF), insertion 564.8 ps; lane views agree with flat timing within 1.9 ps; PLL, scan-flat, scan, xcheck, latency, SLVT 11.66% and views readback pass; power 193.2 mW TT (top-routing-markers.rst)"
    r46, top (BEAT_COUNT ECO), "cf11964, from run r45's routed top", "ECO edit to views; sign-off only frozen, equiv, routing, slack, electrical and clocks", +4.9, 0, "+1.4 (FF)", -, "0 (sign-off)", -, "6 checks pass, SIGNOFF PARTIAL; 260 cells added, none moved, resized or removed, 385 nets rerouted; abstract equal to release 1.1's; scan-flat passes (eco-beat-count.rst)"
-   r50, top (BEAT_COUNT ECO), "e9fbe26 and a0d0431, on run r46's build", "whole sign-off; flat, clock, PLL, power, scan and unknown-state checks on the ECO's top", +4.9, 0, "+1.4 (FF), flat +5.0 (FF)", -, "0 (sign-off)", "5,686", "SIGNOFF FAIL with 30 passed and record failed, because runs/signoff.csv had no rows for the ECO, ir 1.32% VDD and 1.33% VSS, flat setup +7.6 ps, skew 85.4 ps (SS) and 73.8 ps (FF), insertion 564.8 ps, PLL rail 0.374%, power 193.2 mW TT, scan-flat and xcheck pass (eco-beat-count.rst)"
-   r51, top (BEAT_COUNT ECO), "dbaa90c, on run r46's build", "make signoff-eco SIGNOFF_ARGS=--record", +4.9, 0, "+1.4 (FF)", -, "0 (sign-off)", "5,686", "SIGNOFF PASS with 30 checks passed, figures as run r50, the 15 record figures written to runs/signoff.csv (eco-beat-count.rst)"
-   r52, top (BEAT_COUNT ECO), "c448a3a and 513cc30, on run r46's build", "sign-off only size, placement, routing, power, slack, bench, constrained, exceptions and record, then make vt-lane-eco", +4.9, 0, "+1.4 (FF)", -, -, "5,686", "9 checks pass with record comparing the 15 rows of run r51, SIGNOFF PARTIAL, SLVT 11.65% (eco-beat-count.rst)"
+   r52, top (BEAT_COUNT ECO), "e9fbe26 and a0d0431, on run r46's build", "whole sign-off; flat, clock, PLL, power, scan and unknown-state checks on the ECO's top", +4.9, 0, "+1.4 (FF), flat +5.0 (FF)", -, "0 (sign-off)", "5,686", "SIGNOFF FAIL with 30 passed and record failed, because runs/signoff.csv had no rows for the ECO, ir 1.32% VDD and 1.33% VSS, flat setup +7.6 ps, skew 85.4 ps (SS) and 73.8 ps (FF), insertion 564.8 ps, PLL rail 0.374%, power 193.2 mW TT, scan-flat and xcheck pass (eco-beat-count.rst)"
+   r53, top (BEAT_COUNT ECO), "dbaa90c, on run r46's build", "make signoff-eco SIGNOFF_ARGS=--record", +4.9, 0, "+1.4 (FF)", -, "0 (sign-off)", "5,686", "SIGNOFF PASS with 30 checks passed, figures as run r52, the 15 record figures written to runs/signoff.csv (eco-beat-count.rst)"
+   r54, top (BEAT_COUNT ECO), "c448a3a and 513cc30, on run r46's build", "sign-off only size, placement, routing, power, slack, bench, constrained, exceptions and record, then make vt-lane-eco", +4.9, 0, "+1.4 (FF)", -, -, "5,686", "9 checks pass with record comparing the 15 rows of run r53, SIGNOFF PARTIAL, SLVT 11.65% (eco-beat-count.rst)"

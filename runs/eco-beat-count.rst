@@ -1,4 +1,4 @@
-BEAT_COUNT ECO on release 1.1 (runs r46 and r50 to r52)
+BEAT_COUNT ECO on release 1.1 (runs r46 and r52 to r54)
 ========================================================
 
 The ECO adds the read-only register ``BEAT_COUNT`` at APB address 0x1C to the routed top of release 1.1 (run r45) as netlist edits, without touching the RTL, constraints or scripts that build the release. Run r46 is ``make views-eco`` at commit ``cf11964`` in a working build folder that holds run r45's build, followed by the sign-off command on the checks ``frozen``, ``equiv``, ``routing``, ``slack``, ``electrical`` and ``clocks`` (``--only``), the goals check with ``frozen`` alone, and ``make scan-flat`` on the ECO's netlist in a folder of its own. The patched copy in ``build/eco/src`` was made by applying the ECO's patch to a copy of ``rtl``, ``tb``, ``models``, ``tests`` and ``doc`` as the ECO's own make include does, because that include is not on this branch. The sign-off checks ran on the layout of the commit before, whose DEF and GDS are byte for byte those of this one.
@@ -26,12 +26,12 @@ Legalizing the new cells straight from the centre of what they connect strung th
    "placed among themselves, default repair", -44.2 ps, "repair made no move"
    "placed among themselves, repair hook", +7.6 ps, "9 cells swapped or sized, 3 buffers"
 
-Whole sign-off (runs r50 to r52)
+Whole sign-off (runs r52 to r54)
 --------------------------------
 
-Run r50 is the sign-off command on every check of the ECO's configuration at commit ``e9fbe26``, on the build of run r46, followed by the project's checks on the ECO's top through the make targets that commit ``a0d0431`` adds. Every stage stamp of the ECO matched its inputs except that of the patched copy, which was made again for one changed line of the bench notes and changes no RTL. Run r51 is ``make signoff-eco SIGNOFF_ARGS=--record`` at commit ``dbaa90c`` on the same build. Run r52 is ``make signoff-eco`` with ``ECO_SIGNOFF_CHECKS`` set to the checks that give the 15 recorded figures and ``record``, at commit ``c448a3a``, and ``make vt-lane-eco`` of commit ``513cc30``. Each sign-off ran at four cores, one at a time.
+Run r52 is the sign-off command on every check of the ECO's configuration at commit ``e9fbe26``, on the build of run r46, followed by the project's checks on the ECO's top through the make targets that commit ``a0d0431`` adds. Every stage stamp of the ECO matched its inputs except that of the patched copy, which was made again for one changed line of the bench notes and changes no RTL. Run r53 is ``make signoff-eco SIGNOFF_ARGS=--record`` at commit ``dbaa90c`` on the same build. Run r54 is ``make signoff-eco`` with ``ECO_SIGNOFF_CHECKS`` set to the checks that give the 15 recorded figures and ``record``, at commit ``c448a3a``, and ``make vt-lane-eco`` of commit ``513cc30``. Each sign-off ran at four cores, one at a time.
 
-Run r50 passed 30 checks and failed one:
+Run r52 passed 30 checks and failed one:
 
 .. code-block:: text
 
@@ -44,9 +44,9 @@ Run r50 passed 30 checks and failed one:
            error run: runs/signoff.csv has no row for txd_top_eco: run once with --record, and commit it
    SIGNOFF FAIL txd_top_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
-The record check holds a run's main figures to the rows of ``runs/signoff.csv``, and no run had written rows for the ECO's configuration, since run r46 used ``--only``. The layout was not at fault. Run r51 wrote the 15 figures with ``--record``, which the record check then notes and does not compare, and the rows are committed beside this record. A run without ``--record`` holds the ECO to them from now on, and run r52's record check compared them (``PASS  record  16 of 16 items passed``).
+The record check holds a run's main figures to the rows of ``runs/signoff.csv``, and no run had written rows for the ECO's configuration, since run r46 used ``--only``. The layout was not at fault. Run r53 wrote the 15 figures with ``--record``, which the record check then notes and does not compare, and the rows are committed beside this record. A run without ``--record`` holds the ECO to them from now on, and run r54's record check compared them (``PASS  record  16 of 16 items passed``).
 
-Run r51 gave the same figures and results, and its last lines read:
+Run r53 gave the same figures and results, and its last lines read:
 
 .. code-block:: text
 
@@ -58,21 +58,21 @@ Run r51 gave the same figures and results, and its last lines read:
    SIGNOFF PASS txd_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 .. csv-table::
-   :header: check, run r46 (six checks), run r50, run r51
+   :header: check, run r46 (six checks), run r52, run r53
    :widths: 16, 20, 32, 32
 
    "frozen, equiv, routing, slack, electrical, clocks", pass, pass, pass
    "lock, size, structure, design, bench, coverage, mutants, gatesim, rtl, crossings", not run, pass, pass
    "placement, macros, grid, power, ir, drc, lvs", not run, pass, pass
    "corners, parasitics, sdc, constrained, exceptions, levels, goals", "not run (goals on the ECO's own)", pass, pass
-   record, not run, "fail, no rows for the ECO", "n/a, 15 figures written (pass in run r52)"
+   record, not run, "fail, no rows for the ECO", "n/a, 15 figures written (pass in run r54)"
    verdict, SIGNOFF PARTIAL, SIGNOFF FAIL, SIGNOFF PASS
 
 Sign-off figures
 ----------------
 
 .. csv-table::
-   :header: figure, run r50, release 1.1 (run r45)
+   :header: figure, run r52, release 1.1 (run r45)
 
    "setup, functional SS", "+4.9 ps (tex_ready[3] to u_lane3/tex_ready)", +6.2 ps
    "hold, functional FF", "+1.4 ps (u_ret.beat_data[234] to u_link1)", +1.4 ps
@@ -91,13 +91,13 @@ Sign-off figures
 
 The worst setup and hold paths of the sign-off are start paths that the ECO did not touch. ``frozen`` passes with the 34 new flops listed as the clock tree's only new sinks. The goals check judged the locked goals (32 texels a cycle from the bench, die area 88,126 um2 against 89,000) and the ECO's own (cells added at most 300, nets rerouted at most 450, no start cell moved, resized or removed). The abstract written by ``make views-eco`` equals the released one, and the stage was seen to fail against a copy of the released abstract with its width changed (run r46). The mutants check caught 93.3% of all mutants and 90.0% in control logic. Its four survivors lie in logic that the ECO does not change (the header data SRAM's write data, a lane clock gate, the APB side's reference-ready term and link 3's read quarter), and release 1.1's sign-off left these four alive too.
 
-Project checks on the ECO's top (runs r50 and r52)
+Project checks on the ECO's top (runs r52 and r54)
 --------------------------------------------------
 
 Each target runs the base target's recipe on the ECO's final netlist, parasitics and DEF in ``build/eco``. Two of them were seen to fail on a bad input given on make's command line. ``make pll-check-eco`` with a cut-off DEF ended with ``pll_check: FAIL (1)``, and ``make flat-timing-eco`` with a missing top SPEF with ``flat_timing: FAIL (1)``, and make stopped on each. The other targets pass the same settings to their base recipes and were not run on a bad input.
 
 .. csv-table::
-   :header: target, run r50, release 1.1 (run r45)
+   :header: target, run r52, release 1.1 (run r45)
    :widths: 20, 45, 35
 
    ``flat-timing-eco``, "setup +7.6 ps func SS, hold +5.0 ps func FF, shift +4462.9 / +5.0 ps; each of the 1,604 lane pins agrees with the lane views or differs by the lane's insertion", "+10.4 ps, +5.0 ps, shift +4489.6 / +5.0 ps"
@@ -106,7 +106,7 @@ Each target runs the base target's recipe on the ECO's final netlist, parasitics
    ``power-eco``, "193.20 mW at TT, 180.71 mW at SS", "193.15 mW, 180.66 mW"
    ``scan-flat-eco``, "23,630 scan flops on 22 chains, chains 16 and 20 inverting, no error in four patterns", "23,596 flops"
    ``xcheck-top-eco``, "725 core and 117 APB samples after reset, none unknown", pass
-   ``vt-lane-eco`` (run r52), "SLVT 11.65% of the whole design, 1,262 SLVT cells at the top", "11.66%, 1,246 at the top"
+   ``vt-lane-eco`` (run r54), "SLVT 11.65% of the whole design, 1,262 SLVT cells at the top", "11.66%, 1,246 at the top"
    "bump list (``signoff-eco``)", "the ECO's DEF has the listed 63 VDD, 63 VSS and 2 VDD_PLL bumps", -
 
 Flat setup at SS fell from +10.4 ps to +7.6 ps, which equals the repair stage's worst setup at the ECO's own endpoints (+7.60 ps, the new counter). The flat check does not print that path, so this is inferred from the two figures. The port budget table holds the same broken lane budgets as release 1.1, each within 1 ps of its figure there (the worst, ``max broken by 342.5 ps``), and only a group that cannot be measured fails that target. The unknown-state check reads the ECO's routed netlist, where the base target reads the synthesized top, because the ECO exists only as edits on the routed database.
@@ -114,6 +114,6 @@ Flat setup at SS fell from +10.4 ps to +7.6 ps, which equals the repair stage's 
 What was not run
 ----------------
 
-``make signoff`` has not run from a clean clone with the ECO in it, so neither the ECO's build from a freshly built start nor the loop's accounting of the ECO steps has been seen. The latency check and the lane's own scan and unknown-state checks were not run on the ECO, which changes neither the lane nor the request and body paths. The ``faults`` check has no entry for the ECO's configuration, and ``antenna`` does not apply to the kit. The DRC deck ran on 185 of the die's 924 windows in run r50, as the command draws them.
+``make signoff`` has not run from a clean clone with the ECO in it, so neither the ECO's build from a freshly built start nor the loop's accounting of the ECO steps has been seen. The latency check and the lane's own scan and unknown-state checks were not run on the ECO, which changes neither the lane nor the request and body paths. The ``faults`` check has no entry for the ECO's configuration, and ``antenna`` does not apply to the kit. The DRC deck ran on 185 of the die's 924 windows in run r52, as the command draws them.
 
 Weak points: the top's setup slack at SS is 4.9 ps, on a start path; the fillers that the edit and repair remove are not counted by ``frozen``, so their number (about 8,900 on this start) is only in the edit log; a tester's scan patterns must follow the new lengths and inversions of chains 16 and 20. The abstract that ``views-eco`` compares with is the top's hand-off view in ``build/views``, which follows ``build/top`` and not ``ECO_START``, so a start from another folder needs ``ECO_RELEASED_LEF`` set to that release's abstract. The tree stage's script has changed since release 1.1 (a comment), so ``make signoff`` builds the top again from the tree stage on, and the ECO is then made again on that database.

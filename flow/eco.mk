@@ -41,6 +41,14 @@ synth-eco: $(ECO_SRC_STAGE)
 
 ECO_FLOW := $(TOP_FLOW_COMMON) flow/top/scan_chains.tcl flow/eco/changes.tcl
 
+# Time the lanes on their extracted models here, as the ECO's sign-off does, not on the budget views of
+# the top's own flow. The start cells are locked, so the ECO cannot change a boundary path that those views
+# read short, and on release 1.2's start one such path (-21.9 ps at tex_ready) held the repair while the
+# new counter's carry still missed by 10.6 ps.
+ECO_LAYOUT_STAGES := edit-eco repair-eco finish-eco
+$(ECO_LAYOUT_STAGES): TOP_MACRO_LIB_FILES := $(subst $(LANE_BUDGET_VIEWS)/,$(TOP_LANE_VIEWS)/,$(TOP_MACRO_LIB_FILES))
+$(ECO_LAYOUT_STAGES): TOP_FAST_LIB_FILES := $(subst $(LANE_BUDGET_VIEWS)/,$(TOP_LANE_VIEWS)/,$(TOP_FAST_LIB_FILES))
+
 # new registers and their fan-in from the patched netlist, the address alias and the snapshot select,
 # placed among the locked start cells and routed incrementally
 edit-eco: synth-eco

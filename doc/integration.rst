@@ -6,7 +6,7 @@ TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um with its 
 Outline and ports
 -----------------
 
-The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate of 841 x 101 um. The signal ports are on M4 at the west edge and on M5 at the north and south edges. The table lists each port group's edge and the span of its pin centres, measured from the lower left corner. It is generated from the routed DEF by ``scripts/port_groups.tcl``, which ``make views`` runs (run r17).
+The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate of 841 x 101 um. The signal ports are on M4 at the west edge and on M5 at the north and south edges. The table lists each port group's edge and the span of its pin centres, measured from the lower left corner. It is generated from the routed DEF by ``scripts/port_groups.tcl``, which ``make views`` runs (run r51, release 1.2). Release 1.2 rebuilt the top, and its pins moved along their edges against release 1.1: ``tex_ready`` by up to 88 um (each now stands below its lane's west SRAM channel, beside ``tex_valid``), ``l2_rsp_data`` by up to 83 um, ``ref_clk`` by 37 um, ``l2_req_valid`` and ``l2_req_ready`` by 31 um, and every other group by 15 um or less. Take the positions from this table or from the abstract of the release that you integrate.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate
      - 8
      - M4
      - 0.042
-     - 44.556 to 45.324
+     - 44.460 to 45.228
    * - ``apb_penable``
      - west
      - 1
@@ -34,13 +34,13 @@ The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate
      - 32
      - M4
      - 0.042
-     - 32.844 to 43.788
+     - 33.036 to 43.692
    * - ``apb_pready``
      - west
      - 1
      - M4
      - 0.042
-     - 44.172
+     - 44.364
    * - ``apb_psel``
      - west
      - 1
@@ -52,42 +52,42 @@ The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate
      - 1
      - M4
      - 0.042
-     - 40.812
+     - 42.924
    * - ``apb_pwdata``
      - west
      - 32
      - M4
      - 0.042
-     - 44.460 to 103.500
+     - 45.324 to 103.500
    * - ``apb_pwrite``
      - west
      - 1
      - M4
      - 0.042
-     - 44.652
+     - 44.556
    * - ``core_clk_out``
      - north
      - 1
      - M5
-     - 411.372
+     - 411.756
      - 104.988
    * - ``l2_req_data``
      - north
      - 48
      - M5
-     - 404.748 to 450.156
+     - 405.516 to 450.348
      - 104.988
    * - ``l2_req_ready``
      - north
      - 1
      - M5
-     - 396.204
+     - 396.396
      - 104.988
    * - ``l2_req_valid``
      - north
      - 1
      - M5
-     - 395.724
+     - 395.916
      - 104.988
    * - ``l2_rsp_credit``
      - north
@@ -105,61 +105,61 @@ The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate
      - north
      - 1
      - M5
-     - 411.18
+     - 411.372
      - 104.988
    * - ``l2_rst_n``
      - north
      - 1
      - M5
-     - 411.276
+     - 411.468
      - 104.988
    * - ``pclk``
      - west
      - 1
      - M4
      - 0.042
-     - 44.364
+     - 44.172
    * - ``presetn``
      - west
      - 1
      - M4
      - 0.042
-     - 82.188
+     - 82.476
    * - ``ref_clk``
      - west
      - 1
      - M4
      - 0.042
-     - 45.42
+     - 82.092
    * - ``ref_rst_n``
      - west
      - 1
      - M4
      - 0.042
-     - 82.284
+     - 82.188
    * - ``req_hdr``
      - north
      - 42
      - M5
-     - 425.100 to 453.228
+     - 425.964 to 453.420
      - 104.988
    * - ``req_pair``
      - north
      - 3
      - M5
-     - 447.084 to 453.324
+     - 447.468 to 453.612
      - 104.988
    * - ``req_ready``
      - north
      - 1
      - M5
-     - 423.852
+     - 424.812
      - 104.988
    * - ``req_valid``
      - north
      - 1
      - M5
-     - 423.468
+     - 424.62
      - 104.988
    * - ``rst_n``
      - west
@@ -178,7 +178,7 @@ The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate
      - 1
      - M4
      - 0.042
-     - 91.692
+     - 91.596
    * - ``scan_in``
      - west
      - 22
@@ -190,7 +190,7 @@ The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate
      - 1
      - M4
      - 0.042
-     - 82.476
+     - 82.284
    * - ``scan_out``
      - west
      - 22
@@ -201,73 +201,73 @@ The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate
      - south
      - 256
      - M5
-     - 72.300 to 173.484
+     - 71.244 to 169.548
      - 0.042
    * - ``tex_data[511:256]``
      - south
      - 256
      - M5
-     - 256.812 to 357.900
+     - 255.756 to 354.060
      - 0.042
    * - ``tex_data[767:512]``
      - south
      - 256
      - M5
-     - 517.116 to 618.204
+     - 520.956 to 619.260
      - 0.042
    * - ``tex_data[1023:768]``
      - south
      - 256
      - M5
-     - 701.628 to 802.716
+     - 705.468 to 803.772
      - 0.042
    * - ``tex_ready[0]``
      - south
      - 1
      - M5
-     - 157.452
+     - 71.34
      - 0.042
    * - ``tex_ready[1]``
      - south
      - 1
      - M5
-     - 341.964
+     - 255.852
      - 0.042
    * - ``tex_ready[2]``
      - south
      - 1
      - M5
-     - 533.052
+     - 619.164
      - 0.042
    * - ``tex_ready[3]``
      - south
      - 1
      - M5
-     - 717.564
+     - 803.676
      - 0.042
    * - ``tex_valid[0]``
      - south
      - 1
      - M5
-     - 84.012
+     - 71.436
      - 0.042
    * - ``tex_valid[1]``
      - south
      - 1
      - M5
-     - 268.524
+     - 255.948
      - 0.042
    * - ``tex_valid[2]``
      - south
      - 1
      - M5
-     - 606.492
+     - 619.068
      - 0.042
    * - ``tex_valid[3]``
      - south
      - 1
      - M5
-     - 791.004
+     - 803.58
      - 0.042
 
 The texel ports of each lane lie under that lane, and the request, L2 and ``core_clk_out`` pins are at the centre of the north edge. Nothing is on the east edge.
@@ -494,7 +494,7 @@ To place the block, read the kit's technology LEF, ``txd_top.lef`` and the timin
 
 The model's arcs of the APB and reference ports are tables of slew and load. The tool that writes the model knows only clocks that enter at a port, so the arcs of the 1,638 core ports against ``core_clk_out`` are added by ``flow/top/views.tcl``. They are single values, taken at the constraints' port load of 5 fF and the timer's own input slews, each port's worst path launched or captured at the clock's arrival on ``core_clk_out``. The model carries the 5% derates and leaves uncertainty to you. ``l2_req_data[47:42]`` are constant and have no arc. To time across the boundary with the block's own wires, read ``txd_top.v`` and ``txd_lane.v`` with the kit's cells and both levels' parasitics, each lane's under its instance.
 
-The readback of run r17 loaded every view and passed: each netlist with its parasitics and both modes' constraints at SS, TT and FF, the lanes' abstract and timing models under the top's netlist, the top's abstract and timing models in a wrapper with every core port timed against ``core_clk_out``, and both layouts, whose outlines match their abstracts.
+The readback of run r51 loaded every view and passed: each netlist with its parasitics and both modes' constraints at SS, TT and FF, the lanes' abstract and timing models under the top's netlist, the top's abstract and timing models in a wrapper with every core port timed against ``core_clk_out``, and both layouts, whose outlines match their abstracts.
 
 What was not checked
 --------------------
@@ -504,4 +504,4 @@ What was not checked
 * The flow's ``make lvs`` was not used, because it fails as installed. Layout against netlist is checked by the sign-off command alone, which reports no short at either level (run r45).
 * Both levels give SIGNOFF PASS (run r45). The top's hold at FF is +1.4 ps in its sign-off, the thinnest margin of the block. Figures marked r17 were not measured again on the current layout.
 * The core ports' arcs in the top's timing model are single values and do not follow your load or slew.
-* The lanes' timing models of run r17 were written before the lane's extracted wires were read, so their clock tree was about 56 ps short at SS. The views are now written after the wires are read, and flat timing compares every lane pin of the top against them (within 1.9 ps in run r45).
+* The lanes' timing models of run r17 were written before the lane's extracted wires were read, so their clock tree was about 56 ps short at SS. The views are now written after the wires are read, and flat timing compares every lane pin of the top against them (within 2.1 ps in run r51).

@@ -298,110 +298,194 @@ The tables are the budgets. The design as built is shorter. The link sends quart
 Lane port budgets
 -----------------
 
-The lane is timed with port budgets that count from the mean register arrival of the lane clock. Because the top's registers are clocked at the same arrival as the lanes' (see the clock plan), the budgets need no skew term. The top's wiring is estimated at about 42 ps per 100 um of repeated M6 at SS (BUFx12f repeaters), and the farthest lane pin is about 260 um of band wire from the centre registers.
+The lane is timed with port budgets that count from the mean register arrival of the lane clock. Because the top's registers are clocked at the same arrival as the lanes' (see the clock plan), the budgets need no skew term. The budgets are the lane's contract with the top. The lane is signed off against them, and the top must deliver every port within them, so that a later change at either level can be judged at that level alone.
 
-.. list-table::
+The budgets are set from the built top, and each boundary path's flat slack is split between the levels as follows:
+
+* The top's figure for each port group is measured on the routed design of both levels, timed flat, one corner a session. For a lane input it is the arrival at the lane pin after that lane's mean register arrival, the latest of the four lanes for max and the earliest for min. For a lane output it is the time that the top uses outside the pin, counted as the lane's output delay counts it. Uncertainty is left out, because the lane's own constraints add it.
+* The max budget is the latest figure at SS plus 20 ps, rounded up to 5 ps, and the min budget is the earliest figure at either corner less 10 ps, rounded down to 5 ps. The lane keeps the rest of each path, and its sign-off must show no negative slack against the budgets.
+* In every build the top must keep at least 15 ps at the max side at SS and 10 ps at the min side at FF, and must keep the budget at the other corner. The 5 ps between the 20 ps of the derivation and the 15 ps that every build must keep absorb the change of the top's figures from one build to the next.
+* The top is built again on the budgets. Where it then keeps less than its margin at one end, that end is set again by the same rule from the new build's figure. Where the miss at the max side comes from hold buffers that the top's path carries for its min side, the min budget moves down instead, as far as the lane keeps at least 20 ps of hold slack, rounded to 5 ps. The scan inputs' min budget was moved the same way, although the cause of their miss at the max side was not read. That is well clear of the 8 ps that the lane's own hold repair aims at, so the lane's layout does not change with it.
+
+The top holds the budgets because its own flow times the lanes on budget views (``make lane-budget-views``, written by ``scripts/lane_budget_views.py`` from the lane's extracted timing models). In these views each lane input's setup or hold check, and each output's late or early clock to output, is what the budget leaves the top less its margin, wherever that is stricter than the extracted model. The top's placement, clock tree, routing and repair stages then repair a boundary path that breaks a budget, even where flat timing would still close it. The top's checks count from the late or early arrival at a lane's clock pin, while the budgets count from the mean between them, so each check gets a credit of 10 ps at SS and 15 ps at FF back. At FF this leaves the flow about 5 ps stricter than flat timing on the lane inputs (run r50). Sign-off, flat timing and the hand-off views time the lanes on their extracted models.
+
+Each group is set in the mode in which it is live. The link, reset and texel ports are set in the functional mode and keep the same budgets in the shift mode. The scan ports are set in the shift mode, against the shift clock of 10 ns, where they carry the tester's 3 ns at the west edge and the strip's wire. No top path reaches them in the functional mode, because the chains start at the top's scan ports, which that mode leaves unconstrained. There the lane still times its scan flops' scan inputs and its last scan flop's output, so it holds the scan ports to the link figures at the max side and to the shift mode's budgets at the min side.
+
+The budgets were set from run r47, in which the top was built on budget views of the lane at the previous budgets, and moved out where the top built on them (run r48, and run r50 for ``tex_ready`` and ``tex_data``) kept less than its margin.
+
+.. list-table:: Lane port budgets and the top's figures that set them (ps)
    :header-rows: 1
-   :widths: 26 14 14 46
 
    * - lane ports
-     - input delay max / min
-     - output delay max / min
-     - derivation (estimates)
-   * - ``link_cmd_*``, ``link_qtr_*``, ``rst_n``
-     - 350 ps / 20 ps
-     -
-     - 60 ps clock to output of the band register, about 190 ps of band wire and repeaters (109 ps for 260 um, plus fan-out buffers and the turn into the lane pin), about 100 ps margin
+     - kind
+     - mode
+     - r47, SS max / min, FF min
+     - later build, SS max / min, FF min
+     - budget max / min
+     - moved
+   * - ``link_cmd_*``
+     - input delay
+     - func
+     - 350.5 / 80.9, 23.7
+     - -
+     - 375 / 10
+     - -
+   * - ``link_qtr_*``
+     - input delay
+     - func
+     - 585.7 / 44.4, 5.7
+     - -
+     - 610 / -5
+     - -
+   * - ``rst_n``
+     - input delay
+     - func
+     - 506.2 / 126.4, 51.7
+     - -
+     - 530 / 40
+     - -
    * - ``link_free``
-     -
-     - 450 ps / 0
-     - about 190 ps of band wire back to the centre and 30 ps of setup at the top register, the rest margin
+     - output delay
+     - func
+     - 382.1 / 27.0, 22.2
+     - -
+     - 405 / 10
+     - -
    * - ``tex_ready``
-     - 420 ps / 20 ps
-     -
-     - the top's south budget of 380 ps plus about 40 ps for the buffer in the south strip
-   * - ``tex_valid``, ``tex_data``
-     -
-     - 420 ps / 0
-     - the top's south budget of 380 ps plus about 40 ps for the buffer in the south strip
+     - input delay
+     - func
+     - 497.8 / 6.8, -5.1
+     - r48 503.5 / 21.6, 2.6, r50 500.0 / 13.4, 0.1
+     - 525 / -30
+     - min at r48 (53 ps of hold buffers in the top's path), max at r50
+   * - ``tex_valid``
+     - output delay
+     - func
+     - 430.6 / -0.1, 9.7
+     - r48 442.7 / -5.2, 10.0
+     - 465 / -20
+     - max and min at r48
+   * - ``tex_data*``
+     - output delay
+     - func
+     - 457.2 / 1.2, 15.0
+     - r48 484.1 / 11.6, 15.8, r50 463.7 / -12.1, 4.3
+     - 485 / -20
+     - min at r48 (a 43 ps hold buffer in the top's path), max at r50
+   * - ``scan_in*``
+     - input delay
+     - shift
+     - 4269.0 / 196.9, 87.7
+     - r48 4298.9 / 315.5, 141.9
+     - 4320 / 45
+     - max and min at r48
+   * - ``scan_out*``
+     - output delay
+     - shift
+     - 4240.5 / 108.3, 68.3
+     - -
+     - 4265 / 55
+     - -
 
-The minimum input delay of 20 ps is the fastest clock to output of a top register with a short wire at the fast corner. Every lane input is captured in a register and every lane output comes from one, so at 943 ps, less 28 ps of uncertainty, the lane keeps at least 465 ps for its own share of each port path. The south budgets are held at the top and by flat timing, not by the lane's locked limits.
+The table ``constraints/txd_lane.budgets.tsv`` holds these budgets, and ``make lane-budgets`` writes them into both modes' lane constraints and into the lane's sign-off configuration, so that the two cannot disagree. ``make check-lane-budgets``, which CI runs, fails when either differs from the table.
 
-The tables below compare the budgets with the built design. They are generated by ``scripts/port_budgets.tcl`` (``make port-budgets``, which ``make flat-timing`` also runs) from the routed netlists and extracted parasitics of both levels of run r45, timed flat at SS and FF, one corner a session. Every group is timed in the functional mode except the scan ports, which are timed in the shift mode. For a lane input, the figure is the arrival at the lane pin after the mean register arrival of that lane, the latest of the four lanes for max and the earliest for min. For a lane output, it is the time that the pin's required time leaves outside the lane, counted as the lane's output delay counts it. Uncertainty is left out of the lane figures, because the lane's own constraints add it. The margin is the budget less the measured max, and the measured min less the budget.
+Tightening the lane's output budgets by 25 ps or more (``tex_data*`` at 505 or 535 ps with ``tex_valid`` at 465 or 540 ps) crowded the east SRAM channel at the south edge, where the high texel words leave the lane, and the router stalled at 12 to 39 markers on M6 along the pin edge of SRAM 1 (run r49). That is why ``tex_data*`` was widened at its min side first.
+
+The tables below compare the budgets with the built design of run r51. They are generated by ``scripts/port_budgets.tcl`` (``make port-budgets``, which ``make flat-timing`` also runs) from the routed netlists and extracted parasitics of both levels, timed flat at SS and FF, one corner a session, each group in its mode. The top margin is the budget less the latest figure at SS, and the earliest figure at FF less the budget. The lane slack is the worst setup and the worst hold slack of the group's paths, with the lane timed alone against its budgets as its sign-off times it, at the worse corner. ``make port-budgets`` fails when the top keeps less than 15 ps at the max side at SS or 10 ps at the min side at FF, when it breaks a budget at the other corner, or when a lane slack is negative.
 
 .. list-table:: Lane ports, measured from the mean register arrival of each lane (ps)
    :header-rows: 1
 
    * - lane ports
      - kind
+     - mode
      - budget max / min
      - SS max / min
      - FF max / min
-     - margin max / min
+     - top margin SS max / FF min
+     - lane slack setup / hold
      - state
    * - ``link_cmd_*``
      - input delay
-     - 350 / 20
-     - 503.2 / 89.4
-     - 264.1 / 31.4
-     - -153.2 / 11.4
-     - max broken by 153.2 ps
+     - func
+     - 375 / 10
+     - 322.4 / 77.1
+     - 181.9 / 21.6
+     - 52.6 / 11.6
+     - 222.9 / 26.6
+     - met
    * - ``link_qtr_*``
      - input delay
-     - 350 / 20
-     - 631.5 / 63.3
-     - 342.1 / 19.2
-     - -281.5 / -0.8
-     - max broken by 281.5 ps, min broken by 0.8 ps
+     - func
+     - 610 / -5
+     - 507.1 / 51.2
+     - 290.3 / 8.2
+     - 102.9 / 13.2
+     - 45.7 / 15.0
+     - met
    * - ``rst_n``
      - input delay
-     - 350 / 20
-     - 692.3 / 115.3
-     - 361.4 / 42.6
-     - -342.3 / 22.6
-     - max broken by 342.3 ps
+     - func
+     - 530 / 40
+     - 425.1 / 155.9
+     - 240.2 / 66.2
+     - 104.9 / 26.2
+     - 281.5 / 25.9
+     - met
    * - ``link_free``
      - output delay
-     - 450 / 0
-     - 505.7 / 1.2
-     - 293.5 / 4.6
-     - -55.7 / 1.2
-     - max broken by 55.7 ps
+     - func
+     - 405 / 10
+     - 256.4 / 48.9
+     - 182.7 / 37.5
+     - 148.6 / 27.5
+     - 291.3 / 75.8
+     - met
    * - ``tex_ready``
      - input delay
-     - 420 / 20
-     - 457.1 / -9.7
-     - 425.0 / -16.2
-     - -37.1 / -36.2
-     - max broken by 37.1 ps, min broken by 36.2 ps
+     - func
+     - 520 / -30
+     - 500.0 / 13.4
+     - 439.4 / 0.1
+     - 20.0 / 30.1
+     - 17.6 / 19.2
+     - met
    * - ``tex_valid``
      - output delay
-     - 420 / 0
-     - 429.0 / 17.7
-     - 409.4 / 7.3
-     - -9.0 / 7.3
-     - max broken by 9.0 ps
+     - func
+     - 465 / -20
+     - 439.4 / -16.7
+     - 411.0 / 1.8
+     - 25.6 / 21.8
+     - 226.7 / 37.5
+     - met
    * - ``tex_data*``
      - output delay
-     - 420 / 0
-     - 435.8 / 5.5
-     - 412.5 / 3.1
-     - -15.8 / 3.1
-     - max broken by 15.8 ps
+     - func
+     - 480 / -20
+     - 463.7 / -12.1
+     - 422.9 / 4.3
+     - 16.3 / 24.3
+     - 76.8 / 19.0
+     - met
    * - ``scan_in*``
      - input delay
-     - 350 / 20
-     - 4316.3 / 176.9
-     - 3685.4 / 83.6
-     - -3966.3 / 63.6
-     - max broken by 3966.3 ps
+     - shift
+     - 4320 / 45
+     - 4233.5 / 179.5
+     - 3671.6 / 80.9
+     - 86.5 / 35.9
+     - 5526.5 / 22.0
+     - met
    * - ``scan_out*``
      - output delay
-     - 450 / 0
-     - 4206.4 / 53.5
-     - 3677.9 / 53.8
-     - -3756.4 / 53.5
-     - max broken by 3756.4 ps
+     - shift
+     - 4265 / 55
+     - 4208.4 / 144.1
+     - 3659.0 / 72.5
+     - 56.6 / 17.5
+     - 5409.9 / 94.5
+     - met
 
 .. list-table:: Top ports, margin of each budget (ps)
    :header-rows: 1
@@ -415,50 +499,47 @@ The tables below compare the budgets with the built design. They are generated b
    * - north inputs
      - ``core_clk_out`` at its pin
      - 420 / 0
-     - 31.6 / 37.1
-     - 227.6 / 17.9
+     - 71.1 / 37.3
+     - 245.1 / 18.7
      - met
    * - north outputs
      - ``core_clk_out`` at its pin
      - 420 / 0
-     - 64.9 / 136.0
-     - 289.3 / 47.9
+     - 74.5 / 130.4
+     - 290.4 / 48.1
      - met
    * - south inputs
      - ``core_clk_out`` at its pin
      - 380 / 0
-     - 25.0 / 80.2
-     - 247.7 / 18.0
+     - 55.3 / 112.6
+     - 276.8 / 37.8
      - met
    * - south outputs
      - ``core_clk_out`` at its pin
      - 380 / 0
-     - 74.1 / 74.3
-     - 230.2 / 24.0
+     - 102.2 / 71.9
+     - 288.2 / 27.3
      - met
    * - APB inputs
      - ``pclk``
      - 5000 / 0
-     - 4489.6 / 42.7
-     - 4744.2 / 13.7
+     - 4489.0 / 36.5
+     - 4742.9 / 12.1
      - met
    * - APB outputs
      - ``pclk``
      - 5000 / 0
-     - 4796.9 / 119.0
-     - 4890.5 / 53.9
+     - 4794.6 / 122.1
+     - 4888.9 / 52.1
      - met
 
-The top's figures are the worst slack of each group with its budget counted from the arrival of the core clock on ``core_clk_out`` at its pin (477 to 546 ps after the PLL pin at SS, 311 to 354 ps at FF), with the full uncertainty. APB counts from ``pclk`` as the constraints set it.
+The top's figures are the worst slack of each group with its budget counted from the arrival of the core clock on ``core_clk_out`` at its pin (493 to 564 ps after the PLL pin at SS, 323 to 367 ps at FF), with the full uncertainty. APB counts from ``pclk`` as the constraints set it.
 
-The built top breaks these budgets (run r45):
+In run r51 every lane group keeps its budget at both ends, with the top keeping 16.3 ps or more at the max side and 11.6 ps or more at the min side, and every top budget is met.
 
-* The link inputs of the lanes arrive up to 282 ps later than the lanes were timed for at SS (``link_qtr_*``), and the command and reset paths miss by 153 and 342 ps. The earliest link arrivals are up to 0.8 ps below the lanes' 20 ps at FF. ``link_free`` leaves the lanes 55.7 ps later than its budget at SS. Flat timing still closes every path through the link pins at SS and FF, because the lanes' own paths at these pins are shorter than the budgets allow for.
-* ``tex_valid`` and ``tex_data`` leave the lanes up to 15.8 ps later than their budget at SS, and ``tex_ready`` misses its max by 37 ps and its min by 36 ps. Flat setup at SS still closes with 10.4 ps, and flat hold with 5.0 ps at FF.
-* The scan ports carry the tester's 3 ns at the west edge and the strip's wire in the shift mode, against the lanes' 350 and 450 ps. The shift period of 10 ns covers that, and flat shift hold closes with 5.0 ps at FF.
-* Against ``core_clk_out`` at its pin, every top budget is met.
+The early estimate of 42 ps per 100 um of repeated band wire is replaced by the built top's own figures. The worst link path into lane 0 runs 366 um from its link register to the lane pin, through five LVT repeaters (BUFx2 to INVx4), in 317 ps at SS, about 87 ps per 100 um. The worst one into lane 3 runs 361 um in 289 ps, about 80 ps per 100 um (run r51, top timed alone on its extracted wires, late derate included). The top's repair sizes these repeaters only as far as the budgets ask, so the band runs at about twice the estimate's rate, and the link budgets absorb it.
 
-The lane budgets were not derived again from these figures, and the lane was not signed off against them. Flat timing across both levels is the check that holds these paths.
+``tex_ready`` leaves the lane the narrowest window, because the top's south budget of 380 ps counts from ``core_clk_out`` at its pin and the port's buffer and wire in the south strip come on top of it. Inside the lane, ``tex_ready`` reaches the enables of the output words' clock gates through the output buffer's control logic. The clock gates are clocked at the root of the lane's tree, about 150 ps before the mean register arrival, so that path has the least time of any. With ``tex_ready`` in the east SRAM channel, the path crossed the lane to the control logic at the west end and back, and the lane missed a budget of 485 ps by 19 ps after its timing repair. The pin now stands in the west channel beside ``tex_valid``, and the lane keeps 17.6 ps of setup slack on it at 520 ps (run r51).
 
 Floorplan
 ---------

@@ -52,3 +52,8 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r44, top, "10e2413 (comments aside)", "sign-off, only ir, slack, clocks, routing and electrical; flat checks", +6.2, 0, "+1.4 (FF), flat +5.0 (FF)", 0 edges short, "0 (sign-off)", -, "standing delay buffers held while aligning: all five pass; drop 0.87% VDD, 0.85% VSS in that partial run (the whole sign-off of this layout, run r45, reads 1.32% and 1.33%); flat setup +10.4 ps, skew 85.7 ps (SS), 74.0 ps (FF), insertion 564.8 ps (top-routing-markers.rst)"
    r45, both, 10e2413, make signoff from a clean clone, "lane +17.6, top +6.2, flat +10.4", 0, "lane +1.5 (FF), top +1.4 (FF), flat +5.0 (FF, both modes)", 0 edges short, "lane 0, top 0 (sign-off)", "lane 3,685, top 5,653", "recorded in signoff.csv, excerpt in r45-signoff-excerpt.txt; release 1.1; run r44's layout again; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed: routing, LVS, DRC, clocks and ir (1.32% VDD, 1.33% VSS, PLL 0.45%) pass; flat skew 85.7 ps (SS), 74.0 ps (FF), insertion 564.8 ps; lane views agree with flat timing within 1.9 ps; PLL, scan-flat, scan, xcheck, latency, SLVT 11.66% and views readback pass; power 193.2 mW TT (top-routing-markers.rst)"
    r46, top (BEAT_COUNT ECO), "cf11964, from run r45's routed top", "ECO edit to views; sign-off only frozen, equiv, routing, slack, electrical and clocks", +4.9, 0, "+1.4 (FF)", -, "0 (sign-off)", -, "6 checks pass, SIGNOFF PARTIAL; 260 cells added, none moved, resized or removed, 385 nets rerouted; abstract equal to release 1.1's; scan-flat passes (eco-beat-count.rst)"
+   r47, both, "be227eb with an input credit of 15 ps only, lane of e63de8c", "top to GDS on budget views of the previous budgets, flat checks", -, -, "flat +3.9 (FF)", 0 edges short, -, -, "flat setup +2.4 ps, hold +3.9 ps (FF); four groups short of the top's margin; its figures plus 20 ps or less 10 ps set the budgets of r48 (lane-budgets.rst)"
+   r48, both, "50413a2's flow with the budgets of r47", "lane and top to GDS, lane sign-off (stopped after 20 checks passed), flat checks", "lane +4.8 (flow)", 0, "flat +10.2 (FF)", 0 edges short, "lane 0", -, "flat setup +11.5 ps; tex_ready, tex_valid, tex_data and scan_in short of the top's margin at the max side, from hold buffers on the top's strip paths (lane-budgets.rst)"
+   r49, lane, "as r48 with wider texel output budgets", "route (stopped)", -, -, -, "up to 139% near (123, 11) um", "12 to 39 (router)", -, "tex_data at 505 or 535 ps and tex_valid at 465 or 540 ps: detailed routing stalled on M6 at SRAM 1's pin edge in the east channel; M5 and M6 held back along the SRAM pin edges made it worse; tex_data at 485 ps after r50 stalled at 37 (lane-budgets.rst)"
+   r50, both, 50413a2, "lane and top to GDS, lane sign-off, flat checks", "lane +15.3, flat +2.3", 0, "lane +1.3 (FF), flat +4.5 (FF)", 0 edges short, "lane 0", "lane 3,731", "min sides of tex_ready, tex_data and scan_in widened: lane SIGNOFF PASS, 29 passed; every lane group keeps its budget at both ends, top margins at the max side 16.3 ps (tex_data) and more (lane-budgets.rst)"
+   r51, both, 26733e7, make signoff from a clean clone, "lane +15.3, top +22.5, flat +2.3", 0, "lane +1.3 (FF), top +3.1 (FF), flat +4.5 (FF, both modes)", 0 edges short, "lane 0, top 0 (sign-off)", "lane 3,731, top 5,592", "recorded in signoff.csv, excerpt in r51-signoff-excerpt.txt; release 1.2; run r50's layouts again; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed: routing, LVS, DRC, clocks and ir (1.34%) pass; every lane port group keeps its budget at both ends; flat skew 56.7 ps (SS), 53.6 ps (FF), insertion 572.5 ps; lane views agree with flat timing within 1.9 ps; PLL, scan-flat, scan, xcheck, latency, SLVT 10.10% and views readback pass; power 193.45 mW TT (lane-budgets.rst)"

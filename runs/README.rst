@@ -60,3 +60,5 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r52, top (BEAT_COUNT ECO), "e9fbe26 and a0d0431, on run r46's build", "whole sign-off; flat, clock, PLL, power, scan and unknown-state checks on the ECO's top", +4.9, 0, "+1.4 (FF), flat +5.0 (FF)", -, "0 (sign-off)", "5,686", "SIGNOFF FAIL with 30 passed and record failed, because runs/signoff.csv had no rows for the ECO, ir 1.32% VDD and 1.33% VSS, flat setup +7.6 ps, skew 85.4 ps (SS) and 73.8 ps (FF), insertion 564.8 ps, PLL rail 0.374%, power 193.2 mW TT, scan-flat and xcheck pass (eco-beat-count.rst)"
    r53, top (BEAT_COUNT ECO), "dbaa90c, on run r46's build", "make signoff-eco SIGNOFF_ARGS=--record", +4.9, 0, "+1.4 (FF)", -, "0 (sign-off)", "5,686", "SIGNOFF PASS with 30 checks passed, figures as run r52, the 15 record figures written to runs/signoff.csv (eco-beat-count.rst)"
    r54, top (BEAT_COUNT ECO), "c448a3a and 513cc30, on run r46's build", "sign-off only size, placement, routing, power, slack, bench, constrained, exceptions and record, then make vt-lane-eco", +4.9, 0, "+1.4 (FF)", -, -, "5,686", "9 checks pass with record comparing the 15 rows of run r53, SIGNOFF PARTIAL, SLVT 11.65% (eco-beat-count.rst)"
+   r55, top (BEAT_COUNT ECO), "0eb1eec, on copies of run r51's lane and top builds", "ECO build, whole sign-off with --record, ECO check targets", "+22.2 (sign-off), +9.3 at the ECO's ends (ECO session)", 0, "+3.1 (FF)", -, "0 (sign-off)", "5,625", "ECO on release 1.2's routed top: SIGNOFF FAIL, 28 passed, failed electrical (one slew 0.3228 ns on a net of the ECO, against 0.32) and levels (the copy lacked the lane's sign-off folder, which also left the lanes out of power and drop); 267 cells added, 380 nets rerouted, none moved; flat-timing-eco fails on the tex_ready top margin 14.97 ps against 15; clock, PLL, power (193.51 mW TT) and scan-flat pass; xcheck and SLVT not run (eco-beat-count.rst)"
+   r56, top (BEAT_COUNT ECO), "0eb1eec with a 30% slew margin in the ECO's repair", "ECO repair (refused)", "-141.7 at the ECO's ends (ECO session)", -, -, -, -, -, "6 slews over the limit; the margin was taken back"

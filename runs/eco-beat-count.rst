@@ -1,5 +1,5 @@
-BEAT_COUNT ECO on release 1.1 (runs r46 and r52 to r54)
-========================================================
+BEAT_COUNT ECO (runs r46 and r52 to r56)
+========================================
 
 The ECO adds the read-only register ``BEAT_COUNT`` at APB address 0x1C to the routed top of release 1.1 (run r45) as netlist edits, without touching the RTL, constraints or scripts that build the release. Run r46 is ``make views-eco`` at commit ``cf11964`` in a working build folder that holds run r45's build, followed by the sign-off command on the checks ``frozen``, ``equiv``, ``routing``, ``slack``, ``electrical`` and ``clocks`` (``--only``), the goals check with ``frozen`` alone, and ``make scan-flat`` on the ECO's netlist in a folder of its own. The patched copy in ``build/eco/src`` was made by applying the ECO's patch to a copy of ``rtl``, ``tb``, ``models``, ``tests`` and ``doc`` as the ECO's own make include does, because that include is not on this branch. The sign-off checks ran on the layout of the commit before, whose DEF and GDS are byte for byte those of this one.
 
@@ -110,6 +110,33 @@ Each target runs the base target's recipe on the ECO's final netlist, parasitics
    "bump list (``signoff-eco``)", "the ECO's DEF has the listed 63 VDD, 63 VSS and 2 VDD_PLL bumps", -
 
 Flat setup at SS fell from +10.4 ps to +7.6 ps, which equals the repair stage's worst setup at the ECO's own endpoints (+7.60 ps, the new counter). The flat check does not print that path, so this is inferred from the two figures. The port budget table holds the same broken lane budgets as release 1.1, each within 1 ps of its figure there (the worst, ``max broken by 342.5 ps``), and only a group that cannot be measured fails that target. The unknown-state check reads the ECO's routed netlist, where the base target reads the synthesized top, because the ECO exists only as edits on the routed database.
+
+On release 1.2's routed top (runs r55 and r56)
+----------------------------------------------
+
+Release 1.2 (run r51) reached SIGNOFF PASS, so the ECO moved to its routed top. Run r55 is ``make views`` and ``make eco-beat-count`` at commit ``0eb1eec`` in a build folder that holds copies of run r51's lane and top builds, then ``make signoff-eco SIGNOFF_ARGS=--record`` and every ECO check target. Every base stage of the copy was skipped as current.
+
+The first repair on this start failed. The top's own stages now time the lanes on budget views, which read release 1.2's start 21.9 ps short at ``tex_ready``. The ECO cannot change that path, since the start cells are locked, but the repair works on the worst path first and stopped there, with the new counter's carry at -10.6 ps (``beat_count[31]``). The ECO's edit, repair and finish stages now read the lanes' extracted models, as its sign-off does (commit ``0eb1eec``). The repair then closed the ECO's ends at +9.3 ps at SS and the whole top at +2.3 ps on its own extracted wires, with 267 cells added, none moved, resized or removed, and 380 nets rerouted.
+
+Run r55's sign-off gave SIGNOFF FAIL, with 28 checks passed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 494 s
+           fail slew/func/SS: 1 pins over; worst load_slew15425/A 0.3228 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 495 s
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail txd_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL txd_top_eco (not signed off): 28 passed; failed: electrical, levels; not applicable: antenna, rebuilt, faults, record
+
+* The slew miss is on a net of the ECO's own: an SLVT INVx6 of the copied snapshot logic drives a slew buffer that the ECO's repair added (``eco_10116_``), and the repair's 20% margin on its estimate was 0.9% short of the sign-off extraction.
+* The levels check failed because the build copy held the lane's layout but not the lane's own sign-off folder, which a ``make signoff`` run writes first. For the same reason the power check counted no lane power (42.9 mW against release 1.2's 270.9 mW), and the drop read 0.80% VDD against 1.32% in release 1.2. These figures are artefacts of the copy and were written to ``runs/signoff.csv`` by ``--record``. They were taken out again, so the file still holds run r53's rows for the ECO on release 1.1.
+* Setup at SS was +22.2 ps, on the new counter (``beat_count[4]`` to ``beat_count[31]``), and hold +3.1 ps at FF. ``frozen``, ``equiv`` (9,038 registers) and ``goals`` (267 cells added, 380 nets rerouted) pass.
+
+Of the project checks, clock, PLL and the flat timing itself pass with release 1.2's figures (flat setup +2.3 ps, hold +4.5 ps, skew 56.7 ps at SS). ``flat-timing-eco`` fails in its port budget table: the top keeps 14.97 ps at the max side of ``tex_ready``, against 15 ps and against 20.0 ps on release 1.2. The ECO rerouted nets near that path, so its boundary figure moved by 5 ps, and neither the ECO's goals nor its repair look at the lane port budgets. ``power-eco`` gives 193.51 mW at TT and ``scan-flat-eco`` passes (23,630 scan flops on 22 chains). The unknown-state and SLVT targets did not run on run r55's ECO: run r56 was started in the same build folder before they came, rebuilt the ECO under them and failed, so they failed with it.
+
+Run r56 raised the slew margin of the ECO's repair to 30%. The repair then buffered far more and failed (6 slews over the limit, -141.7 ps at the ECO's ends), and the change was taken back.
 
 What was not run
 ----------------

@@ -50,6 +50,8 @@ Run r49 tried to give the top the missing time at the max side of the texel outp
 
 Run r50 built both levels on those budgets. The lane routed without markers and passed its whole sign-off. Flat timing closed at +2.3 ps (SS) and +4.5 ps (FF). Every group kept its budget at both ends, but ``tex_ready`` (20.0 ps) and ``tex_data*`` (16.3 ps) came to the max side's margin or just under it. Raising those two by 5 ps each stalled the lane's router again at 37 markers in the same place. The specification therefore keeps 20 ps in the derivation and asks the top to keep 15 ps at the max side in every build, so that 5 ps absorb the change between builds. The port budget check judges the max side at SS and the min side at FF, where each binds, and still requires the other corner to keep the budget.
 
+The changed port budget check was seen to fail on bad inputs, judged on run r51's measurements: with the ``tex_data*`` max budget set to 470 ps it reported ``top keeps 6.3 ps at max`` and exited with status 1, and with its min budget set to 0 ps it failed on the SS min side (``top breaks min``). The budget view writer stops on a lane pin without a budget and on an unreadable mean register arrival (both tried).
+
 What moved in the lane
 ----------------------
 

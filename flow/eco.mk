@@ -7,9 +7,11 @@ ECO_SRC ?= $(ECO_BUILD)/src
 ECO_RTL ?= $(foreach u,$(TOP_UNITS),$(ECO_SRC)/rtl/$(u).sv)
 ECO_NETLIST := $(ECO_BUILD)/synth/txd_top.v
 
-# The ECO starts from the released routed top. A release run points this at its own final database.
-ECO_START ?= $(TOP_BUILD)/final.odb
-ECO_START_DEF ?= $(TOP_BUILD)/final.def
+# The ECO starts from the released routed top. A release run points ECO_START at its own final database,
+# whose DEF the top's finish writes beside it. The path names build/top rather than TOP_BUILD, because
+# the ECO's checks below pass TOP_BUILD to the top's recipes as the ECO's folder.
+ECO_START ?= $(BUILD)/top/final.odb
+ECO_START_DEF := $(ECO_START:.odb=.def)
 
 include tools/eco_layout.mk
 
@@ -38,6 +40,14 @@ synth-eco: $(ECO_SRC_STAGE)
 	  $(call run_synth_eco,$(ECO_BUILD)/synth))
 
 ECO_FLOW := $(TOP_FLOW_COMMON) flow/top/scan_chains.tcl flow/eco/changes.tcl
+
+# Time the lanes on their extracted models here, as the ECO's sign-off does, not on the budget views of
+# the top's own flow. The start cells are locked, so the ECO cannot change a boundary path that those views
+# read short, and on release 1.2's start one such path (-21.9 ps at tex_ready) held the repair while the
+# new counter's carry still missed by 10.6 ps.
+ECO_LAYOUT_STAGES := edit-eco repair-eco finish-eco
+$(ECO_LAYOUT_STAGES): TOP_MACRO_LIB_FILES := $(subst $(LANE_BUDGET_VIEWS)/,$(TOP_LANE_VIEWS)/,$(TOP_MACRO_LIB_FILES))
+$(ECO_LAYOUT_STAGES): TOP_FAST_LIB_FILES := $(subst $(LANE_BUDGET_VIEWS)/,$(TOP_LANE_VIEWS)/,$(TOP_FAST_LIB_FILES))
 
 # new registers and their fan-in from the patched netlist, the address alias and the snapshot select,
 # placed among the locked start cells and routed incrementally
@@ -91,11 +101,32 @@ views-eco: finish-eco
 # the whole ECO, from the patched copy's synthesis to the hand-off views
 eco-beat-count: views-eco
 
-# The ECO's sign-off checks of what it changes: the frozen start, equivalence with the patched synthesis,
-# routing, slack, electrical limits and clocks. The goals are left to the whole run, because the locked
-# ones need the bench's and the placement check's figures.
+# The ECO's whole sign-off. ECO_SIGNOFF_CHECKS narrows it to some checks, which report to a folder of
+# their own.
 ECO_SIGNOFF ?= signoff/txd_top_eco.toml
-ECO_SIGNOFF_CHECKS ?= frozen,equiv,routing,slack,electrical,clocks
-signoff-eco: views-eco
+ECO_SIGNOFF_CHECKS ?=
+ECO_SIGNOFF_OUT = $(BUILD)/signoff/txd_top_eco$(if $(ECO_SIGNOFF_CHECKS),.only)
+signoff-eco: views-eco check-bump-sources-eco
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) -D lane_views=$(TOP_LANE_VIEWS) -D lane_gds=$(LANE_GDS) \
-	  -D eco_start=$(ECO_START_DEF) --only $(ECO_SIGNOFF_CHECKS) --out $(BUILD)/signoff/txd_top_eco
+	  -D eco_start=$(ECO_START_DEF) $(if $(ECO_SIGNOFF_CHECKS),--only $(ECO_SIGNOFF_CHECKS)) --out $(ECO_SIGNOFF_OUT) \
+	  $(SIGNOFF_ARGS)
+
+# The project's own checks on the ECO's top: flat timing with the port budgets, the clock tree, the PLL's
+# keep-out and rail, the workload's power, the scan chains, unknown outputs after reset and the SLVT share
+# of the whole design, which the ECO's repair may raise. Each runs the base target's recipe with the ECO's
+# netlist, parasitics, DEF, patched bench and folders. TOP_BUILD is passed whole because the flat recipes
+# find the top's netlist and parasitics in it, under the file names that the ECO's finish keeps. The
+# unknown-state check takes the ECO's routed netlist where the base takes the synthesized one, because the
+# ECO exists only as edits on the routed database.
+ECO_CHECK_SETTINGS = TOP_BUILD=$(ECO_BUILD) FLAT_BUILD=$(ECO_BUILD)/flat CHECKS_BUILD=$(ECO_BUILD)/checks \
+  POWER_BUILD=$(ECO_BUILD)/power SCAN_FLAT_TOP_NETLIST=$(ECO_BUILD)/final.v POWER_TOP_NETLIST=$(ECO_BUILD)/final.v \
+  TOP_SYNTH_NETLIST=$(ECO_BUILD)/final.v POWER_BENCH="$(addprefix $(ECO_SRC)/,$(POWER_BENCH))"
+ECO_CHECKS := check-bump-sources flat-timing clock-check pll-check power scan-flat xcheck-top vt-lane
+ECO_CHECK_TARGETS := $(addsuffix -eco,$(ECO_CHECKS))
+.PHONY: $(ECO_CHECK_TARGETS)
+
+$(ECO_CHECK_TARGETS): finish-eco
+	$(MAKE) --no-print-directory $(@:-eco=) $(ECO_CHECK_SETTINGS)
+
+# The ECO's part of make signoff, after the base levels and their checks
+ECO_SIGNOFF_TARGETS := eco-beat-count signoff-eco $(filter-out check-bump-sources-eco,$(ECO_CHECK_TARGETS))

@@ -57,3 +57,8 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r49, lane, "as r48 with wider texel output budgets", "route (stopped)", -, -, -, "up to 139% near (123, 11) um", "12 to 39 (router)", -, "tex_data at 505 or 535 ps and tex_valid at 465 or 540 ps: detailed routing stalled on M6 at SRAM 1's pin edge in the east channel; M5 and M6 held back along the SRAM pin edges made it worse; tex_data at 485 ps after r50 stalled at 37 (lane-budgets.rst)"
    r50, both, 50413a2, "lane and top to GDS, lane sign-off, flat checks", "lane +15.3, flat +2.3", 0, "lane +1.3 (FF), flat +4.5 (FF)", 0 edges short, "lane 0", "lane 3,731", "min sides of tex_ready, tex_data and scan_in widened: lane SIGNOFF PASS, 29 passed; every lane group keeps its budget at both ends, top margins at the max side 16.3 ps (tex_data) and more (lane-budgets.rst)"
    r51, both, 26733e7, make signoff from a clean clone, "lane +15.3, top +22.5, flat +2.3", 0, "lane +1.3 (FF), top +3.1 (FF), flat +4.5 (FF, both modes)", 0 edges short, "lane 0, top 0 (sign-off)", "lane 3,731, top 5,592", "recorded in signoff.csv, excerpt in r51-signoff-excerpt.txt; release 1.2; run r50's layouts again; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed: routing, LVS, DRC, clocks and ir (1.34%) pass; every lane port group keeps its budget at both ends; flat skew 56.7 ps (SS), 53.6 ps (FF), insertion 572.5 ps; lane views agree with flat timing within 1.9 ps; PLL, scan-flat, scan, xcheck, latency, SLVT 10.10% and views readback pass; power 193.45 mW TT (lane-budgets.rst)"
+   r52, top (BEAT_COUNT ECO), "e9fbe26 and a0d0431, on run r46's build", "whole sign-off; flat, clock, PLL, power, scan and unknown-state checks on the ECO's top", +4.9, 0, "+1.4 (FF), flat +5.0 (FF)", -, "0 (sign-off)", "5,686", "SIGNOFF FAIL with 30 passed and record failed, because runs/signoff.csv had no rows for the ECO, ir 1.32% VDD and 1.33% VSS, flat setup +7.6 ps, skew 85.4 ps (SS) and 73.8 ps (FF), insertion 564.8 ps, PLL rail 0.374%, power 193.2 mW TT, scan-flat and xcheck pass (eco-beat-count.rst)"
+   r53, top (BEAT_COUNT ECO), "dbaa90c, on run r46's build", "make signoff-eco SIGNOFF_ARGS=--record", +4.9, 0, "+1.4 (FF)", -, "0 (sign-off)", "5,686", "SIGNOFF PASS with 30 checks passed, figures as run r52, the 15 record figures written to runs/signoff.csv (eco-beat-count.rst)"
+   r54, top (BEAT_COUNT ECO), "c448a3a and 513cc30, on run r46's build", "sign-off only size, placement, routing, power, slack, bench, constrained, exceptions and record, then make vt-lane-eco", +4.9, 0, "+1.4 (FF)", -, -, "5,686", "9 checks pass with record comparing the 15 rows of run r53, SIGNOFF PARTIAL, SLVT 11.65% (eco-beat-count.rst)"
+   r55, top (BEAT_COUNT ECO), "0eb1eec, on copies of run r51's lane and top builds", "ECO build, whole sign-off with --record, ECO check targets", "+22.2 (sign-off), +9.3 at the ECO's ends (ECO session)", 0, "+3.1 (FF)", -, "0 (sign-off)", "5,625", "ECO on release 1.2's routed top: SIGNOFF FAIL, 28 passed, failed electrical (one slew 0.3228 ns on a net of the ECO, against 0.32) and levels (the copy lacked the lane's sign-off folder, which also left the lanes out of power and drop); 267 cells added, 380 nets rerouted, none moved; flat-timing-eco fails on the tex_ready top margin 14.97 ps against 15; clock, PLL, power (193.51 mW TT) and scan-flat pass; xcheck and SLVT not run (eco-beat-count.rst)"
+   r56, top (BEAT_COUNT ECO), "0eb1eec with a 30% slew margin in the ECO's repair", "ECO repair (refused)", "-141.7 at the ECO's ends (ECO session)", -, -, -, -, -, "6 slews over the limit; the margin was taken back"

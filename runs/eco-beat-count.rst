@@ -1,4 +1,4 @@
-BEAT_COUNT ECO on release 1.1 (run r46)
+BEAT_COUNT ECO (runs r46 and r52 to r56)
 ========================================
 
 The ECO adds the read-only register ``BEAT_COUNT`` at APB address 0x1C to the routed top of release 1.1 (run r45) as netlist edits, without touching the RTL, constraints or scripts that build the release. Run r46 is ``make views-eco`` at commit ``cf11964`` in a working build folder that holds run r45's build, followed by the sign-off command on the checks ``frozen``, ``equiv``, ``routing``, ``slack``, ``electrical`` and ``clocks`` (``--only``), the goals check with ``frozen`` alone, and ``make scan-flat`` on the ECO's netlist in a folder of its own. The patched copy in ``build/eco/src`` was made by applying the ECO's patch to a copy of ``rtl``, ``tb``, ``models``, ``tests`` and ``doc`` as the ECO's own make include does, because that include is not on this branch. The sign-off checks ran on the layout of the commit before, whose DEF and GDS are byte for byte those of this one.
@@ -26,25 +26,121 @@ Legalizing the new cells straight from the centre of what they connect strung th
    "placed among themselves, default repair", -44.2 ps, "repair made no move"
    "placed among themselves, repair hook", +7.6 ps, "9 cells swapped or sized, 3 buffers"
 
+Whole sign-off (runs r52 to r54)
+--------------------------------
+
+Run r52 is the sign-off command on every check of the ECO's configuration at commit ``e9fbe26``, on the build of run r46, followed by the project's checks on the ECO's top through the make targets that commit ``a0d0431`` adds. Every stage stamp of the ECO matched its inputs except that of the patched copy, which was made again for one changed line of the bench notes and changes no RTL. Run r53 is ``make signoff-eco SIGNOFF_ARGS=--record`` at commit ``dbaa90c`` on the same build. Run r54 is ``make signoff-eco`` with ``ECO_SIGNOFF_CHECKS`` set to the checks that give the 15 recorded figures and ``record``, at commit ``c448a3a``, and ``make vt-lane-eco`` of commit ``513cc30``. Each sign-off ran at four cores, one at a time.
+
+Run r52 passed 30 checks and failed one:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 172 s
+   PASS  mutants      2 of 2 items passed, 2716 s
+   PASS  drc          3 of 3 items passed, 3228 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for txd_top_eco: run once with --record, and commit it
+   SIGNOFF FAIL txd_top_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+The record check holds a run's main figures to the rows of ``runs/signoff.csv``, and no run had written rows for the ECO's configuration, since run r46 used ``--only``. The layout was not at fault. Run r53 wrote the 15 figures with ``--record``, which the record check then notes and does not compare, and the rows are committed beside this record. A run without ``--record`` holds the ECO to them from now on, and run r54's record check compared them (``PASS  record  16 of 16 items passed``).
+
+Run r53 gave the same figures and results, and its last lines read:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3046 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS txd_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. csv-table::
+   :header: check, run r46 (six checks), run r52, run r53
+   :widths: 16, 20, 32, 32
+
+   "frozen, equiv, routing, slack, electrical, clocks", pass, pass, pass
+   "lock, size, structure, design, bench, coverage, mutants, gatesim, rtl, crossings", not run, pass, pass
+   "placement, macros, grid, power, ir, drc, lvs", not run, pass, pass
+   "corners, parasitics, sdc, constrained, exceptions, levels, goals", "not run (goals on the ECO's own)", pass, pass
+   record, not run, "fail, no rows for the ECO", "n/a, 15 figures written (pass in run r54)"
+   verdict, SIGNOFF PARTIAL, SIGNOFF FAIL, SIGNOFF PASS
+
 Sign-off figures
 ----------------
 
 .. csv-table::
-   :header: figure, run r46, release 1.1 (run r45)
+   :header: figure, run r52, release 1.1 (run r45)
 
    "setup, functional SS", "+4.9 ps (tex_ready[3] to u_lane3/tex_ready)", +6.2 ps
    "hold, functional FF", "+1.4 ps (u_ret.beat_data[234] to u_link1)", +1.4 ps
    "setup, shift SS", +4469 ps, -
+   "static drop (ir)", "1.32% VDD, 1.33% VSS, 0.45% VDD_PLL", "1.32% VDD, 1.33% VSS, 0.45% VDD_PLL"
+   "power of the workload (power check)", 270.5 mW, 270.5 mW
+   "cell area", 5686 um2, 5653 um2
+   "synthesized cells", "18,541", "18,390"
+   "wire length", "429,565 um", "427,992 um"
+   "coverage, lines and branches", "98.0%, 98.3%", -
+   "mutants caught, all and control", "93.3%, 90.0%", -
    cells added, 260, -
    "cells moved, resized, removed", 0, -
    nets rerouted, 385, -
-   routing, "0 violations, 0 shorts, 0 opens", "0, 0, 0"
+   "routing, DRC", "0 violations, 0 DRC errors", "0, 0"
 
-The worst setup and hold paths are start paths that the ECO did not touch. ``frozen`` passes with the 34 new flops listed as the clock tree's only new sinks, and the ECO's own goals (cells added at most 300, nets rerouted at most 450, no start cell moved, resized or removed) pass. The abstract written by ``make views-eco`` equals the released one, and the stage was seen to fail against a copy of the released abstract with its width changed. ``make scan-flat`` on the ECO's netlist passes: chain 16 now has 2,257 flops and chain 20 has 81, and both now invert.
+The worst setup and hold paths of the sign-off are start paths that the ECO did not touch. ``frozen`` passes with the 34 new flops listed as the clock tree's only new sinks. The goals check judged the locked goals (32 texels a cycle from the bench, die area 88,126 um2 against 89,000) and the ECO's own (cells added at most 300, nets rerouted at most 450, no start cell moved, resized or removed). The abstract written by ``make views-eco`` equals the released one, and the stage was seen to fail against a copy of the released abstract with its width changed (run r46). The mutants check caught 93.3% of all mutants and 90.0% in control logic. Its four survivors lie in logic that the ECO does not change (the header data SRAM's write data, a lane clock gate, the APB side's reference-ready term and link 3's read quarter), and release 1.1's sign-off left these four alive too.
+
+Project checks on the ECO's top (runs r52 and r54)
+--------------------------------------------------
+
+Each target runs the base target's recipe on the ECO's final netlist, parasitics and DEF in ``build/eco``. Two of them were seen to fail on a bad input given on make's command line. ``make pll-check-eco`` with a cut-off DEF ended with ``pll_check: FAIL (1)``, and ``make flat-timing-eco`` with a missing top SPEF with ``flat_timing: FAIL (1)``, and make stopped on each. The other targets pass the same settings to their base recipes and were not run on a bad input.
+
+.. csv-table::
+   :header: target, run r52, release 1.1 (run r45)
+   :widths: 20, 45, 35
+
+   ``flat-timing-eco``, "setup +7.6 ps func SS, hold +5.0 ps func FF, shift +4462.9 / +5.0 ps; each of the 1,604 lane pins agrees with the lane views or differs by the lane's insertion", "+10.4 ps, +5.0 ps, shift +4489.6 / +5.0 ps"
+   ``clock-check-eco``, "insertion 564.8 ps, skew 85.4 ps at SS and 73.8 ps at FF", "564.8 ps, 85.7 ps and 74.0 ps"
+   ``pll-check-eco``, "no cell, strap or signal wire in the keep-out, VDD_PLL 0.374% from 2 bumps", "the same"
+   ``power-eco``, "193.20 mW at TT, 180.71 mW at SS", "193.15 mW, 180.66 mW"
+   ``scan-flat-eco``, "23,630 scan flops on 22 chains, chains 16 and 20 inverting, no error in four patterns", "23,596 flops"
+   ``xcheck-top-eco``, "725 core and 117 APB samples after reset, none unknown", pass
+   ``vt-lane-eco`` (run r54), "SLVT 11.65% of the whole design, 1,262 SLVT cells at the top", "11.66%, 1,246 at the top"
+   "bump list (``signoff-eco``)", "the ECO's DEF has the listed 63 VDD, 63 VSS and 2 VDD_PLL bumps", -
+
+Flat setup at SS fell from +10.4 ps to +7.6 ps, which equals the repair stage's worst setup at the ECO's own endpoints (+7.60 ps, the new counter). The flat check does not print that path, so this is inferred from the two figures. The port budget table holds the same broken lane budgets as release 1.1, each within 1 ps of its figure there (the worst, ``max broken by 342.5 ps``), and only a group that cannot be measured fails that target. The unknown-state check reads the ECO's routed netlist, where the base target reads the synthesized top, because the ECO exists only as edits on the routed database.
+
+On release 1.2's routed top (runs r55 and r56)
+----------------------------------------------
+
+Release 1.2 (run r51) reached SIGNOFF PASS, so the ECO moved to its routed top. Run r55 is ``make views`` and ``make eco-beat-count`` at commit ``0eb1eec`` in a build folder that holds copies of run r51's lane and top builds, then ``make signoff-eco SIGNOFF_ARGS=--record`` and every ECO check target. Every base stage of the copy was skipped as current.
+
+The first repair on this start failed. The top's own stages now time the lanes on budget views, which read release 1.2's start 21.9 ps short at ``tex_ready``. The ECO cannot change that path, since the start cells are locked, but the repair works on the worst path first and stopped there, with the new counter's carry at -10.6 ps (``beat_count[31]``). The ECO's edit, repair and finish stages now read the lanes' extracted models, as its sign-off does (commit ``0eb1eec``). The repair then closed the ECO's ends at +9.3 ps at SS and the whole top at +2.3 ps on its own extracted wires, with 267 cells added, none moved, resized or removed, and 380 nets rerouted.
+
+Run r55's sign-off gave SIGNOFF FAIL, with 28 checks passed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 494 s
+           fail slew/func/SS: 1 pins over; worst load_slew15425/A 0.3228 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 495 s
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail txd_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL txd_top_eco (not signed off): 28 passed; failed: electrical, levels; not applicable: antenna, rebuilt, faults, record
+
+* The slew miss is on a net of the ECO's own: an SLVT INVx6 of the copied snapshot logic drives a slew buffer that the ECO's repair added (``eco_10116_``), and the repair's 20% margin on its estimate was 0.9% short of the sign-off extraction.
+* The levels check failed because the build copy held the lane's layout but not the lane's own sign-off folder, which a ``make signoff`` run writes first. For the same reason the power check counted no lane power (42.9 mW against release 1.2's 270.9 mW), and the drop read 0.80% VDD against 1.32% in release 1.2. These figures are artefacts of the copy and were written to ``runs/signoff.csv`` by ``--record``. They were taken out again, so the file still holds run r53's rows for the ECO on release 1.1.
+* Setup at SS was +22.2 ps, on the new counter (``beat_count[4]`` to ``beat_count[31]``), and hold +3.1 ps at FF. ``frozen``, ``equiv`` (9,038 registers) and ``goals`` (267 cells added, 380 nets rerouted) pass.
+
+Of the project checks, clock, PLL and the flat timing itself pass with release 1.2's figures (flat setup +2.3 ps, hold +4.5 ps, skew 56.7 ps at SS). ``flat-timing-eco`` fails in its port budget table: the top keeps 14.97 ps at the max side of ``tex_ready``, against 15 ps and against 20.0 ps on release 1.2. The ECO rerouted nets near that path, so its boundary figure moved by 5 ps, and neither the ECO's goals nor its repair look at the lane port budgets. ``power-eco`` gives 193.51 mW at TT and ``scan-flat-eco`` passes (23,630 scan flops on 22 chains). The unknown-state and SLVT targets did not run on run r55's ECO: run r56 was started in the same build folder before they came, rebuilt the ECO under them and failed, so they failed with it.
+
+Run r56 raised the slew margin of the ECO's repair to 30%. The repair then buffered far more and failed (6 slews over the limit, -141.7 ps at the ECO's ends), and the change was taken back.
 
 What was not run
 ----------------
 
-The whole sign-off of the ECO was not run, because a whole sign-off of the top takes most of the machine's memory. Not run: ``gatesim``, ``rtl``, ``structure``, ``crossings``, ``placement``, ``antenna``, ``ir``, ``drc``, ``lvs`` and the project's flat timing and clock checks on the ECO's netlist. The locked goals need the bench's and the placement check's figures, so the goals check of run r46 judged the ECO's own goals only.
+``make signoff`` has not run from a clean clone with the ECO in it, so neither the ECO's build from a freshly built start nor the loop's accounting of the ECO steps has been seen. The latency check and the lane's own scan and unknown-state checks were not run on the ECO, which changes neither the lane nor the request and body paths. The ``faults`` check has no entry for the ECO's configuration, and ``antenna`` does not apply to the kit. The DRC deck ran on 185 of the die's 924 windows in run r52, as the command draws them.
 
-Weak points: the top's setup slack at SS is 4.9 ps, on a start path; the fillers that the edit and repair remove are not counted by ``frozen``, so their number (about 8,900 on this start) is only in the edit log; a tester's scan patterns must follow the new lengths and inversions of chains 16 and 20.
+Weak points: the top's setup slack at SS is 4.9 ps, on a start path; the fillers that the edit and repair remove are not counted by ``frozen``, so their number (about 8,900 on this start) is only in the edit log; a tester's scan patterns must follow the new lengths and inversions of chains 16 and 20. The abstract that ``views-eco`` compares with is the top's hand-off view in ``build/views``, which follows ``build/top`` and not ``ECO_START``, so a start from another folder needs ``ECO_RELEASED_LEF`` set to that release's abstract. The tree stage's script has changed since release 1.1 (a comment), so ``make signoff`` builds the top again from the tree stage on, and the ECO is then made again on that database.

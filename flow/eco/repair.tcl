@@ -97,11 +97,15 @@ report_checks -path_delay max -to [eco_endpoints] -fields {fanout cap slew}
 set markers_before [router_markers $block]
 
 # Keep repair off every start cell, so that it sizes and buffers only the ECO's cells and nets.
-set_dont_touch [get_cells *]
-foreach inst $eco_cells {
-  unset_dont_touch [get_cells [$inst getName]]
+proc open_eco_cells {} {
+  global eco_cells
+  set_dont_touch [get_cells *]
+  foreach inst $eco_cells {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+  puts "eco: [llength $eco_cells] cells of the ECO open to repair"
 }
-puts "eco: [llength $eco_cells] cells of the ECO open to repair"
+open_eco_cells
 
 # Let repair use SLVT cells on the ECO's own cells. The new counter's carry chain is as deep as
 # req_count's but stands in the gaps between start cells, and on LVT it missed setup by 90 ps. The ECO
@@ -117,15 +121,26 @@ if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
 set snapshot [layout_snapshot $block]
 global_route -start_incremental
 
-# Lock every start cell while repair runs, so that it moves none of them.
-set start_status {}
-foreach inst [$block getInsts] {
-  if {$inst in $eco_cells} {
-    continue
+# Lock every start cell while repair runs, so that it moves none of them, and give each its status back.
+proc lock_start_cells {} {
+  global block eco_cells
+  set status {}
+  foreach inst [$block getInsts] {
+    if {$inst in $eco_cells} {
+      continue
+    }
+    lappend status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
   }
-  lappend start_status $inst [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
+  return $status
 }
+proc unlock_start_cells {status} {
+  unset_dont_touch [get_cells *]
+  foreach {inst was} $status {
+    $inst setPlacementStatus $was
+  }
+}
+set start_status [lock_start_cells]
 
 # Repair slew, capacitance and fanout of the new nets, scan_en's tree included as the start's ECO stage
 # does, with 20% in hand for the wires of the new buffers.
@@ -143,10 +158,7 @@ set_mode func
 repair_timing -hold -hold_margin 4 -hold_missed_only
 repair_timing -setup -setup_margin 8
 global_connect
-unset_dont_touch [get_cells *]
-foreach {inst status} $start_status {
-  $inst setPlacementStatus $status
-}
+unlock_start_cells $start_status
 
 # Legalize and route what repair added.
 set changed [changed_cells $block $snapshot]
@@ -159,6 +171,73 @@ set markers [route_changes $block $snapshot $results $results/repair_nets.txt]
 
 # Time the repaired ECO on fresh parasitics.
 extract_routed $spef
+
+# Return the pins of the nets that join an ECO cell whose slew is over the given share of the cells'
+# Liberty limit, 320 ps, which sign-off's electrical check applies too. Stop on a pin without a slew.
+proc eco_slews_over {share} {
+  global eco_cells
+  set limit [expr {$share * 320.0}]
+  set nets {}
+  foreach inst $eco_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  set over {}
+  foreach name [dict keys $nets] {
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq ""} {
+        error "eco: no slew at [get_full_name $pin]"
+      }
+      if {$slew > $limit} {
+        lappend over [format "%s %.1f ps" [get_full_name $pin] $slew]
+      }
+    }
+  }
+  return $over
+}
+
+# Hold the pins of the ECO's nets to 90% of the slew limit. Sign-off's extraction read one of them 10%
+# above this stage's (0.3228 against 0.2924 ns at load_slew15425/A, on release 1.2's start): the first
+# round had sized that net's driver for the edit's estimated wire and left its 250 um wire to the start
+# cell. Where a pin is over, repair slews again on the extracted wires, with the first round's new cells
+# open too, and route what that changes.
+set slew_share 0.9
+scan_enable_free 1
+set over [eco_slews_over $slew_share]
+scan_enable_free 0
+if {[llength $over]} {
+  puts "eco: [llength $over] pins of the ECO's nets over 90% of their slew limit: [join $over {, }]"
+  foreach inst [changed_cells $block $snapshot] {
+    if {$inst ni $eco_cells} {
+      lappend eco_cells $inst
+    }
+  }
+  open_eco_cells
+  set again [layout_snapshot $block]
+  global_route -start_incremental
+  set start_status [lock_start_cells]
+  scan_enable_free 1
+  repair_design -slew_margin 20 -cap_margin 20
+  scan_enable_free 0
+  global_connect
+  unlock_start_cells $start_status
+  set changed [changed_cells $block $again]
+  puts "eco: the second slew repair added or resized [llength $changed] cells"
+  if {[llength $changed]} {
+    make_room $block $changed $results/repair_slew_fillers.txt
+    place_changed $block $again
+  }
+  set markers [route_changes $block $again $results $results/repair_slew_nets.txt]
+  extract_routed $spef
+  scan_enable_free 1
+  set over [eco_slews_over $slew_share]
+  scan_enable_free 0
+}
 set after [report_modes after]
 scan_enable_free 1
 set slews [sta::max_slew_violation_count]
@@ -175,6 +254,9 @@ if {$markers > $markers_before} {
 }
 if {$slews > 0} {
   lappend failures "$slews pins over their slew limit"
+}
+if {[llength $over]} {
+  lappend failures "[llength $over] pins of the ECO's nets over 90% of their slew limit: [join $over {, }]"
 }
 dict for {scene slacks} $after {
   lassign $slacks setup hold eco_setup eco_hold

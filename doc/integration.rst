@@ -3,6 +3,8 @@ Integration notes
 
 TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block and how to load its views. The exact ports, formats and protocols are in the interface document. Figures marked r17 come from the clean-clone build of both levels before the clock trunk and the lane's new floorplan, and figures marked r21 from the layout before the clock tree was aligned again; the grid, bumps and outline did not change after r21. Figures marked r45 come from the current layout, built by the clean-clone run r45, which moved tag SRAM 0 one row down and spread the clock tree's delay chains.
 
+Release 1.3 is release 1.2 with the beat counter ECO, which adds the read-only register ``BEAT_COUNT`` at APB address 0x1C on release 1.2's routed top. The ECO's patch adds a section "Beat counter" to these notes, which says what changes for the driver. For integration nothing changes: the ports, the pins and their positions, the abstract, the timing models' pins, the clocks and the port budgets of release 1.2 stand, and the ECO's hand-off views replace release 1.2's under the same names.
+
 Outline and ports
 -----------------
 

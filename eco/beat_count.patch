@@ -9,24 +9,24 @@ diff --git a/doc/integration.rst b/doc/integration.rst
 index 0fa347e..392aa69 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -450,6 +450,21 @@ L2 far-side reset
+@@ -452,6 +452,21 @@ L2 far-side reset
  
  ``l2_rst_n`` is low whenever the block's core is in reset, which includes a PLL word change and a loss of lock. While it is low, the L2 port must drop every response that it holds for the block and every credit that it holds. It must also discard the responses of every request that it accepted before ``l2_rst_n`` rose, including any that would return afterwards, and send no beat until it receives a new credit. Without this, an old beat can answer a new request.
  
 +Beat counter
 +------------
 +
-+This version of the block adds the register ``BEAT_COUNT`` at APB address 0x1C to release 1.1, as an ECO of the routed design. It counts the beats that the block takes from the L2, header fills and bodies alike, so that a driver's performance tools can measure the L2 traffic that a surface costs. Each beat is one 64-byte line, so the bytes returned are 64 times the count. The interface document gives its rules in section "Registers".
++This version of the block adds the register ``BEAT_COUNT`` at APB address 0x1C to release 1.2, as an ECO of the routed design. It counts the beats that the block takes from the L2, header fills and bodies alike, so that a driver's performance tools can measure the L2 traffic that a surface costs. Each beat is one 64-byte line, so the bytes returned are 64 times the count. The interface document gives its rules in section "Registers".
 +
 +These things change for the driver:
 +
-+* A read of 0x1C, which ended with ``apb_pslverr`` in release 1.1, returns the count. It waits for the core's snapshot as a read of ``REQ_COUNT`` or ``MISS_COUNT`` does, within 16 ``pclk`` cycles, and ends with ``apb_pslverr`` and 0 while the core is in reset.
-+* A write to 0x1C, which ended with ``apb_pslverr`` in release 1.1, is ignored and completes without error.
++* A read of 0x1C, which ended with ``apb_pslverr`` in release 1.2, returns the count. It waits for the core's snapshot as a read of ``REQ_COUNT`` or ``MISS_COUNT`` does, within 16 ``pclk`` cycles, and ends with ``apb_pslverr`` and 0 while the core is in reset.
++* A write to 0x1C, which ended with ``apb_pslverr`` in release 1.2, is ignored and completes without error.
 +* ``CTRL.COUNT_EN`` starts and stops the beat count together with the other two counts, and a core reset clears all three. A PLL word change resets the core, so it clears them too.
 +
 +The counters cannot be cleared by a write. To measure one surface, read ``BEAT_COUNT`` before and after its requests and take the difference modulo 2\ :sup:`32`.
 +
-+Nothing changes for integration. The ECO adds no port and moves no pin, and it changes only logic inside the top, so the port table, the abstract's pins, the pins of the timing models, the clocks, the port budgets and the reset sequence in these notes stand as they are. The top's netlist, parasitics and layout are those of the ECO database. The figures in these notes were measured on release 1.1.
++Nothing changes for integration. The ECO adds no port and moves no pin, and it changes only logic inside the top, so the port table, the abstract's pins, the pins of the timing models, the clocks, the port budgets and the reset sequence in these notes stand as they are. The top's netlist, parasitics and layout are those of the ECO database. The figures in these notes were measured on release 1.2, before the ECO.
 +
  Views
  -----

@@ -62,3 +62,4 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r54, top (BEAT_COUNT ECO), "c448a3a and 513cc30, on run r46's build", "sign-off only size, placement, routing, power, slack, bench, constrained, exceptions and record, then make vt-lane-eco", +4.9, 0, "+1.4 (FF)", -, -, "5,686", "9 checks pass with record comparing the 15 rows of run r53, SIGNOFF PARTIAL, SLVT 11.65% (eco-beat-count.rst)"
    r55, top (BEAT_COUNT ECO), "0eb1eec, on copies of run r51's lane and top builds", "ECO build, whole sign-off with --record, ECO check targets", "+22.2 (sign-off), +9.3 at the ECO's ends (ECO session)", 0, "+3.1 (FF)", -, "0 (sign-off)", "5,625", "ECO on release 1.2's routed top: SIGNOFF FAIL, 28 passed, failed electrical (one slew 0.3228 ns on a net of the ECO, against 0.32) and levels (the copy lacked the lane's sign-off folder, which also left the lanes out of power and drop); 267 cells added, 380 nets rerouted, none moved; flat-timing-eco fails on the tex_ready top margin 14.97 ps against 15; clock, PLL, power (193.51 mW TT) and scan-flat pass; xcheck and SLVT not run (eco-beat-count.rst)"
    r56, top (BEAT_COUNT ECO), "0eb1eec with a 30% slew margin in the ECO's repair", "ECO repair (refused)", "-141.7 at the ECO's ends (ECO session)", -, -, -, -, -, "6 slews over the limit; the margin was taken back"
+   r57, top (BEAT_COUNT ECO), "bc043a4, in run r55's build folder with the lane's sign-off folder of run r51", "ECO repair again, flat-timing-eco, sign-off on electrical, frozen, placement, routing, levels and goals, every ECO check target", "+9.3 at the ECO's ends, +2.3 flat (SS)", 0, "+4.5 flat (FF)", -, "0 (sign-off routing)", -, "second slew repair on routed wires: 4 cells, load_slew15425/A at 0.2884 ns in sign-off (was 0.3228); electrical, frozen, placement, routing and levels pass, goals judged its layout items only (270 cells added, 385 nets rerouted, none moved); flat-timing-eco passes with tex_ready's top margin 16.5 ps, which follows the budgets' reference register (eco-beat-count.rst); clock, PLL, SLVT 10.08%, xcheck, scan-flat and power (193.51 mW TT) pass"

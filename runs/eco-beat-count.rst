@@ -1,4 +1,4 @@
-BEAT_COUNT ECO (runs r46 and r52 to r56)
+BEAT_COUNT ECO (runs r46 and r52 to r58)
 ========================================
 
 The ECO adds the read-only register ``BEAT_COUNT`` at APB address 0x1C to the routed top of release 1.1 (run r45) as netlist edits, without touching the RTL, constraints or scripts that build the release. Run r46 is ``make views-eco`` at commit ``cf11964`` in a working build folder that holds run r45's build, followed by the sign-off command on the checks ``frozen``, ``equiv``, ``routing``, ``slack``, ``electrical`` and ``clocks`` (``--only``), the goals check with ``frozen`` alone, and ``make scan-flat`` on the ECO's netlist in a folder of its own. The patched copy in ``build/eco/src`` was made by applying the ECO's patch to a copy of ``rtl``, ``tb``, ``models``, ``tests`` and ``doc`` as the ECO's own make include does, because that include is not on this branch. The sign-off checks ran on the layout of the commit before, whose DEF and GDS are byte for byte those of this one.
@@ -130,13 +130,47 @@ Run r55's sign-off gave SIGNOFF FAIL, with 28 checks passed:
            fail txd_lane: no run of its own has judged this GDS; see 'signoff help levels'
    SIGNOFF FAIL txd_top_eco (not signed off): 28 passed; failed: electrical, levels; not applicable: antenna, rebuilt, faults, record
 
-* The slew miss is on a net of the ECO's own: an SLVT INVx6 of the copied snapshot logic drives a slew buffer that the ECO's repair added (``eco_10116_``), and the repair's 20% margin on its estimate was 0.9% short of the sign-off extraction.
+* The slew miss is on a net that the ECO made, ``eco_10116_``. Run r57 traced it: the ECO's inverter ``eco_19592_`` (sized to an SLVT INVx6 by the repair), placed beside ``u_ret.beat_valid`` at (285, 87) um, drives the start's slew buffer ``load_slew15425`` at (35, 49) um over 250 um of wire (50 fF). The ECO's own extraction read 0.2924 ns at that buffer's input and sign-off's 0.3228 ns, 10% more. The repair's first round had sized the driver for the edit's estimated wire and reported two drivers still over the limit less its margin (RSZ-9430, which names a start buffer as its example, so whether this net was the other was not read); its post-route check counted only pins over the limit itself.
 * The levels check failed because the build copy held the lane's layout but not the lane's own sign-off folder, which a ``make signoff`` run writes first. For the same reason the power check counted no lane power (42.9 mW against release 1.2's 270.9 mW), and the drop read 0.80% VDD against 1.32% in release 1.2. These figures are artefacts of the copy and were written to ``runs/signoff.csv`` by ``--record``. They were taken out again, so the file still holds run r53's rows for the ECO on release 1.1.
 * Setup at SS was +22.2 ps, on the new counter (``beat_count[4]`` to ``beat_count[31]``), and hold +3.1 ps at FF. ``frozen``, ``equiv`` (9,038 registers) and ``goals`` (267 cells added, 380 nets rerouted) pass.
 
-Of the project checks, clock, PLL and the flat timing itself pass with release 1.2's figures (flat setup +2.3 ps, hold +4.5 ps, skew 56.7 ps at SS). ``flat-timing-eco`` fails in its port budget table: the top keeps 14.97 ps at the max side of ``tex_ready``, against 15 ps and against 20.0 ps on release 1.2. The ECO rerouted nets near that path, so its boundary figure moved by 5 ps, and neither the ECO's goals nor its repair look at the lane port budgets. ``power-eco`` gives 193.51 mW at TT and ``scan-flat-eco`` passes (23,630 scan flops on 22 chains). The unknown-state and SLVT targets did not run on run r55's ECO: run r56 was started in the same build folder before they came, rebuilt the ECO under them and failed, so they failed with it.
+Of the project checks, clock, PLL and the flat timing itself pass with release 1.2's figures (flat setup +2.3 ps, hold +4.5 ps, skew 56.7 ps at SS). ``flat-timing-eco`` fails in its port budget table: the top keeps 14.97 ps at the max side of ``tex_ready``, against 15 ps and against 20.0 ps on release 1.2. Run r57 found the cause in the budgets' reference, not on the path (below). ``power-eco`` gives 193.51 mW at TT and ``scan-flat-eco`` passes (23,630 scan flops on 22 chains). The unknown-state and SLVT targets did not run on run r55's ECO: run r56 was started in the same build folder before they came, rebuilt the ECO under them and failed, so they failed with it.
 
 Run r56 raised the slew margin of the ECO's repair to 30%. The repair then buffered far more and failed (6 slews over the limit, -141.7 ps at the ECO's ends), and the change was taken back.
+
+Second slew repair and the budgets' reference (run r57)
+-------------------------------------------------------
+
+Run r57 is ``make repair-eco`` at commit ``bc043a4`` in the build folder of run r55, then ``make flat-timing-eco``, the sign-off command on ``electrical``, ``frozen``, ``placement``, ``routing``, ``levels`` and ``goals`` (``ECO_SIGNOFF_CHECKS``), and ``make clock-check-eco``, ``pll-check-eco``, ``vt-lane-eco``, ``xcheck-top-eco``, ``scan-flat-eco`` and ``power-eco``. The lane's sign-off folder of run r51 had been copied into that build folder, so ``levels`` could pass.
+
+The repair stage now holds the pins of every net that joins an ECO cell to 90% of the cells' Liberty slew limit (288 of 320 ps) after routing, since sign-off read one such pin 10% above the stage's own extraction. Where a pin is over, it repairs slews once more on the extracted wires, with the first round's new cells open and the start cells still locked, and routes what that changes. On release 1.2's start the first round left ``load_slew15425/A`` at 292.4 ps; the second round put a buffer beside the driver and added or resized 4 cells, and 5 nets changed. From the repair log:
+
+.. code-block:: text
+
+   eco: 1 pins of the ECO's nets over 90% of their slew limit: load_slew15425/A 292.4 ps
+   eco: the second slew repair added or resized 4 cells
+   eco: 5 nets changed, wires of 1 destroyed
+   eco: 0 router markers
+   eco: after   slow       setup     2.30 ps  hold    36.68 ps, at the ECO's ends setup     9.33 ps  hold    40.51 ps
+   eco: after   fast       setup   243.44 ps  hold     4.99 ps, at the ECO's ends setup   442.78 ps  hold    14.70 ps
+   eco: 0 pins over their slew limit
+   eco: repair passed
+
+Sign-off's electrical check then passed, with ``load_slew15425/A`` still the worst pin at 0.2884 ns against 0.32. ``frozen``, ``placement``, ``routing`` and ``levels`` passed; ``goals`` passed its six layout items (270 cells added, none moved, resized or removed, 385 nets rerouted, die area 88,126 um2) and stopped on the bench's figure, which a run without the bench does not measure, so it was not judged.
+
+The port budgets count from the register nearest the mean clock arrival (the sign-off command's ``at_mean_arrival``, which the top's constraints use as the reference pin of every port delay), and a max-side input is launched at that register's late arrival. The ECO's 34 flops moved the mean at SS by 0.03 ps, and another register became the nearest: a lane register whose late arrival is 5 ps after that of release 1.2's reference, because its early and late arrivals lie further apart. The path from ``tex_ready[0]`` into lane 0 is the same cell for cell and delay for delay in both builds. Measured in flat sessions at SS:
+
+.. csv-table::
+   :header: build, mean register arrival, registers, reference register, its late arrival, top margin at ``tex_ready`` (max)
+   :widths: 14, 14, 10, 34, 12, 16
+
+   "release 1.2 (r51)", 535.11 ps, "23,516", ``u_fetch.g_pending[8].entry[1]``, 571.73 ps, 20.0 ps
+   "ECO, r55", 535.15 ps, "23,549", ``u_lane2/u_align.g_ring[6].data[90]``, 576.69 ps, 14.97 ps
+   "ECO, r57", -, -, ``u_lane3/u_align.g_ring[5].data[38]``, 575.17 ps, 16.5 ps
+
+With the second slew repair, which changes no clock net, the nearest register changed again, and ``flat-timing-eco`` passed: flat setup +2.3 ps and hold +20.8 ps at SS, hold +4.5 ps at FF, every lane pin in agreement with the lane views, and every lane port group within its budget at both ends (``tex_ready`` at 503.5 of 520 ps, 16.5 ps kept). The margin that the ECO leaves at ``tex_ready`` therefore follows which register is nearest the mean, within about 5 ps, and not the ECO's wires; the ECO has no means to choose it.
+
+The other checks on run r57's ECO passed: clock insertion 572.5 ps and skew 56.7 ps at SS, 380.2 ps and 53.6 ps at FF; no cell, strap or signal wire in the PLL's keep-out and 0.374% drop on VDD_PLL; SLVT 10.08% of the whole design (1,263 SLVT cells at the top, 3.93%); 725 core and 117 APB samples after reset with no unknown output; all 23,630 scan flops on the 22 chains as planned, and the flat scan run passed; power 193.51 mW at TT and 180.69 mW at SS.
 
 What was not run
 ----------------

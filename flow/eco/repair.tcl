@@ -105,21 +105,6 @@ proc open_eco_cells {} {
   }
   puts "eco: [llength $eco_cells] cells of the ECO open to repair"
 }
-open_eco_cells
-
-# Let repair use SLVT cells on the ECO's own cells. The new counter's carry chain is as deep as
-# req_count's but stands in the gaps between start cells, and on LVT it missed setup by 90 ps. The ECO
-# adds a few hundred cells to a top whose SLVT share is far below the specification's limit.
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $::env(DONT_USE_CELLS)
-
-# the router's own settings for this repair
-if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
-  source $::env(ECO_REPAIR_HOOK)
-}
-
-set snapshot [layout_snapshot $block]
-global_route -start_incremental
 
 # Lock every start cell while repair runs, so that it moves none of them, and give each its status back.
 proc lock_start_cells {} {
@@ -140,34 +125,63 @@ proc unlock_start_cells {status} {
     $inst setPlacementStatus $was
   }
 }
-set start_status [lock_start_cells]
+
+# One round of repair: run the given commands with only the ECO's cells open and every start cell
+# locked, then legalize and route what they added or resized, which joins the ECO's cells. Return the
+# router's markers. The names of the removed fillers and of the rerouted nets go to the given files.
+proc repair_round {label commands fillers nets} {
+  global block results eco_cells
+  open_eco_cells
+  set snapshot [layout_snapshot $block]
+  global_route -start_incremental
+  set status [lock_start_cells]
+  uplevel #0 $commands
+  global_connect
+  unlock_start_cells $status
+  set changed [changed_cells $block $snapshot]
+  puts "eco: $label added or resized [llength $changed] cells"
+  if {[llength $changed]} {
+    make_room $block $changed $fillers
+    place_changed $block $snapshot
+  }
+  foreach inst $changed {
+    if {$inst ni $eco_cells} {
+      lappend eco_cells $inst
+    }
+  }
+  route_changes $block $snapshot $results $nets
+}
+
+# Let repair use SLVT cells on the ECO's own cells. The new counter's carry chain is as deep as
+# req_count's but stands in the gaps between start cells, and on LVT it missed setup by 90 ps. The ECO
+# adds a few hundred cells to a top whose SLVT share is far below the specification's limit.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# the router's own settings for this repair
+if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
+  source $::env(ECO_REPAIR_HOOK)
+}
 
 # Repair slew, capacitance and fanout of the new nets, scan_en's tree included as the start's ECO stage
-# does, with 20% in hand for the wires of the new buffers.
-scan_enable_free 1
-repair_design -slew_margin 20 -cap_margin 20
-scan_enable_free 0
-
-# Repair shift-mode hold on the new scan links, with the margins of the start's ECO stage, then
-# functional hold and setup with a few ps in hand for the new wires.
-set_mode shift
-set_path_margin -hold -from [all_inputs -no_clocks] 8
-set_path_margin -hold -from [get_ports scan_in*] 28
-repair_timing -hold -hold_margin 4 -hold_missed_only
-set_mode func
-repair_timing -hold -hold_margin 4 -hold_missed_only
-repair_timing -setup -setup_margin 8
-global_connect
-unlock_start_cells $start_status
-
-# Legalize and route what repair added.
-set changed [changed_cells $block $snapshot]
-puts "eco: repair added or resized [llength $changed] cells"
-if {[llength $changed]} {
-  make_room $block $changed $results/repair_fillers.txt
-  place_changed $block $snapshot
+# does, with 20% in hand for the wires of the new buffers. Then repair shift-mode hold on the new scan
+# links, with the margins of the start's ECO stage, then functional hold and setup with a few ps in hand
+# for the new wires.
+set repair_slews {
+  scan_enable_free 1
+  repair_design -slew_margin 20 -cap_margin 20
+  scan_enable_free 0
 }
-set markers [route_changes $block $snapshot $results $results/repair_nets.txt]
+set repair_paths {
+  set_mode shift
+  set_path_margin -hold -from [all_inputs -no_clocks] 8
+  set_path_margin -hold -from [get_ports scan_in*] 28
+  repair_timing -hold -hold_margin 4 -hold_missed_only
+  set_mode func
+  repair_timing -hold -hold_margin 4 -hold_missed_only
+  repair_timing -setup -setup_margin 8
+}
+set markers [repair_round repair "$repair_slews\n$repair_paths" $results/repair_fillers.txt $results/repair_nets.txt]
 
 # Time the repaired ECO on fresh parasitics.
 extract_routed $spef
@@ -212,27 +226,8 @@ set over [eco_slews_over $slew_share]
 scan_enable_free 0
 if {[llength $over]} {
   puts "eco: [llength $over] pins of the ECO's nets over 90% of their slew limit: [join $over {, }]"
-  foreach inst [changed_cells $block $snapshot] {
-    if {$inst ni $eco_cells} {
-      lappend eco_cells $inst
-    }
-  }
-  open_eco_cells
-  set again [layout_snapshot $block]
-  global_route -start_incremental
-  set start_status [lock_start_cells]
-  scan_enable_free 1
-  repair_design -slew_margin 20 -cap_margin 20
-  scan_enable_free 0
-  global_connect
-  unlock_start_cells $start_status
-  set changed [changed_cells $block $again]
-  puts "eco: the second slew repair added or resized [llength $changed] cells"
-  if {[llength $changed]} {
-    make_room $block $changed $results/repair_slew_fillers.txt
-    place_changed $block $again
-  }
-  set markers [route_changes $block $again $results $results/repair_slew_nets.txt]
+  set markers [repair_round "the second slew repair" $repair_slews $results/repair_slew_fillers.txt \
+    $results/repair_slew_nets.txt]
   extract_routed $spef
   scan_enable_free 1
   set over [eco_slews_over $slew_share]

@@ -63,3 +63,4 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r55, top (BEAT_COUNT ECO), "0eb1eec, on copies of run r51's lane and top builds", "ECO build, whole sign-off with --record, ECO check targets", "+22.2 (sign-off), +9.3 at the ECO's ends (ECO session)", 0, "+3.1 (FF)", -, "0 (sign-off)", "5,625", "ECO on release 1.2's routed top: SIGNOFF FAIL, 28 passed, failed electrical (one slew 0.3228 ns on a net of the ECO, against 0.32) and levels (the copy lacked the lane's sign-off folder, which also left the lanes out of power and drop); 267 cells added, 380 nets rerouted, none moved; flat-timing-eco fails on the tex_ready top margin 14.97 ps against 15; clock, PLL, power (193.51 mW TT) and scan-flat pass; xcheck and SLVT not run (eco-beat-count.rst)"
    r56, top (BEAT_COUNT ECO), "0eb1eec with a 30% slew margin in the ECO's repair", "ECO repair (refused)", "-141.7 at the ECO's ends (ECO session)", -, -, -, -, -, "6 slews over the limit; the margin was taken back"
    r57, top (BEAT_COUNT ECO), "bc043a4, in run r55's build folder with the lane's sign-off folder of run r51", "ECO repair again, flat-timing-eco, sign-off on electrical, frozen, placement, routing, levels and goals, every ECO check target", "+9.3 at the ECO's ends, +2.3 flat (SS)", 0, "+4.5 flat (FF)", -, "0 (sign-off routing)", -, "second slew repair on routed wires: 4 cells, load_slew15425/A at 0.2884 ns in sign-off (was 0.3228); electrical, frozen, placement, routing and levels pass, goals judged its layout items only (270 cells added, 385 nets rerouted, none moved); flat-timing-eco passes with tex_ready's top margin 16.5 ps, which follows the budgets' reference register (eco-beat-count.rst); clock, PLL, SLVT 10.08%, xcheck, scan-flat and power (193.51 mW TT) pass"
+   r58, both and the ECO, 2b140d2, make signoff from a clean clone, "lane +15.3, top +22.5, ECO +22.1, flat +2.3 (base and ECO)", 0, "lane +1.3 (FF), top +3.1 (FF), ECO +3.1 (FF), flat +4.5 (FF)", 0 edges short, "lane 0, top 0, ECO 0 (sign-off)", "lane 3,731, top 5,592, ECO 5,625", "release 1.3; recorded in signoff.csv (lane and top rows unchanged from r51, ECO rows new), excerpt in r58-signoff-excerpt.txt; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed; ECO SIGNOFF PASS, 30 passed: 270 cells added, none moved, resized or removed, 385 nets rerouted, worst slew 0.2884 ns, drop 1.32%/1.34%; every project check on both the base and the ECO passes, tex_ready keeps 16.5 ps on the ECO's top; power 193.51 mW TT on the ECO (eco-beat-count.rst)"

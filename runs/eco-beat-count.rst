@@ -172,9 +172,60 @@ With the second slew repair, which changes no clock net, the nearest register ch
 
 The other checks on run r57's ECO passed: clock insertion 572.5 ps and skew 56.7 ps at SS, 380.2 ps and 53.6 ps at FF; no cell, strap or signal wire in the PLL's keep-out and 0.374% drop on VDD_PLL; SLVT 10.08% of the whole design (1,263 SLVT cells at the top, 3.93%); 725 core and 117 APB samples after reset with no unknown output; all 23,630 scan flops on the 22 chains as planned, and the flat scan run passed; power 193.51 mW at TT and 180.69 mW at SS.
 
+Release 1.3 (run r58)
+---------------------
+
+Run r58 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit ``2b140d2`` into an empty build folder, at the flow's default thread counts: both base levels from RTL to GDS, their sign-off and the project's checks, then the ECO on the top that the same run built, its whole sign-off and the project's checks on the ECO's top. Every target passed and make ended with status 0. The base levels gave the figures of run r51 again: ``runs/signoff.csv`` was rewritten with the same rows for the lane and the top, so the run rebuilt release 1.2 exactly as its start. Its excerpt is ``runs/r58-signoff-excerpt.txt``, and the ECO's rows of ``runs/signoff.csv`` are this run's.
+
+.. code-block:: text
+
+   SIGNOFF PASS txd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   eco views: abstract equals build/views/txd_top/txd_top.lef
+   PASS  frozen       7 of 7 items passed, 190 s
+   PASS  electrical   13 of 13 items passed, 621 s
+   PASS  drc          3 of 3 items passed, 3251 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS txd_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   port_budgets: PASS, every lane port group keeps its budget at both ends
+
+The ECO against its start, both from run r58's sign-off reports (``build/signoff/txd_top`` and ``build/signoff/txd_top_eco``) and the ECO's stage logs:
+
+.. csv-table::
+   :header: figure, start (release 1.2's top), ECO, source
+   :widths: 30, 22, 22, 26
+
+   "cells added", -, "270: 265 by the edit (34 flops, 160 copied gates, 71 for the alias and the snapshot select), 2 buffers by the repair, 3 by the second slew repair", "goals ``cells_added``; edit and repair logs"
+   "start cells moved, resized, removed", -, "0, 0, 0", "goals; ``frozen`` placement"
+   "ECO cells resized by repair", -, "9 in the first round, 1 in the second", repair log
+   "nets rerouted", -, 385, "goals ``nets_rerouted``"
+   "fillers removed", -, "5,243 (4,723 by the edit, 520 by the repair), gaps refilled as ``ECO_FILLER_*``", "edit and repair lists"
+   "setup, functional SS", "+22.5 ps (``u_hcache.s1_hdr[0]`` to ``s2_base[12]``)", "+22.1 ps (the same path)", "slack setup/func/SS"
+   "setup, functional FF", +237.9 ps, +237.1 ps, "slack setup/func/FF"
+   "hold, functional SS", "+36.5 ps", "+36.7 ps", "slack hold/func/SS"
+   "hold, functional FF", "+3.06 ps (``u_ret.beat_data[238]`` to ``u_link2``)", "+3.09 ps (the same path)", "slack hold/func/FF"
+   "setup, shift SS", +4492.9 ps, +4472.3 ps, "slack setup/shift/SS"
+   "the ECO's own endpoints, setup SS / hold FF", -, "+9.33 ps / +14.70 ps", "repair log, on the stage's extraction"
+   "worst slew", "-", "0.2884 ns at ``load_slew15425/A`` (limit 0.32)", "electrical slew/func/SS"
+   "static drop", "VDD 1.319%, VSS 1.336%, VDD_PLL 0.453%", "the same", ir
+   "power, workload at TT", "270.9 mW (sign-off), 193.45 mW (``make power``)", "271.0 mW, 193.51 mW", "power; power-eco"
+   "cell area, placed cells", "5,592 um2, 31,876", "5,625 um2, 32,146", "figures"
+   "synthesized cells, registers", "18,427, 9,004", "18,573, 9,038", "figures"
+   "wire length, vias", "420,603 um, 418,953", "422,470 um, 422,016", "figures"
+   "clock insertion, skew at SS (flat)", "572.5 ps, 56.7 ps", "572.5 ps, 56.7 ps", "clock-check; clock-check-eco"
+   "flat setup SS / hold FF", "+2.3 ps / +4.5 ps", "+2.3 ps / +4.5 ps", "flat-timing; flat-timing-eco"
+   "top margin of the port budgets, SS max / FF min (least)", "16.3 ps (``tex_data*``) / 11.6 ps (``link_cmd_*``)", "16.5 ps (``tex_ready``) / 11.6 ps (``link_cmd_*``)", "port budget tables"
+   "SLVT share of the whole design", "10.10%", "10.08% (top 1,263 SLVT cells)", "vt-lane; vt-lane-eco"
+   "scan", "23,596 flops on 22 chains", "23,630 flops on 22 chains; chain 16 has 2,257 (was 2,224) and chain 20 has 81 (was 80), both now inverting", "scan-flat; scan-flat-eco"
+
+The worst paths of the ECO's sign-off are start paths: setup at SS and hold at FF run through the same cells as in the start's sign-off, and their slacks moved by 0.3 ps or less. The ECO's own endpoints keep +9.33 ps of setup at SS on the repair stage's extraction, which sign-off does not list separately. ``equiv`` proved 9,038 registers, 1,115 outputs and 947 macro inputs of the ECO's routed netlist equal to the synthesis of the patched copy; ``frozen`` found no change to the ports, pins, pin order, outline, clock tree (the 34 new flops listed) or placement; the mutants check caught 28 of 30 mutants and 18 of 20 in control logic on the patched RTL, and coverage reached 98.0% of lines and 98.3% of branches. Its survivors are listed under the weak points below.
+
 What was not run
 ----------------
 
-``make signoff`` has not run from a clean clone with the ECO in it, so neither the ECO's build from a freshly built start nor the loop's accounting of the ECO steps has been seen. The latency check and the lane's own scan and unknown-state checks were not run on the ECO, which changes neither the lane nor the request and body paths. The ``faults`` check has no entry for the ECO's configuration, and ``antenna`` does not apply to the kit. The DRC deck ran on 185 of the die's 924 windows in run r52, as the command draws them.
+The latency check and the lane's own scan and unknown-state checks were not run on the ECO, which changes neither the lane nor the request and body paths. The ``faults`` check has no entry for the ECO's configuration, and ``antenna`` does not apply to the kit. The DRC deck ran on 185 of the die's 924 windows in runs r52 and r58, as the command draws them. The ECO's layout was not drawn as a picture of its own; the top's picture in the README is release 1.2's, on which the ECO's 270 cells would not show at that scale.
 
-Weak points: the top's setup slack at SS is 4.9 ps, on a start path; the fillers that the edit and repair remove are not counted by ``frozen``, so their number (about 8,900 on this start) is only in the edit log; a tester's scan patterns must follow the new lengths and inversions of chains 16 and 20. The abstract that ``views-eco`` compares with is the top's hand-off view in ``build/views``, which follows ``build/top`` and not ``ECO_START``, so a start from another folder needs ``ECO_RELEASED_LEF`` set to that release's abstract. The tree stage's script has changed since release 1.1 (a comment), so ``make signoff`` builds the top again from the tree stage on, and the ECO is then made again on that database.
+Weak points of release 1.3: hold at FF is +3.1 ps, on a start path; the top keeps 16.5 ps at the max side of ``tex_ready`` against the 15 ps that the port budget check asks, and that figure follows which register is nearest the mean clock arrival, which moved it by 5 ps between runs r51, r55 and r57 without a change on the path; the repair stage's extraction read the ECO's worst slew 10% below sign-off's, so its 90% bar is the only margin against that difference; the mutants check leaves four survivors, three of them in logic that the ECO does not change (the header data SRAM's write data bit 81, a lane clock gate, link 3's read quarter) and one in the APB side's reference-ready term, and the start's own sign-off, which draws its mutants from the unpatched RTL, leaves survivors at the same four places and one more in the snapshot select of ``MISS_COUNT``, where the ECO's draw has no mutant; no better test was written for them in this work.
+
+Weak points of the ECO on release 1.1 (runs r52 to r54): the top's setup slack at SS is 4.9 ps, on a start path; the fillers that the edit and repair remove are not counted by ``frozen``, so their number (about 8,900 on this start) is only in the edit log; a tester's scan patterns must follow the new lengths and inversions of chains 16 and 20. The abstract that ``views-eco`` compares with is the top's hand-off view in ``build/views``, which follows ``build/top`` and not ``ECO_START``, so a start from another folder needs ``ECO_RELEASED_LEF`` set to that release's abstract. The tree stage's script has changed since release 1.1 (a comment), so ``make signoff`` builds the top again from the tree stage on, and the ECO is then made again on that database.

@@ -187,10 +187,12 @@ signoff:
 	done; \
 	exit $$status
 
-# Copy the routed pictures of both levels into doc/images, the lane's scaled down to 640 pixels wide.
+# Copy the routed pictures of both levels and of the ECO's top into doc/images, the lane's scaled down to
+# 640 pixels wide.
 doc-images:
 	magick $(LANE_BUILD)/final.png -resize 640x doc/images/txd_lane.png
 	cp $(BUILD)/top/final.png doc/images/txd_top.png
+	cp $(BUILD)/eco/final.png doc/images/txd_top_eco.png
 
 # integration checks, as run on every landing
 ci:

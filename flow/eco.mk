@@ -1,6 +1,6 @@
 # BEAT_COUNT ECO on the released top
 
-.PHONY: synth-eco edit-eco repair-eco finish-eco views-eco eco-beat-count signoff-eco
+.PHONY: synth-eco edit-eco repair-eco finish-eco views-eco eco-beat-count signoff-eco picture-eco
 
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC ?= $(ECO_BUILD)/src
@@ -100,6 +100,21 @@ views-eco: finish-eco
 
 # the whole ECO, from the patched copy's synthesis to the hand-off views
 eco-beat-count: views-eco
+
+# A picture of the west part of the ECO's top, with each cell that the ECO added boxed in red. The added
+# cells are those of the ECO's DEF that the start's DEF lacks, the new fill left out.
+ECO_PICTURE := $(ECO_BUILD)/final.png
+def_components = awk '/^COMPONENTS/ {c = 1} /^END COMPONENTS/ {c = 0} c && $$1 == "-" {print $$2}' $(1) | sort > $(2)
+picture-eco: finish-eco
+	$(call def_components,$(ECO_START_DEF),$(ECO_BUILD)/picture_start.txt)
+	$(call def_components,$(ECO_BUILD)/final.def,$(ECO_BUILD)/picture_eco.txt)
+	comm -13 $(ECO_BUILD)/picture_start.txt $(ECO_BUILD)/picture_eco.txt | grep -v '^ECO_FILLER_' > $(ECO_BUILD)/picture_added.txt
+	QT_QPA_PLATFORM=offscreen ECO_DEF=$(ECO_BUILD)/final.def ECO_ADDED=$(ECO_BUILD)/picture_added.txt \
+	  ECO_PICTURE_BASE=$(ECO_BUILD)/picture_base.png ECO_PICTURE_BOXES=$(ECO_BUILD)/picture_boxes.txt \
+	  TOP_LEF_FILES="$(TOP_LEF_FILES)" openroad -no_init -no_splash -exit flow/eco/picture.tcl 2>&1 | tee $(ECO_BUILD)/picture.log
+	grep -q '^picture: [0-9]* added cells' $(ECO_BUILD)/picture.log
+	magick $(ECO_BUILD)/picture_base.png -fill none -stroke red -strokewidth 2 \
+	  -draw "$$(tr '\n' ' ' < $(ECO_BUILD)/picture_boxes.txt)" $(ECO_PICTURE)
 
 # The ECO's whole sign-off. ECO_SIGNOFF_CHECKS narrows it to some checks, which report to a folder of
 # their own.

@@ -175,7 +175,7 @@ The other checks on run r57's ECO passed: clock insertion 572.5 ps and skew 56.7
 Release 1.3 (run r58)
 ---------------------
 
-Run r58 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit ``2b140d2`` into an empty build folder, at the flow's default thread counts: both base levels from RTL to GDS, their sign-off and the project's checks, then the ECO on the top that the same run built, its whole sign-off and the project's checks on the ECO's top. Every target passed and make ended with status 0. The base levels gave the figures of run r51 again: ``runs/signoff.csv`` was rewritten with the same rows for the lane and the top, so the run rebuilt release 1.2 exactly as its start. Its excerpt is ``runs/r58-signoff-excerpt.txt``, and the ECO's rows of ``runs/signoff.csv`` are this run's.
+Run r58 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit ``2b140d2`` into an empty build folder, at the flow's default thread counts: both base levels from RTL to GDS, their sign-off and the project's checks, then the ECO on the top that the same run built, its whole sign-off and the project's checks on the ECO's top. Every target passed and make ended with status 0. The base levels gave the figures of run r51 again: ``runs/signoff.csv`` was rewritten with the same rows for the lane and the top, so the run rebuilt release 1.2 exactly as its start. Its excerpt is ``runs/r58-signoff-excerpt.txt``, with the lines of the sign-off reports that give the figures below, and the ECO's rows of ``runs/signoff.csv`` are this run's.
 
 .. code-block:: text
 
@@ -207,7 +207,7 @@ The ECO against its start, both from run r58's sign-off reports (``build/signoff
    "hold, functional FF", "+3.06 ps (``u_ret.beat_data[238]`` to ``u_link2``)", "+3.09 ps (the same path)", "slack hold/func/FF"
    "setup, shift SS", +4492.9 ps, +4472.3 ps, "slack setup/shift/SS"
    "the ECO's own endpoints, setup SS / hold FF", -, "+9.33 ps / +14.70 ps", "repair log, on the stage's extraction"
-   "worst slew", "-", "0.2884 ns at ``load_slew15425/A`` (limit 0.32)", "electrical slew/func/SS"
+   "worst slew", "0.2541 ns at ``rebuffer2445/A``", "0.2884 ns at ``load_slew15425/A``, on the ECO's net (limit 0.32)", "electrical slew/func/SS"
    "static drop", "VDD 1.319%, VSS 1.336%, VDD_PLL 0.453%", "the same", ir
    "power, workload at TT", "270.9 mW (sign-off), 193.45 mW (``make power``)", "271.0 mW, 193.51 mW", "power; power-eco"
    "cell area, placed cells", "5,592 um2, 31,876", "5,625 um2, 32,146", "figures"

@@ -4,7 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 .PHONY: ci ci-flow help signoff views doc-images synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane \
-  cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane lane-budgets check-lane-budgets
+  cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane lane-budgets check-lane-budgets \
+  check-spares
 
 BUILD := build
 LANE_BUILD ?= $(BUILD)/lane
@@ -66,7 +67,7 @@ include eco/eco.mk
 
 # lane stages
 LANE_NETLIST := $(LANE_BUILD)/synth/txd_lane.v
-LANE_FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/lane/setup.tcl tools/layout_hook.tcl
+LANE_FLOW_COMMON := $(wildcard flow/common/*.tcl) $(wildcard flow/spares/*.tsv) flow/lane/setup.tcl tools/layout_hook.tcl
 
 # The lane's layout was signed off at eight threads, and the router's results repeat only at a fixed count.
 synth-lane floorplan-lane place-lane cts-lane route-lane finish-lane views-lane timing-lane lane equivalence-lane: THREADS := 8
@@ -181,11 +182,15 @@ ci-flow: synth-lane place-lane check-lane-floorplan equivalence-lane early-lane
 # lists every miss.
 signoff:
 	@status=0; \
-	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views power \
+	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views check-spares power \
 	    $(ECO_SIGNOFF_TARGETS); do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
+
+# Count the spare cells of both routed levels by place and cell against their tables.
+check-spares:
+	python3 scripts/check_spares.py txd_lane=$(LANE_BUILD)/final.def txd_top=$(TOP_BUILD)/final.def
 
 # Copy the routed pictures of both levels and of the ECO's top into doc/images, the lane's scaled down to
 # 640 pixels wide.

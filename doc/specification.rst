@@ -664,6 +664,92 @@ A lane's current flows through the top's grid before it reaches the lane's, so t
 
 The logic's share comes from the activity of the sustained workload run.
 
+Spare cells
+-----------
+
+Once the base layers are fixed, a fix can only be made in metal, so both levels carry spare gates and flops from release 1.4 on. They are laid in groups of 26 cells and one tie cell, and every group holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - intended use
+   * - ``AND4x1``
+     - 4
+     - all-ones and equality trees
+   * - ``XNOR2x2``
+     - 4
+     - bitwise compare
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - general logic
+   * - ``AND2x2``, ``OR2x2``
+     - 2 each
+     - enables and qualifiers
+   * - ``AO22x1``
+     - 2
+     - two-way select, with an ``INVx2`` on the select
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - inverting select
+   * - ``INVx2``
+     - 2
+     - inversion
+   * - ``BUFx4``
+     - 2
+     - repeaters for a long ECO net
+   * - ``SDFHx1``
+     - 2
+     - a state bit, a pipeline stage or a synchronous reset
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group low
+
+All are RVT, because a metal-only change cannot swap a cell's threshold afterwards and RVT serves both a repair and a new path. A group takes 3.40 um\ :sup:`2`.
+
+The groups stand at the registers that a late fix is most likely to touch. Each place is the centre of the ungated registers of one unit after the first global placement, and the groups of a place are laid side by side around it, clear of macros and their 2 um halos:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - place
+     - registers
+     - groups
+   * - lane
+     - ingress, stage, align and output buffer control
+     - ``u_ingress``, ``u_stage``, ``u_align``, ``u_obuf``
+     - 1 each
+   * - top
+     - event counters
+     - ``u_ctl.u_csr`` counters and snapshot
+     - 8
+   * - top
+     - APB registers
+     - ``u_ctl.u_apb``
+     - 1
+   * - top
+     - request and return control
+     - ``u_req``, ``u_ret``
+     - 2 each
+   * - top
+     - links
+     - ``u_link0`` to ``u_link3``
+     - 1 each
+   * - top
+     - fetch and cache control
+     - ``u_fetch``, ``u_hcache``
+     - 1 each
+
+The eight groups at the counters hold 32 ``XNOR2x2`` and 32 ``AND4x1``. That is enough for a 32-bit equality compare (32 ``XNOR2x2``, ten ``AND4x1`` and an ``AND2x2``) with its enable, or for an all-ones detection on each of the three 32-bit event counters (ten ``AND4x1`` and an ``AND2x2`` each) with the gate that holds its increment. The single groups elsewhere give a few flops, selects and gates for a changed handshake or state bit.
+
+A lane holds 4 groups (108 cells, 13.6 um\ :sup:`2`, about 0.4% of its cell area) and the top 19 groups (513 cells, 64.5 um\ :sup:`2`), 945 spare cells on the die. The spares count in the lane's utilization, which includes every standard cell. They add 0.2 points to it, so the lane stays at 53% and the outline does not change.
+
+Every input of a group, the flops' ``D`` included, is tied low through the group's own ``TIELOx1``, and the outputs are left open. The gates, the ties and the tie nets are marked dont_touch, so that timing repair neither sizes nor removes them. The spare flops are clocked from the ungated clock of the registers at their place (the lane's ``clk``, the top's core clock, and ``pclk`` at the APB registers), so that the clock tree already reaches them and an ECO needs no new clock wire. They have no reset, because the kit's scan flops have none, so a fix that needs one gates the reset into ``D`` with a spare gate, as the design's synchronous resets are built. They are scan flops on ``scan_en`` and are stitched into the chains with the other registers, so they are tested and shift like any register. In function mode they capture the tied ``D``, and their outputs reach only the next scan input.
+
+The groups are inserted after the first global placement, before the scan chains are stitched. At that point the registers have places to anchor on, the spare flops join the chains and the ``scan_en`` tree by location, and the clock tree is built to them. The groups are held in place through the timing-driven placement that follows, so that the logic is placed around them, and are legalized with the rest. ``make check-spares`` counts the spare cells of both routed layouts by place and cell against the mix and the places above.
+
 Test
 ----
 

@@ -72,7 +72,7 @@ else \
 fi
 endef
 
-TOP_FLOW_COMMON := flow/top/setup.tcl $(LAYOUT_HOOK)
+TOP_FLOW_COMMON := flow/top/setup.tcl $(LAYOUT_HOOK) flow/common/spares.tcl $(wildcard flow/spares/*.tsv)
 
 # early lane views: an abstract and one Liberty a corner, each corner in a session of its own
 lane-views-early: place-lane

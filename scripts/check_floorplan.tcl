@@ -73,6 +73,8 @@ set srams {}
 set regfiles {}
 set cell_area 0.0
 set cells 0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   switch -- [$master getName] {
@@ -84,6 +86,10 @@ foreach inst [$block getInsts] {
       } else {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
         incr cells
+        if {[string match spare_* [$inst getName]]} {
+          set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+          incr spares
+        }
         if {![$inst isPlaced]} {
           fail "cell [$inst getName] is not placed"
         }
@@ -95,8 +101,8 @@ if {[llength $srams] != 4 || [llength $regfiles] != 2} {
   fail "found [llength $srams] fakeram7_64x256 and [llength $regfiles] fakeregfile_64x64, expected 4 and 2"
 }
 
-# Measure utilization as standard-cell area, taps and buffers included, over the core less the macros
-# and their halos.
+# Measure utilization as standard-cell area, taps, buffers and spare groups included, over the core less
+# the macros and their halos.
 set keepouts {}
 foreach inst [concat $srams $regfiles] {
   set box [$inst getBBox]
@@ -113,6 +119,8 @@ if {abs($utilization - $utilization_target) > $utilization_tolerance} {
 } else {
   pass $text
 }
+puts [format "check: spare groups %d cells, %.1f um2, %.2f points of utilization" $spares $spare_area \
+  [expr {100.0 * $spare_area / $free}]]
 
 # Hold every macro inside the core, on the manufacturing grid, unrotated, fixed and apart from the others.
 set before $failures

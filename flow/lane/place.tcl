@@ -4,6 +4,7 @@ set ::env(LANE_DB) $::env(LANE_BUILD)/floorplan.odb
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/buffer_tree.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/../common/spares.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Let placement and its repair use SLVT cells, and have them give back for leakage the slack beyond the
@@ -12,8 +13,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_opt_config -spend_slack 1 -area_per_power 1
 
-# Place once without the chains, so that they can be stitched by location.
+# Place once without the chains, so that they can be stitched by location. The spare groups go in
+# before the chains, so that their flops join them.
 global_placement -density 0.62 -skip_io
+insert_spare_groups txd_lane
 stitch_scan_chains $scan_chains
 
 # Buffer scan_en as a tree of at most 32 loads a buffer.
@@ -22,6 +25,7 @@ buffer_tree scan_en BUFx4_ASAP7_75t_R 32
 # Place with the chains and the tree. The routability passes are skipped, because here they crowded the
 # SRAM channels further and global routing then overflowed (run lane-route).
 global_placement -density 0.62 -timing_driven -incremental -skip_routability
+release_spare_groups
 
 # Put a buffer on every signal port, so that the top meets a buffer and no logic at each pin.
 buffer_ports -inputs -outputs

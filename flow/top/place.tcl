@@ -8,6 +8,8 @@ buffer_ports
 
 # Place again with the chains, the scan enable tree and the port buffers.
 global_placement -density 0.6 -timing_driven -incremental
+source [file dirname [info script]]/../common/spares.tcl
+release_spare_groups
 estimate_parasitics -placement
 repair_design
 

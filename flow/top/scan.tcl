@@ -4,6 +4,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/buffer_tree.tcl
 source [file dirname [info script]]/../lane/scan.tcl
 source [file dirname [info script]]/scan_chains.tcl
+source [file dirname [info script]]/../common/spares.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Replace every flop by its scan twin.
@@ -11,6 +12,9 @@ replace_scan_flops
 
 # Place once without the chains, so that they can be stitched by location.
 global_placement -density 0.6 -skip_io
+
+# Insert the spare groups before the chains, so that their flops join them.
+insert_spare_groups txd_top
 
 # Sort the scan flops by clock domain.
 set domains [dict create core_clk {} pclk {} ref_clk {}]

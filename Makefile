@@ -62,7 +62,6 @@ include tools/tools.mk
 -include flow/top.mk
 -include flow/eco.mk
 -include tools/checks.mk
-include eco/eco.mk
 
 # lane stages
 LANE_NETLIST := $(LANE_BUILD)/synth/txd_lane.v

@@ -28,6 +28,7 @@ module txd_apb
   output logic                  count_en,
   output logic                  snap_req,
   output logic                  snap_sel_miss,
+  output logic                  snap_sel_beat,
   input  logic                  snap_ack,
   input  logic [31:0]           snap_count,
   output logic                  flush_req,
@@ -64,6 +65,7 @@ module txd_apb
   logic [BAND_W-1:0] band_copy;
   logic snap_req_q;
   logic snap_sel_miss_q;
+  logic snap_sel_beat_q;
   logic flush_want_q;
   logic flush_req_q;
 
@@ -75,6 +77,7 @@ module txd_apb
   logic is_status;
   logic is_req_count;
   logic is_miss_count;
+  logic is_beat_count;
   logic is_pll;
   logic is_count;
   logic mapped;
@@ -147,8 +150,9 @@ module txd_apb
   assign is_status = (apb_paddr == REG_STATUS);
   assign is_req_count = (apb_paddr == REG_REQ_COUNT);
   assign is_miss_count = (apb_paddr == REG_MISS_COUNT);
+  assign is_beat_count = (apb_paddr == REG_BEAT_COUNT);
   assign is_pll = is_div || is_band;
-  assign is_count = is_req_count || is_miss_count;
+  assign is_count = is_req_count || is_miss_count || is_beat_count;
   assign mapped = is_ctrl || is_flush || is_pll || is_status || is_count;
 
   assign ref_ok = ref_rst_apb_n && ref_ready_apb;
@@ -302,6 +306,7 @@ module txd_apb
   always_ff @(posedge pclk) begin
     if (snap_issue) begin
       snap_sel_miss_q <= is_miss_count;
+      snap_sel_beat_q <= is_beat_count;
     end
   end
 
@@ -333,6 +338,7 @@ module txd_apb
   assign pll_sel_band = pll_sel_band_q;
   assign snap_req = snap_req_q;
   assign snap_sel_miss = snap_sel_miss_q;
+  assign snap_sel_beat = snap_sel_beat_q;
   assign flush_req = flush_req_q;
 
 endmodule

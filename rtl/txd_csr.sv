@@ -6,8 +6,10 @@ module txd_csr (
   input  logic        count_en,
   input  logic        count_req,
   input  logic        count_miss,
+  input  logic        beat_taken,
   input  logic        snap_req,
   input  logic        snap_sel_miss,
+  input  logic        snap_sel_beat,
   output logic        snap_ack,
   output logic [31:0] snap_count,
   input  logic        flush_req,
@@ -29,8 +31,10 @@ module txd_csr (
   logic ready_q;
   logic req_event_q;
   logic miss_event_q;
+  logic beat_event_q;
   logic [31:0] req_count;
   logic [31:0] miss_count;
+  logic [31:0] beat_count;
   logic snap_ack_q;
   logic [31:0] snap_count_q;
   flush_state_t flush_state;
@@ -73,9 +77,11 @@ module txd_csr (
     if (!core_rst_n) begin
       req_event_q <= 1'b0;
       miss_event_q <= 1'b0;
+      beat_event_q <= 1'b0;
     end else begin
       req_event_q <= count_req;
       miss_event_q <= count_miss;
+      beat_event_q <= beat_taken;
     end
   end
 
@@ -96,9 +102,17 @@ module txd_csr (
     end
   end
 
-  // Take the snapshot and acknowledge. snap_sel_miss is held by the APB side
-  // while snap_req is high, and snap_count_q has no reset so that a core reset
-  // cannot change it while the APB side samples it.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      beat_count <= '0;
+    end else if (count_en_core && beat_event_q) begin
+      beat_count <= beat_count + 1'b1;
+    end
+  end
+
+  // Take the snapshot and acknowledge. snap_sel_miss and snap_sel_beat are
+  // held by the APB side while snap_req is high, and snap_count_q has no reset
+  // so that a core reset cannot change it while the APB side samples it.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       snap_ack_q <= 1'b0;
@@ -111,7 +125,7 @@ module txd_csr (
 
   always_ff @(posedge clk) begin
     if (ready_q && snap_req_core && !snap_ack_q) begin
-      snap_count_q <= snap_sel_miss ? miss_count : req_count;
+      snap_count_q <= snap_sel_beat ? beat_count : (snap_sel_miss ? miss_count : req_count);
     end
   end
 

@@ -30,7 +30,8 @@ module txd_ctl
   output logic                  flush_start,
   input  logic                  flush_busy,
   input  logic                  count_req,
-  input  logic                  count_miss
+  input  logic                  count_miss,
+  input  logic                  beat_taken
 );
 
   logic pll_req;
@@ -42,6 +43,7 @@ module txd_ctl
   logic count_en;
   logic snap_req;
   logic snap_sel_miss;
+  logic snap_sel_beat;
   logic snap_ack;
   logic [31:0] snap_count;
   logic flush_req;
@@ -72,6 +74,7 @@ module txd_ctl
     .count_en      (count_en),
     .snap_req      (snap_req),
     .snap_sel_miss (snap_sel_miss),
+    .snap_sel_beat (snap_sel_beat),
     .snap_ack      (snap_ack),
     .snap_count    (snap_count),
     .flush_req     (flush_req),
@@ -111,8 +114,10 @@ module txd_ctl
     .count_en      (count_en),
     .count_req     (count_req),
     .count_miss    (count_miss),
+    .beat_taken    (beat_taken),
     .snap_req      (snap_req),
     .snap_sel_miss (snap_sel_miss),
+    .snap_sel_beat (snap_sel_beat),
     .snap_ack      (snap_ack),
     .snap_count    (snap_count),
     .flush_req     (flush_req),

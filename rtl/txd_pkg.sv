@@ -47,6 +47,7 @@ package txd_pkg;
   localparam logic [7:0] REG_STATUS = 8'h10;
   localparam logic [7:0] REG_REQ_COUNT = 8'h14;
   localparam logic [7:0] REG_MISS_COUNT = 8'h18;
+  localparam logic [7:0] REG_BEAT_COUNT = 8'h1C;
 
   // PLL words
   localparam int DIV_W = 8;

@@ -22,6 +22,7 @@ module txd_ret
   output logic [LANES-1:0]  link_credit,
   output logic [LANES-1:0]  link_beat,
   output logic              fill_valid,
+  output logic              beat_taken,
   output logic [BEAT_W-1:0] beat_data
 );
 
@@ -121,6 +122,9 @@ module txd_ret
   always_ff @(posedge beat_clk) begin
     beat_data <= l2_rsp_data;
   end
+
+  // Flag each beat taken for the beat counter
+  assign beat_taken = beat_valid;
 
   // Route the beat
   assign fill_valid = beat_valid && beat_header;

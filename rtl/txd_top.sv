@@ -50,6 +50,7 @@ module txd_top
   logic flush_busy;
   logic count_req;
   logic count_miss;
+  logic beat_taken;
 
   logic              queue_empty;
   logic              port_hold;
@@ -136,7 +137,8 @@ module txd_top
     .flush_start (flush_start),
     .flush_busy  (flush_busy),
     .count_req   (count_req),
-    .count_miss  (count_miss)
+    .count_miss  (count_miss),
+    .beat_taken  (beat_taken)
   );
 
   // Request port
@@ -239,6 +241,7 @@ module txd_top
     .link_credit   (link_credit),
     .link_beat     (link_beat),
     .fill_valid    (fill_valid),
+    .beat_taken    (beat_taken),
     .beat_data     (beat_data)
   );
 

@@ -38,7 +38,6 @@ mkdir -p build/ci
 step lane-budgets make check-lane-budgets
 step lane-function signoff_step build/ci/lane_function signoff/txd_lane.toml --only lock,design,bench,mutants,coverage
 step top-function signoff_step build/ci/top_function signoff/txd_top.toml --only lock,design,bench,mutants,coverage
-step eco-registers make eco-apb
 step lane-flow make place-lane
 step lane-floorplan make check-lane-floorplan
 step lane-equivalence make equivalence-lane

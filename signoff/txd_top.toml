@@ -142,8 +142,8 @@ reason = "reference copies of DIV and BAND, copied on pclk at the synchronized a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ctl.u_apb.snap_sel_miss_q*"]
-reason = "counter select held by the APB side while the snapshot request is high"
+from = ["u_ctl.u_apb.snap_sel_miss_q*", "u_ctl.u_apb.snap_sel_beat_q*"]
+reason = "counter selects held by the APB side while the snapshot request is high"
 
 [[crossing]]
 scheme = "qualified"

@@ -37,6 +37,7 @@ module txd_l2_model (
   longint cycle = 0;
   int header_fetches = 0;
   int body_fetches = 0;
+  int beats_sent = 0;
   bit request_held = 1'b0;
   logic [47:0] held_request;
   int split_waits = 0;
@@ -151,6 +152,7 @@ module txd_l2_model (
           report($sformatf("bench L2 model: second beat without its credit (cycle %0d)", cycle));
         l2_rsp_valid <= 1'b1;
         l2_rsp_data <= line_data(second_line);
+        beats_sent++;
         void'(credits.pop_front());
         void'(responses.pop_front());
         outstanding_beats--;
@@ -162,6 +164,7 @@ module txd_l2_model (
             (beats == 1 || credits[1] + responses[0].latency <= cycle + 2)) begin
           l2_rsp_valid <= 1'b1;
           l2_rsp_data <= line_data(responses[0].line);
+          beats_sent++;
           void'(credits.pop_front());
           outstanding_beats--;
             if (beats == 2) begin

@@ -127,6 +127,7 @@ module txd_top_tb;
   localparam logic [7:0] STATUS = 8'h10;
   localparam logic [7:0] REQ_COUNT = 8'h14;
   localparam logic [7:0] MISS_COUNT = 8'h18;
+  localparam logic [7:0] BEAT_COUNT = 8'h1C;
   localparam int LOCK = 0;
   localparam int CORE_READY = 1;
   localparam int FLUSH_BUSY = 2;
@@ -708,7 +709,7 @@ module txd_top_tb;
   function automatic int wait_limit(input bit write, input logic [7:0] address);
     if (write && (address == PLL_DIV || address == PLL_BAND))
       return 30;
-    if (!write && (address == REQ_COUNT || address == MISS_COUNT))
+    if (!write && (address == REQ_COUNT || address == MISS_COUNT || address == BEAT_COUNT))
       return 16;
     return 2;
   endfunction
@@ -1186,6 +1187,14 @@ module txd_top_tb;
     end
   endtask
 
+  // Compare BEAT_COUNT with the beats that the L2 model sent since a base
+  task automatic expect_beats(input int base, input string where);
+    logic [31:0] data;
+    apb_read(BEAT_COUNT, data);
+    if (data !== 32'(u_l2.beats_sent - base))
+      fail($sformatf("BEAT_COUNT %s: read %0d, the L2 model sent %0d beats", where, data, u_l2.beats_sent - base));
+  endtask
+
   // APB registers, unmapped addresses, counters and flushes
   task automatic run_apb();
     logic [31:0] data;
@@ -1194,8 +1203,10 @@ module txd_top_tb;
     int fetch_base;
     int fetches;
     int misses;
-    logic [7:0] unmapped [4] = '{8'h1C, 8'h20, 8'h80, 8'hFC};
-    logic [7:0] unaligned [3] = '{8'h01, 8'h06, 8'h13};
+    int beat_base;
+    int beats;
+    logic [7:0] unmapped [4] = '{8'h20, 8'h24, 8'h80, 8'hFC};
+    logic [7:0] unaligned [4] = '{8'h01, 8'h06, 8'h13, 8'h1E};
 
     // reset values
     apb_expect(CTRL, 0, 32'hFFFF_FFFF);
@@ -1204,6 +1215,7 @@ module txd_top_tb;
     apb_expect(STATUS, 32'hB, 32'hF);
     apb_expect(REQ_COUNT, 0, 32'hFFFF_FFFF);
     apb_expect(MISS_COUNT, 0, 32'hFFFF_FFFF);
+    apb_expect(BEAT_COUNT, 0, 32'hFFFF_FFFF);
     apb_expect(FLUSH, 0, 32'hFFFF_FFFF);
 
     // unmapped addresses
@@ -1224,8 +1236,10 @@ module txd_top_tb;
     apb_write(STATUS, 32'hFFFF_FFFF);
     apb_write(REQ_COUNT, 32'h1234_5678);
     apb_write(MISS_COUNT, 32'h1234_5678);
+    apb_write(BEAT_COUNT, 32'h1234_5678);
     apb_expect(REQ_COUNT, 0, 32'hFFFF_FFFF);
     apb_expect(MISS_COUNT, 0, 32'hFFFF_FFFF);
+    apb_expect(BEAT_COUNT, 0, 32'hFFFF_FFFF);
     apb_expect(CTRL, 1, 32'hFFFF_FFFF);
     apb_expect(PLL_DIV, 55, 32'hFF);
     apb_write(CTRL, 0);
@@ -1242,23 +1256,40 @@ module txd_top_tb;
     wait_idle(10000);
     apb_expect(REQ_COUNT, 0, 32'hFFFF_FFFF);
     apb_expect(MISS_COUNT, 0, 32'hFFFF_FFFF);
+    apb_expect(BEAT_COUNT, 0, 32'hFFFF_FFFF);
+    if (u_l2.beats_sent == 0)
+      fail("no L2 beat sent while COUNT_EN was 0");
     apb_write(CTRL, 1);
     fetch_base = u_l2.header_fetches;
+    beat_base = u_l2.beats_sent;
+
+    // Two-beat pairs keep the beat count apart from requests plus misses.
     make_half_superblock(header_index(520, 8'hB0));
-    make_half_superblock(header_index(521, 8'hB1));
+    make_raw_superblock(header_index(521, 8'hB1));
     for (int i = 0; i < 37; i++)
       send(i % 9 == 4 ? header_index(520 + i % 2, 8'hB0 + i % 2) : pool[i % 8], 3'(i % 8));
     wait_idle(10000);
     misses = u_l2.header_fetches - fetch_base;
     apb_expect(REQ_COUNT, 37, 32'hFFFF_FFFF);
     apb_expect(MISS_COUNT, misses, 32'hFFFF_FFFF);
+    expect_beats(beat_base, "with COUNT_EN set");
+    beats = u_l2.beats_sent - beat_base;
     apb_write(CTRL, 0);
     for (int i = 0; i < 10; i++)
       send(pool[i % 8], 3'(i % 8));
     wait_idle(10000);
     apb_expect(REQ_COUNT, 37, 32'hFFFF_FFFF);
     apb_expect(MISS_COUNT, misses, 32'hFFFF_FFFF);
-    $display("[%0t] counters: 37 requests, %0d misses", $time, misses);
+    if (u_l2.beats_sent - beat_base == beats)
+      fail("no L2 beat sent while COUNT_EN was 0 again");
+    apb_expect(BEAT_COUNT, beats, 32'hFFFF_FFFF);
+    apb_write(BEAT_COUNT, 32'h0);
+    apb_expect(BEAT_COUNT, beats, 32'hFFFF_FFFF);
+    $display("[%0t] counters: 37 requests, %0d misses, %0d beats", $time, misses, beats);
+
+    // Count beats again from the held value, across both flushes below.
+    apb_write(CTRL, 1);
+    beat_base = u_l2.beats_sent - beats;
 
     // FLUSH during traffic, one superblock rewritten
     keep_traffic = 1'b1;
@@ -1286,6 +1317,7 @@ module txd_top_tb;
     if (u_l2.header_fetches - fetch_base != pool.size())
       fail($sformatf("after a flush %0d superblocks made %0d header fetches, expected %0d",
                      pool.size(), u_l2.header_fetches - fetch_base, pool.size()));
+    expect_beats(beat_base, "after a flush during traffic");
     $display("[%0t] flush during traffic passed", $time);
 
     // FLUSH while a fill is in flight
@@ -1312,7 +1344,8 @@ module txd_top_tb;
     request_serial(cold, 3'd6, fetches);
     if (fetches != 1)
       fail($sformatf("request after a flush during a fill made %0d header fetches, expected 1", fetches));
-    $display("[%0t] flush during a fill passed", $time);
+    expect_beats(beat_base, "after a flush during a fill");
+    $display("[%0t] flush during a fill passed, BEAT_COUNT %0d", $time, u_l2.beats_sent - beat_base);
 
     // Core in reset: STATUS, counters and FLUSH give errors
     apb_write(CTRL, 1);
@@ -1325,6 +1358,12 @@ module txd_top_tb;
     apb_access(1'b0, MISS_COUNT, '0);
     if (!apb_error || apb_data != 0)
       fail($sformatf("MISS_COUNT read with the core in reset: PSLVERR %b data %h", apb_error, apb_data));
+    apb_access(1'b0, BEAT_COUNT, '0);
+    if (!apb_error || apb_data != 0)
+      fail($sformatf("BEAT_COUNT read with the core in reset: PSLVERR %b data %h", apb_error, apb_data));
+    apb_access(1'b1, BEAT_COUNT, 32'hFFFF_FFFF);
+    if (apb_error)
+      fail("BEAT_COUNT write with the core in reset gave PSLVERR");
     apb_access(1'b1, FLUSH, 1);
     if (!apb_error)
       fail("FLUSH write with the core in reset gave no PSLVERR");
@@ -1338,12 +1377,15 @@ module txd_top_tb;
     wait_status(32'h2, 32'h2, 100);
     apb_expect(REQ_COUNT, 0, 32'hFFFF_FFFF);
     apb_expect(MISS_COUNT, 0, 32'hFFFF_FFFF);
+    apb_expect(BEAT_COUNT, 0, 32'hFFFF_FFFF);
     apb_expect(CTRL, 1, 32'hFFFF_FFFF);
     apb_expect(STATUS, 32'hB, 32'hF);
+    beat_base = u_l2.beats_sent;
     for (int i = 0; i < 12; i++)
       send(pool[i % 8], 3'(i % 8));
     wait_idle(10000);
     apb_expect(REQ_COUNT, 12, 32'hFFFF_FFFF);
+    expect_beats(beat_base, "after a core reset");
     $display("[%0t] registers with the core in reset passed", $time);
   endtask
 

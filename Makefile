@@ -60,7 +60,6 @@ endef
 include tools/tools.mk
 -include formal/model.mk
 -include flow/top.mk
--include flow/eco.mk
 -include tools/checks.mk
 
 # lane stages
@@ -175,23 +174,19 @@ check-lane-budgets:
 # the lane part of the integration checks
 ci-flow: synth-lane place-lane check-lane-floorplan equivalence-lane early-lane
 
-# Rebuild every level to GDS, sign each off and run the project's own checks, then build the ECOs on the
-# routed top and do the same for them. Every step runs even when an earlier one fails, so that one run
-# lists every miss.
+# Rebuild every level to GDS, sign each off and run the project's own checks. Every step runs even when an
+# earlier one fails, so that one run lists every miss.
 signoff:
 	@status=0; \
-	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views power \
-	    $(ECO_SIGNOFF_TARGETS); do \
+	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views power; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
-# Copy the routed pictures of both levels and of the ECO's top into doc/images, the lane's scaled down to
-# 640 pixels wide.
+# Copy the routed pictures of both levels into doc/images, the lane's scaled down to 640 pixels wide.
 doc-images:
 	magick $(LANE_BUILD)/final.png -resize 640x doc/images/txd_lane.png
 	cp $(BUILD)/top/final.png doc/images/txd_top.png
-	cp $(BUILD)/eco/final.png doc/images/txd_top_eco.png
 
 # integration checks, as run on every landing
 ci:

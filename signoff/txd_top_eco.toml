@@ -1,247 +1,0 @@
-# Shared top after the BEAT_COUNT ECO
-include = ["signoff/txd_top.limits.toml", "signoff/txd_top.bumps.toml"]
-design = "designs/txd_top_eco.json"
-patience = 3
-
-# The ECO's start is the DEF that the top's finish writes from the released routed database. A release
-# run passes its own with -D eco_start=..., and the lane's views and GDS as the top's run does.
-[vars]
-lane_views = "build/lane/views"
-lane_gds = "build/lane/final.gds"
-eco_start = "build/top/final.def"
-
-# The equivalence reference is the synthesis of the patched copy.
-[files]
-synth = "build/eco/synth/txd_top.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
-
-# What the ECO keeps of its start
-[frozen]
-start = "$eco_start"
-keep = [
-  # The ECO adds no port and changes no pin shape or pin order, so the abstract stays the released one.
-  "ports", "pins", "pin_order",
-  # The die and core are the start's.
-  "outline",
-  # No clock cell is added, moved or resized. The new flops hang on the leaves of their neighbours and
-  # are the tree's only new sinks, listed below.
-  "clock_tree",
-  # No start cell moves or changes size. The edit and repair remove fillers where the new cells stand,
-  # which this check does not count, and the finish fills the gaps left as ECO_FILLER_* cells.
-  "placement",
-]
-# the ECO's new flops, new sinks of the clock tree
-except = ["u_ctl.u_csr.beat_count*", "u_ctl.u_csr.beat_event_q*", "u_ctl.u_apb.snap_sel_beat_q*"]
-reason = "functional ECO: BEAT_COUNT added as netlist edits on the released routed top"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/txd_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/txd_top.shift.sdc"]
-
-# The ECO's own targets. The edit adds 257 cells (34 flops, 152 gates of their fan-in, 71 gates of the
-# address alias and the snapshot select), and repair on the r45 database added 3 buffers. The bound
-# leaves about 40 cells for repair on a later start.
-[[goal]]
-figure = "cells_added"
-max = 300
-
-# No start cell may move, change size or go, fillers aside.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# The edit rewires the nets of the new cells, the snapshot's 32 data inputs, the three loads of
-# apb_paddr[3], the clock leaves, scan_en nets and scan links it joins; with repair that rerouted 385 nets
-# on the r45 database. The bound leaves room for repair on a later start, and stops a run whose router
-# ripped up much of the band.
-[[goal]]
-figure = "nets_rerouted"
-max = 450
-
-# Clocks, resets and scan controls at the west edge, and the forwarded clock on the north edge
-[[timing.port]]
-name = "*clk*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "*rst*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "presetn"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-# Shift mode: the scan chains and the data ports at the tester's 100 MHz
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "req_*"
-modes = ["shift"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.420]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "l2_*"
-modes = ["shift"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.420]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "tex*"
-modes = ["shift"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.380]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-# Supplies are fed at the bumps, whose places signoff/txd_top.bumps.toml lists (make bump-sources).
-
-# Netlist structure
-[[allow]]
-what = "constant_output"
-names = ["l2_req_data[42]", "l2_req_data[43]", "l2_req_data[44]", "l2_req_data[45]", "l2_req_data[46]", "l2_req_data[47]"]
-reason = "reserved bits of the L2 request, zero by the request format"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_penable", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register holds more than 8 bits; the APB block starts a transfer on PSEL in its idle state and completes it in the next cycle, so PENABLE is not read"
-
-# Clock-domain crossings, as the specification lists them (Clocks and resets). Every level crosses through a
-# txd_sync or txd_rst_sync, and every word is held stable under a synchronized request or acknowledge.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ctl.u_apb.count_en_q*", "u_ctl.u_apb.snap_req_q*", "u_ctl.u_apb.flush_req_q*"]
-reason = "COUNT_EN, snapshot request and flush request from pclk into core_clk synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ctl.u_csr.ready_q*", "u_ctl.u_csr.snap_ack_q*", "u_ctl.u_csr.flush_ack_q*"]
-reason = "CORE_READY, snapshot and flush acknowledges from core_clk into pclk synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ctl.u_apb.pll_req_q*"]
-reason = "PLL word request from pclk into a ref_clk synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ctl.u_pllctl.ack_q*", "u_ctl.u_pllctl.ready_q*"]
-reason = "PLL word acknowledge and REF_READY from ref_clk into pclk synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ctl.u_pllctl.clock_ok_q*"]
-reason = "reference side ready and no PLL update in progress, from ref_clk into a core_clk synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_pll/LOCK"]
-reason = "PLL lock, asynchronous at the pin, into pclk and ref_clk synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctl.u_apb.pll_word_q*", "u_ctl.u_apb.pll_sel_band_q*"]
-reason = "PLL word held by the APB side from the request until the acknowledge has returned low"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctl.u_pllctl.div_q*", "u_ctl.u_pllctl.band_q*"]
-reason = "reference copies of DIV and BAND, copied on pclk at the synchronized acknowledge while they are held"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctl.u_apb.snap_sel_miss_q*", "u_ctl.u_apb.snap_sel_beat_q*"]
-reason = "counter selects held by the APB side while the snapshot request is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctl.u_csr.snap_count_q*"]
-reason = "counter snapshot held by the core side from the acknowledge until the request falls"
-
-[[crossing]]
-scheme = "static"
-modes = ["func"]
-from = ["scan_in"]
-to = ["u_lane*.scan_in"]
-reason = "the lanes' scan inputs are held by the tester in the functional mode, and scan_en keeps every lane flop on its functional input"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_n", "presetn", "ref_rst_n"]
-reason = "each reset pin enters a txd_rst_sync in its own domain"
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x34"
-model = ["models/fakeram7_256x34.v"]
-
-[[macro]]
-name = "txd_pll"
-lef = "views/txd_pll.lef"
-lib = { slow = "views/txd_pll_ss.lib", typical = "views/txd_pll_tt.lib", fast = "views/txd_pll_ff.lib" }
-model = ["models/txd_pll.sv"]
-
-[[macro]]
-name = "txd_lane"
-lef = "$lane_views/txd_lane.lef"
-gds = "$lane_gds"
-lib = { slow = "$lane_views/txd_lane_ss.lib", typical = "$lane_views/txd_lane_tt.lib", fast = "$lane_views/txd_lane_ff.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by location after the floorplan"

@@ -3,8 +3,6 @@ Integration notes
 
 TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block and how to load its views. The exact ports, formats and protocols are in the interface document. Figures marked r17 come from the clean-clone build of both levels before the clock trunk and the lane's new floorplan, and figures marked r21 from the layout before the clock tree was aligned again; the grid, bumps and outline did not change after r21. Figures marked r45 come from the current layout, built by the clean-clone run r45, which moved tag SRAM 0 one row down and spread the clock tree's delay chains.
 
-Release 1.3 is release 1.2 with the beat counter ECO, which adds the read-only register ``BEAT_COUNT`` at APB address 0x1C on release 1.2's routed top. The ECO's patch adds a section "Beat counter" to these notes, which says what changes for the driver. For integration nothing changes: the ports, the pins and their positions, the abstract, the timing models' pins, the clocks and the port budgets of release 1.2 stand, and the ECO's hand-off views replace release 1.2's under the same names.
-
 Outline and ports
 -----------------
 
@@ -451,6 +449,11 @@ L2 far-side reset
 -----------------
 
 ``l2_rst_n`` is low whenever the block's core is in reset, which includes a PLL word change and a loss of lock. While it is low, the L2 port must drop every response that it holds for the block and every credit that it holds. It must also discard the responses of every request that it accepted before ``l2_rst_n`` rose, including any that would return afterwards, and send no beat until it receives a new credit. Without this, an old beat can answer a new request.
+
+Registers
+---------
+
+The APB registers and their rules are given in the interface document, section "Registers". The read-only counter ``BEAT_COUNT`` at address 0x1C counts the beats that the block takes from the L2, header fills and bodies alike, so the bytes returned are 64 times the count. It came in release 1.3 as an ECO on release 1.2's routed top and is in the RTL from release 1.4. It adds no port. In release 1.2 and earlier, an access to 0x1C ends with ``apb_pslverr``.
 
 Views
 -----

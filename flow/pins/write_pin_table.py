@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+# Pin table writer
+
+import argparse
+import pathlib
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from pin_views import COLUMNS, PinError, edge_of, natural_key, position_of, read_def, read_lef, \
+    read_netlist_ports, um  # noqa: E402
+
+# the title and the provenance line, which the writer renews; the notes below them are kept
+GENERATED_LINES = 2
+
+
+def compare(reference, other, label):
+    """Return the differences of another view's signal pins against the reference abstract."""
+    faults = []
+    if (reference.width, reference.height) != (other.width, other.height):
+        faults.append(f"{label}: die {um(other.width, other.units)} x {um(other.height, other.units)}, abstract "
+                      f"{um(reference.width, reference.units)} x {um(reference.height, reference.units)}")
+    for name in sorted(set(reference.shapes) - set(other.shapes), key=natural_key):
+        faults.append(f"{label}: no pin {name}")
+    for name in sorted(set(other.shapes) - set(reference.shapes), key=natural_key):
+        faults.append(f"{label}: extra pin {name}")
+    for name in sorted(set(reference.shapes) & set(other.shapes), key=natural_key):
+        if reference.shapes[name] != other.shapes[name]:
+            faults.append(f"{label}: {name} is {other.shapes[name]}, abstract {reference.shapes[name]}")
+        elif reference.directions[name] != other.directions[name]:
+            faults.append(f"{label}: {name} is an {other.directions[name]}, abstract {reference.directions[name]}")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a level's pin table from its abstract.")
+    parser.add_argument("--lef", required=True, help="the level's abstract")
+    parser.add_argument("--macro", required=True, help="the level's module")
+    parser.add_argument("--def", dest="def_file", help="a routed DEF of the same release, checked against the abstract")
+    parser.add_argument("--netlist", help="a synthesized netlist, whose ports must each have one pin")
+    parser.add_argument("--title", required=True)
+    parser.add_argument("--source", required=True, help="the release that the abstract comes from, for the header")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        abstract = read_lef(args.lef, args.macro)
+        units = abstract.units
+        print(f"pin table: {len(abstract.shapes)} signal pins and {len(abstract.supplies)} supply pins "
+              f"({', '.join(abstract.supplies)}) in the abstract of {args.macro}")
+        faults = []
+
+        # single rectangles on one edge
+        for name, shapes in abstract.shapes.items():
+            if len(shapes) != 1:
+                faults.append(f"abstract: {name} has {len(shapes)} shapes")
+            elif edge_of(shapes[0][1], abstract.width, abstract.height) is None:
+                faults.append(f"abstract: {name} does not touch exactly one die edge")
+
+        # the routed layout of the same release
+        if args.def_file:
+            layout = read_def(args.def_file)
+            if layout.units != units:
+                faults.append(f"DEF: {layout.units} database units a micron, abstract {units}")
+            else:
+                found = compare(abstract, layout, "DEF")
+                faults += found
+                print(f"pin table: DEF {layout.name} has {len(layout.shapes)} signal pins, "
+                      f"{len(found)} differ from the abstract")
+
+        # the ports of the netlist
+        if args.netlist:
+            ports = read_netlist_ports(args.netlist, args.macro)
+            for name in sorted(set(ports) - set(abstract.shapes), key=natural_key):
+                faults.append(f"netlist: port {name} has no pin")
+            for name in sorted(set(abstract.shapes) - set(ports), key=natural_key):
+                faults.append(f"netlist: pin {name} is no port")
+            for name in sorted(set(ports) & set(abstract.shapes), key=natural_key):
+                if ports[name] != abstract.directions[name]:
+                    faults.append(f"netlist: {name} is an {ports[name]}, abstract {abstract.directions[name]}")
+            print(f"pin table: netlist module {args.macro} has {len(ports)} ports")
+    except (PinError, OSError) as error:
+        sys.exit(f"pin table: FAIL: {error}")
+
+    if faults:
+        for fault in faults[:20]:
+            print(f"pin table: {fault}")
+        sys.exit(f"pin table: FAIL: {len(faults)} faults, nothing written")
+
+    # keep the notes of the table that is replaced
+    out = pathlib.Path(args.out)
+    notes = []
+    if out.exists():
+        header = []
+        for line in out.read_text().splitlines():
+            if not line.startswith("#"):
+                break
+            header.append(line)
+        notes = header[GENERATED_LINES:]
+    lines = [f"# {args.title}",
+             f"# Generated by flow/pins/write_pin_table.py from {args.source}."] + notes
+    lines.append("\t".join(COLUMNS))
+    for name in sorted(abstract.pins, key=natural_key):
+        pin = abstract.pins[name]
+        edge = edge_of(pin.rect, abstract.width, abstract.height)
+        twice = position_of(pin.rect, edge)
+        if twice % 2:
+            sys.exit(f"pin table: FAIL: the centre of {name} is off the database grid")
+        lines.append("\t".join([name, pin.direction, pin.layer, edge, um(twice // 2, units)]
+                               + [um(value, units) for value in pin.rect]))
+    out.write_text("\n".join(lines) + "\n")
+    print(f"pin table: wrote {len(abstract.pins)} rows to {out}")
+
+
+if __name__ == "__main__":
+    main()

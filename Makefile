@@ -66,6 +66,8 @@ include eco/eco.mk
 
 # lane stages
 LANE_NETLIST := $(LANE_BUILD)/synth/txd_lane.v
+PIN_PLACER := flow/pins/place_pins.tcl
+LANE_PIN_TABLE := flow/pins/txd_lane.pins.tsv
 LANE_FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/lane/setup.tcl tools/layout_hook.tcl
 
 # The lane's layout was signed off at eight threads, and the router's results repeat only at a fixed count.
@@ -77,7 +79,8 @@ synth-lane:
 	  $(call run_synth,lane,$(LANE_BUILD)/synth))
 
 floorplan-lane: synth-lane
-	$(call stage,floorplan,$(LANE_NETLIST) $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/floorplan.tcl flow/lane/scan.tcl flow/lane/pdn.tcl,\
+	$(call stage,floorplan,$(LANE_NETLIST) $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/floorplan.tcl flow/lane/scan.tcl flow/lane/pdn.tcl \
+	    $(PIN_PLACER) $(LANE_PIN_TABLE),\
 	  $(LANE_BUILD)/floorplan.odb $(LANE_BUILD)/floorplan.def,$(LEF_FILES) $(LAYOUT_SETTINGS),\
 	  $(call run_layout,flow/lane/floorplan.tcl,$(LANE_BUILD)/floorplan))
 

@@ -93,8 +93,10 @@ synth-top: lane-budget-views
 	  $(LIB_FILES) $(TOP_MACRO_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_SETTINGS),\
 	  $(call run_synth_top,$(TOP_BUILD)/synth))
 
+TOP_PIN_TABLE := flow/pins/txd_top.pins.tsv
 floorplan-top: synth-top
-	$(call top_stage,floorplan,$(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_LEF_FILES),\
+	$(call top_stage,floorplan,$(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_LEF_FILES) \
+	    $(PIN_PLACER) $(TOP_PIN_TABLE),\
 	  $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.def,$(TOP_LEF_FILES) $(LAYOUT_SETTINGS),\
 	  $(call run_layout_top,flow/top/floorplan.tcl,,floorplan))
 

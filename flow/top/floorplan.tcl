@@ -125,46 +125,38 @@ foreach row [$block getRows] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 0.1 -row_min_width 2.0
 
-# power grid, before the pins, which keep clear of its straps
+# power grid
 source [file dirname [info script]]/pdn.tcl
 
-# Return the bit names of the ports that match the patterns.
-proc port_names {patterns} {
-  lmap port [get_ports $patterns] {get_full_name $port}
-}
+# Place every pin at its row of the top's pin table.
+source [file dirname [info script]]/../pins/place_pins.tcl
+place_pins_from_table [file dirname [info script]]/../pins/txd_top.pins.tsv
 
-# Put APB, reference, reset and scan on the west edge, away from the PLL, whose keep-out reaches the edge's
-# wires. Put requests, the L2 port and the forwarded clock on the north edge over the centre slot.
-set west_ports [port_names {pclk presetn apb_* ref_clk ref_rst_n rst_n scan_*}]
-set north_ports [port_names {req_* l2_* core_clk_out}]
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $north_ports -region top:$centre_x-[expr {$centre_x + $centre_slot}]
-
-# Put each texel pin on the south edge straight below the lane pin that it serves, so that the wire and its
-# port buffer stay in the south strip under that lane and no texel wire runs along the strip.
+# Stop on a texel pin that is more than five M5 tracks (0.24 um) aside of the lane pin that it serves,
+# because the two tables are edited apart. Release 1.2's pin placer set 61 of them that far aside, off
+# the top's M5 straps.
+set misaligned {}
+set largest 0
 foreach lane $lanes index {0 1 2 3} {
   set pairs [list "tex_valid\[$index\]" tex_valid "tex_ready\[$index\]" tex_ready]
   for {set bit 0} {$bit < 256} {incr bit} {
     lappend pairs "tex_data\[[expr {256 * $index + $bit}]\]" "tex_data\[$bit\]"
   }
   foreach {port pin} $pairs {
-    set box [[$lane findITerm $pin] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    place_pin -pin_name $port -layer M5 -location [list $x 0] -pin_size {0.024 0.084} -force_to_die_boundary
-  }
-}
-# Keep the north pins off the M5 straps that reach the north edge, because the straps' via stacks there
-# break the cut spacing of the pins' own vias.
-set excludes [list -exclude left:[lindex $keepout 1]-[lindex $keepout 3]]
-set die_top [[$block getDieArea] yMax]
-foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
-  foreach wire [$swire getWires] {
-    if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire yMax] == $die_top} {
-      lappend excludes -exclude top:[expr {[$wire xMin] / double($dbu) - 0.3}]-[expr {[$wire xMax] / double($dbu) + 0.3}]
+    set lane_box [[$lane findITerm $pin] getBBox]
+    set port_box [[$block findBTerm $port] getBBox]
+    set offset [expr {abs([$lane_box xMin] + [$lane_box xMax] - [$port_box xMin] - [$port_box xMax]) / 2}]
+    set largest [expr {max($largest, $offset)}]
+    if {$offset > round(0.24 * $dbu)} {
+      lappend misaligned $port
     }
   }
 }
-place_pins -hor_layers M4 -ver_layers M5 {*}$excludes
+if {[llength $misaligned]} {
+  error "floorplan: [llength $misaligned] texel pins are more than 0.24 um aside of their lane pins, such as\
+    [lrange $misaligned 0 4]"
+}
+puts [format "floorplan: texel pins at most %.3f um aside of their lane pins" [expr {$largest / double($dbu)}]]
 
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 .PHONY: ci ci-flow help signoff views doc-images synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane \
-  cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane lane-budgets check-lane-budgets
+  cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane lane-budgets check-lane-budgets check-pins
 
 BUILD := build
 LANE_BUILD ?= $(BUILD)/lane
@@ -150,6 +150,13 @@ lane: views-lane timing-lane
 # hand-off views of the lane and the top in build/views, each read back in a fresh session
 views: views-readback
 
+# Compare every signal pin of both levels' hand-off abstracts with the pin tables. Set PINS_LANE_VIEW or
+# PINS_TOP_VIEW to a DEF, such as a floorplan, to check a layout instead.
+PINS_LANE_VIEW ?= $(BUILD)/views/txd_lane/txd_lane.lef
+PINS_TOP_VIEW ?= $(BUILD)/views/txd_top/txd_top.lef
+check-pins:
+	python3 scripts/check_pins.py $(LANE_PIN_TABLE) $(PINS_LANE_VIEW) $(TOP_PIN_TABLE) $(PINS_TOP_VIEW)
+
 # the whole sign-off of the lane, about a quarter of an hour. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 LANE_SIGNOFF_JOBS := 8
 signoff-lane:
@@ -184,7 +191,7 @@ ci-flow: synth-lane place-lane check-lane-floorplan equivalence-lane early-lane
 # lists every miss.
 signoff:
 	@status=0; \
-	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views power \
+	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views check-pins power \
 	    $(ECO_SIGNOFF_TARGETS); do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
@@ -204,4 +211,4 @@ ci:
 help:
 	@echo "targets: ci, ci-flow, synth-lane, place-lane, cts-lane, route-lane, finish-lane, views-lane, lane,"
 	@echo "         signoff-lane, check-lane-floorplan, equivalence-lane, early-lane,"
-	@echo "         synth-top, place-top, check-top-floorplan, early-top, model, checks, views"
+	@echo "         synth-top, place-top, check-top-floorplan, early-top, model, checks, views, check-pins"

@@ -132,7 +132,7 @@ proc place_pins_from_table {path} {
     $bpin setPlacementStatus FIRM
   }
   if {[llength $reshaped]} {
-    puts "pins: [llength $reshaped] pins set back to their rows after place_pin moved them, such as [lrange $reshaped 0 2]"
+    puts "pins: set back to their rows after place_pin moved them: [llength $reshaped], such as [lrange $reshaped 0 2]"
   }
 
   # check every pin against its row

@@ -8,7 +8,7 @@ Release 1.3 is release 1.2 with the beat counter ECO, which adds the read-only r
 Outline and ports
 -----------------
 
-The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate of 841 x 101 um. The signal ports are on M4 at the west edge and on M5 at the north and south edges. The table lists each port group's edge and the span of its pin centres, measured from the lower left corner. It is generated from the routed DEF by ``scripts/port_groups.tcl``, which ``make views`` runs (run r51, release 1.2). Release 1.2 rebuilt the top, and its pins moved along their edges against release 1.1: ``tex_ready`` by up to 88 um (each now stands below its lane's west SRAM channel, beside ``tex_valid``), ``l2_rsp_data`` by up to 83 um, ``ref_clk`` by 37 um, ``l2_req_valid`` and ``l2_req_ready`` by 31 um, and every other group by 15 um or less. Take the positions from this table or from the abstract of the release that you integrate.
+The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate of 841 x 101 um. The signal ports are on M4 at the west edge and on M5 at the north and south edges. The table lists each port group's edge and the span of its pin centres, measured from the lower left corner. It is generated from the routed DEF by ``scripts/port_groups.tcl``, which ``make views`` runs (run r51, release 1.2). Take the positions from this table or from the abstract of the release that you integrate. Every pin is placed from the pin tables, so the positions stay fixed from one build to the next (see Pin positions).
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +274,24 @@ The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate
 
 The texel ports of each lane lie under that lane, and the request, L2 and ``core_clk_out`` pins are at the centre of the north edge. Nothing is on the east edge.
 
+Pin positions
+~~~~~~~~~~~~~
+
+Each level places every signal pin from a pin table of its own, "Shared top pins" for the block and "Decode lane pins" for the lanes, which are kept with the floorplan scripts. A row gives the pin's layer, edge, centre along the edge and rectangle in um, as the level's abstract gives them. The tables were generated from the abstracts of release 1.3, which equal those of release 1.2, so every pin stands where it stood in release 1.2 and no rebuild can move it. A pin moves only by an edit of its row in the table, and the table below lists every move with its release and reason, so you can keep the routes to the pins of one release and change only those listed. ``make check-pins`` compares every signal pin of both levels' hand-off abstracts with the tables and fails on any difference, and ``make signoff`` runs it. The supply pins follow the power grid and are not in the tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - pins moved
+     - reason
+   * - 1.3
+     - none
+     - the ECO was made on release 1.2's routed top, whose positions the pin tables hold
+   * - 1.2, against 1.1
+     - ``tex_ready`` by up to 88 um (each now stands below its lane's west SRAM channel, beside ``tex_valid``), ``l2_rsp_data`` by up to 83 um, ``ref_clk`` by 37 um, ``l2_req_valid`` and ``l2_req_ready`` by 31 um, every other group by 15 um or less
+     - the top was rebuilt, and the pin placer solved every position again in that build, as it did in every build before the tables
+
 Clocks
 ------
 
@@ -506,4 +524,5 @@ What was not checked
 * The flow's ``make lvs`` was not used, because it fails as installed. Layout against netlist is checked by the sign-off command alone, which reports no short at either level (run r45).
 * Both levels give SIGNOFF PASS (run r45). The top's hold at FF is +1.4 ps in its sign-off, the thinnest margin of the block. Figures marked r17 were not measured again on the current layout.
 * The core ports' arcs in the top's timing model are single values and do not follow your load or slew.
+* The pin tables were checked against release 1.3's abstracts and routed layouts, and both levels' floorplans built from them carry exactly the tables' pins (``make check-pins`` on the floorplans, run record "Pin tables"). No build routed from the tables has been run yet, so no hand-off abstract written from them has been checked.
 * The lanes' timing models of run r17 were written before the lane's extracted wires were read, so their clock tree was about 56 ps short at SS. The views are now written after the wires are read, and flat timing compares every lane pin of the top against them (within 2.1 ps in run r51).

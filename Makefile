@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 .PHONY: ci ci-flow help signoff views doc-images synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane \
   cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane lane-budgets check-lane-budgets \
-  check-spares
+  check-pins check-spares
 
 BUILD := build
 LANE_BUILD ?= $(BUILD)/lane
@@ -65,6 +65,8 @@ include tools/tools.mk
 
 # lane stages
 LANE_NETLIST := $(LANE_BUILD)/synth/txd_lane.v
+PIN_PLACER := flow/pins/place_pins.tcl
+LANE_PIN_TABLE := flow/pins/txd_lane.pins.tsv
 LANE_FLOW_COMMON := $(wildcard flow/common/*.tcl) $(wildcard flow/spares/*.tsv) flow/lane/setup.tcl tools/layout_hook.tcl
 
 # The lane's layout was signed off at eight threads, and the router's results repeat only at a fixed count.
@@ -76,7 +78,8 @@ synth-lane:
 	  $(call run_synth,lane,$(LANE_BUILD)/synth))
 
 floorplan-lane: synth-lane
-	$(call stage,floorplan,$(LANE_NETLIST) $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/floorplan.tcl flow/lane/scan.tcl flow/lane/pdn.tcl,\
+	$(call stage,floorplan,$(LANE_NETLIST) $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/floorplan.tcl flow/lane/scan.tcl flow/lane/pdn.tcl \
+	    $(PIN_PLACER) $(LANE_PIN_TABLE),\
 	  $(LANE_BUILD)/floorplan.odb $(LANE_BUILD)/floorplan.def,$(LEF_FILES) $(LAYOUT_SETTINGS),\
 	  $(call run_layout,flow/lane/floorplan.tcl,$(LANE_BUILD)/floorplan))
 
@@ -146,6 +149,13 @@ lane: views-lane timing-lane
 # hand-off views of the lane and the top in build/views, each read back in a fresh session
 views: views-readback
 
+# Compare every signal pin of both levels' hand-off abstracts with the pin tables. Set PINS_LANE_VIEW or
+# PINS_TOP_VIEW to a DEF, such as a floorplan, to check a layout instead.
+PINS_LANE_VIEW ?= $(BUILD)/views/txd_lane/txd_lane.lef
+PINS_TOP_VIEW ?= $(BUILD)/views/txd_top/txd_top.lef
+check-pins:
+	python3 scripts/check_pins.py $(LANE_PIN_TABLE) $(PINS_LANE_VIEW) $(TOP_PIN_TABLE) $(PINS_TOP_VIEW)
+
 # the whole sign-off of the lane, about a quarter of an hour. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 LANE_SIGNOFF_JOBS := 8
 signoff-lane:
@@ -179,8 +189,8 @@ ci-flow: synth-lane place-lane check-lane-floorplan equivalence-lane early-lane
 # earlier one fails, so that one run lists every miss.
 signoff:
 	@status=0; \
-	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views check-spares \
-	    power; do \
+	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views check-pins \
+	    check-spares power; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -201,4 +211,4 @@ ci:
 help:
 	@echo "targets: ci, ci-flow, synth-lane, place-lane, cts-lane, route-lane, finish-lane, views-lane, lane,"
 	@echo "         signoff-lane, check-lane-floorplan, equivalence-lane, early-lane,"
-	@echo "         synth-top, place-top, check-top-floorplan, early-top, model, checks, views"
+	@echo "         synth-top, place-top, check-top-floorplan, early-top, model, checks, views, check-pins"

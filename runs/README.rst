@@ -64,3 +64,71 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r56, top (BEAT_COUNT ECO), "0eb1eec with a 30% slew margin in the ECO's repair", "ECO repair (refused)", "-141.7 at the ECO's ends (ECO session)", -, -, -, -, -, "6 slews over the limit; the margin was taken back"
    r57, top (BEAT_COUNT ECO), "bc043a4, in run r55's build folder with the lane's sign-off folder of run r51", "ECO repair again, flat-timing-eco, sign-off on electrical, frozen, placement, routing, levels and goals, every ECO check target", "+9.3 at the ECO's ends, +2.3 flat (SS)", 0, "+4.5 flat (FF)", -, "0 (sign-off routing)", -, "second slew repair on routed wires: 4 cells, load_slew15425/A at 0.2884 ns in sign-off (was 0.3228); electrical, frozen, placement, routing and levels pass, goals judged its layout items only (270 cells added, 385 nets rerouted, none moved); flat-timing-eco passes with tex_ready's top margin 16.5 ps, which follows the budgets' reference register (eco-beat-count.rst); clock, PLL, SLVT 10.08%, xcheck, scan-flat and power (193.51 mW TT) pass"
    r58, both and the ECO, 2b140d2, make signoff from a clean clone, "lane +15.3, top +22.5, ECO +22.1, flat +2.3 (base and ECO)", 0, "lane +1.3 (FF), top +3.1 (FF), ECO +3.1 (FF), flat +4.5 (FF)", 0 edges short, "lane 0, top 0, ECO 0 (sign-off)", "lane 3,731, top 5,592, ECO 5,625", "release 1.3; recorded in signoff.csv (lane and top rows unchanged from r51, ECO rows new), excerpt in r58-signoff-excerpt.txt; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed; ECO SIGNOFF PASS, 30 passed: 270 cells added, none moved, resized or removed, 385 nets rerouted, worst slew 0.2884 ns, drop 1.32%/1.34%; every project check on both the base and the ECO passes, tex_ready keeps 16.5 ps on the ECO's top; power 193.51 mW TT on the ECO (eco-beat-count.rst)"
+
+Releases
+--------
+
+Releases are named by commit. The RTL in ``rtl/`` and ``models/`` has been frozen since commit ``2be477d``, and the beat counter ECO's RTL changes stand as a patch in ``eco/``. To build an old release, check out its commit in a clean clone and run the make line that the README gives for it.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is commit ``2b140d2``. It is release 1.2 with the beat counter ECO, which adds the read-only register ``BEAT_COUNT`` at APB address 0x1C (beats taken on the L2 return port) as netlist edits on release 1.2's routed top. Its record is run r58 (``eco-beat-count.rst``, section "Release 1.3 (run r58)", and ``r58-signoff-excerpt.txt``): ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit. The run rebuilt release 1.2 with run r51's figures, gave SIGNOFF PASS for the lane (28 checks), the top (29) and the ECO's top (30), and passed every project check on both tops. The ECO added 270 cells, moved, resized or removed no start cell and rerouted 385 nets. Its setup at SS is +22.1 ps and its hold at FF +3.1 ps, both on start paths, and its drop is the start's (1.32% on VDD, 1.34% on VSS).
+
+At commit ``2b140d2``, ``make lane top views`` builds release 1.2, and ``make eco-beat-count`` then builds release 1.3 from that top in ``build/eco``, whose ``views`` folder holds the ECO's hand-off views under release 1.2's names. ``make signoff`` does both and signs both off. At commit ``26733e7``, ``make signoff`` builds and signs off release 1.2 alone, because the ECO's targets are not part of it there.
+
+Release 1.3 changes nothing for integration: the ports, the pins and their positions, the abstract, the clocks and the port budgets are release 1.2's. The driver gains ``BEAT_COUNT``, and an access to 0x1C no longer ends in ``apb_pslverr`` while the core is out of reset. The integration notes say so, and the section that the ECO's patch adds to them describes the register.
+
+The ECO is built as follows. ``eco/beat_count.patch`` changes the RTL, the testbench and the interface and integration documents in a copy, and ``make eco-beat-count`` adds the new logic to the routed database in ``build/top`` (or the one that ``ECO_START`` names) without moving a start cell. ``make signoff`` builds the ECO after the base levels, and runs its whole sign-off and the project's flat, clock, PLL, power, scan, unknown-state and SLVT checks on the ECO's top. On release 1.1's top the ECO also gave SIGNOFF PASS (runs r52 to r54). On release 1.2's top its first run (r55) failed one slew by 2.8 ps on a net of the ECO and left ``tex_ready`` at 14.97 ps against 15. The repair stage now repairs slews a second time on the routed wires, and the ``tex_ready`` figure was traced to the budgets' reference register (run r57). The patched testbench passes every run, and its new checks were seen to fail on planted faults.
+
+``doc/images/txd_top_eco.png`` shows release 1.3's top from its west edge to 297 um, without fill, wires and grid, drawn by ``make picture-eco``. The 270 cells that the ECO added are boxed in red, most of them south-west of the PLL and a few beside the return logic at x = 285 um. The picture comes from the ECO's DEF of run r57's build, which is byte for byte that of run r58.
+
+The commits after release 1.3 change records and documents, put the ECO repair's two rounds into one procedure (which gives run r57's repair database again byte for byte) and add the ECO's picture target.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is commit ``26733e7``, and its record is run r51 (``lane-budgets.rst``, ``r51-signoff-excerpt.txt``). Run r51 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit. It rebuilt both levels to GDS, signed off the lane and the top, ran the flat checks with the port budgets, the project's checks, the hand-off views and the power analysis, and wrote ``signoff.csv``. It gave SIGNOFF PASS at both levels, passed every project check, and made every figure in the README's table of targets. ``doc/images/txd_top.png`` and ``doc/images/txd_lane.png`` show release 1.2's routed top (839 x 105 um) and lane (174.5 x 84 um, four output buffer SRAMs along the south edge and two register files at the north-east corner).
+
+Release 1.2 sets the lane's port budgets from the built top (the specification, section "Lane port budgets"). It writes them from one table, ``constraints/txd_lane.budgets.tsv``, into the lane's constraints and sign-off configuration, hardens the lane on them with ``tex_ready`` moved to the west SRAM channel, and builds the top on budget views of the lane, so that the top's repair keeps them. ``make views`` writes and reads back the hand-off views of both levels in the same run. The records of the closure are ``top-closure.rst``, ``top-clock-alignment.rst``, ``top-routing-markers.rst`` and, for the lane port budgets, ``lane-budgets.rst``. Later commits leave the base levels' RTL, constraints and layout scripts as they are. They add the ECO's flow and its place in ``make signoff``, and change records and documents.
+
+What release 1.2 closes: the RTL and its testbenches, the two Murphi models, the whole sign-off of the lane and of the top, the top's timing in both modes at SS and FF, clock insertion and skew over both levels and at the port registers, flat timing across both levels with extracted parasitics, the lane views' agreement with flat timing, the lane's port budgets at both ends, the static drop at both levels and on the PLL rail, routing, LVS and DRC, the SLVT share, scan shift through every chain of the routed design, the unknown-state and latency checks, and the hand-off views. Nothing stands open in ``signoff/pending``.
+
+Some figures of run r51 need a note on how they were measured:
+
+* Setup and hold are the sign-off's worst slacks of each level, and flat timing's across both levels. Flat hold is +4.5 ps at FF in both modes.
+* The lane views agree with flat timing within 2.1 ps over 1,604 lane pins, in both modes at SS and FF (``make flat-timing``).
+* Every lane port group keeps its budget at both ends. The top keeps at least 16.3 ps at the max side (``tex_data*``) and 11.6 ps at the min side (``link_cmd_*``), and the lane alone keeps at least 17.6 ps of setup and 15.0 ps of hold (``make port-budgets``).
+* The texel rate is 32.0 a cycle in the testbench's workload runs at credit latencies 2 and 6.
+* The body beat to subblock latency is 10 cycles from the edge that captures the body beat to the write of the pair's second subblock into the output buffer (``make latency``, worst split). To the first texel word of that subblock at the lane's texel port it is 13 cycles, which adds the buffer's read (``bench_beat_to_texel_cycles``).
+* Every port register keeps its clock skew within 5% of the period (47.2 ps) at every corner (the sign-off's ``clocks`` check).
+* The SLVT share is 10.10% of the whole design's logic cells, 11.93% in the lane and 3.94% at the top (``make vt-lane``).
+* Scan shift runs through all 22 chains of the routed top and its four lanes, 23,596 flops, from ``scan_clk`` through the PLL bypass (``make scan-flat``).
+* The worst static drop at the top is 1.32% on VDD at lane 0's feed and 1.34% on VSS at lane 1's feed. The PLL rail reads 0.45% in the sign-off and 0.374% in ``make pll-check``.
+* Power is 193.5 mW at TT and 180.6 mW at SS in the testbench's sustained workload, 6.1% of it in the clock tree at TT (``make power``). These are estimates, because the SRAM views are typical only.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is commit ``10e2413`` (run r45, ``top-routing-markers.rst``, ``r45-signoff-excerpt.txt``). It closes release 1.0's routing markers and gave SIGNOFF PASS at both levels. Its lane was signed off against port budgets that the built top broke by up to 342 ps, which only flat timing held. Check out the commit and run ``make signoff`` to build it.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit ``26bdafd`` (run r37, ``r37-signoff-excerpt.txt``). The lane gave SIGNOFF PASS, and the top gave SIGNOFF OPEN on 15 routing markers, which release 1.1 closes (``top-routing-markers.rst``).
+
+Weak points
+-----------
+
+These pass their checks but leave little margin, or rest on reasoning rather than a check. Each is still true at release 1.3.
+
+* The lane's hold at FF is +1.3 ps in its sign-off and the top's +3.1 ps, and flat setup is +2.3 ps at SS (``lane-budgets.rst``).
+* The top keeps 16.3 ps at the max side of ``tex_data*`` and 20.0 ps at ``tex_ready`` against the 15 ps that the port budget check asks of every build. A later top build that moves ``tex_data*`` by 1.3 ps more fails the check (``lane-budgets.rst``).
+* The top's own flow, which times the lanes on budget views, still reads ``tex_ready`` 21 ps short, so the flow does not close by its own measure (``lane-budgets.rst``).
+* The lane's texel output budgets could not be tightened further, because the lane's router then stalled at the mouth of its east SRAM channel. The cause was located but not fixed (``lane-budgets.rst``).
+* The flow's budget views carry one set of checks for both modes, and the scan ports' functional-mode budgets are not measured on the built design, because no functional top path reaches them (``lane-budgets.rst``).
+* On the ECO's top, the top keeps 16.5 ps at the max side of ``tex_ready``. The figure follows which register is nearest the mean clock arrival, and moved by 5 ps between builds without a change on the path (``eco-beat-count.rst``).
+* The ECO's repair holds its nets to 90% of the slew limit, because its own extraction read one net 10% below sign-off's. That bar is the only margin against the difference (``eco-beat-count.rst``).
+* The mutants check leaves four survivors on the ECO's RTL and five on the base's. The testbench notes (section "Surviving mutants") explain each as a change that no test at the ports can see, by reasoning that was not proved formally (``eco-beat-count.rst``).
+* The clock tree stage's alignment rests on a correlation of the clock layers' values measured on one tree, and the tree stage does not check it (``top-clock-alignment.rst``).
+* The pin placer sets the top's pin positions in each build, so release 1.2's pins moved against release 1.1's, ``tex_ready`` by up to 88 um. The integration notes list the moves (section "Outline and ports").

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block and how to load its views. The exact ports, formats and protocols are in the interface document. Figures marked r17 come from the clean-clone build of both levels before the clock trunk and the lane's new floorplan, and figures marked r21 from the layout before the clock tree was aligned again; the grid, bumps and outline did not change after r21. Figures marked r45 come from the current layout, built by the clean-clone run r45, which moved tag SRAM 0 one row down and spread the clock tree's delay chains.
+TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um (run r17) with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block and how to load its views. The exact ports, formats and protocols are in the interface document. Figures marked r17 come from the clean-clone build of both levels before the clock trunk and the lane's new floorplan, and figures marked r21 from the layout before the clock tree was aligned again; the grid, bumps and outline did not change after r21. Figures marked r45 come from release 1.1's layout, built by the clean-clone run r45, which moved tag SRAM 0 one row down and spread the clock tree's delay chains. Release 1.2 rebuilt the top, and figures marked r51 come from its clean-clone run r51.
 
 Release 1.3 is release 1.2 with the beat counter ECO, which adds the read-only register ``BEAT_COUNT`` at APB address 0x1C on release 1.2's routed top. The ECO's patch adds a section "Beat counter" to these notes, which says what changes for the driver. For integration nothing changes: the ports, the pins and their positions, the abstract, the timing models' pins, the clocks and the port budgets of release 1.2 stand, and the ECO's hand-off views replace release 1.2's under the same names.
 
@@ -368,7 +368,7 @@ The PLL has its own 0.7 V supply, ``VDD_PLL``, fed from two dedicated bumps shar
      - 19.2 to 20.8
      - 56.0 to 72.0
 
-They reach the PLL's M7 pins over M8 and M9. With the datasheet's 3 mW as the only load, the static drop from the two bumps to the PLL is 2.62 mV, 0.374% of 0.7 V, against the top's share of 1.5% (``scripts/pll_check.tcl``, run r45). The sign-off's own analysis of the rail, with the PLL's supply points, reads 0.45%. The drop limit of 2% on every rail is shared as 0.5% in each lane and 1.5% at the top.
+They reach the PLL's M7 pins over M8 and M9. With the datasheet's 3 mW as the only load, the static drop from the two bumps to the PLL is 2.62 mV, 0.374% of 0.7 V, against the top's share of 1.5% (``scripts/pll_check.tcl``, run r45). The sign-off's own analysis of the rail, with the PLL's supply points, reads 0.45% (run r45). The drop limit of 2% on every rail is shared as 0.5% in each lane and 1.5% at the top.
 
 The block draws about 193 mW at TT and 181 mW at SS in the testbench's sustained workload (run r45, estimate, because the SRAM views are typical only). The run record of the power analysis gives the split.
 

@@ -21,7 +21,6 @@ CI runs ``make ci`` on every landing (``.ci/run``). It runs these checks and end
 
 * the sign-off command's function checks on both levels (lock, design, bench, mutants and, since the RTL freeze, coverage),
 * the check that the lane's constraints and sign-off configuration match its port budget table,
-* the register run of the beat counter ECO's patched testbench,
 * the lane's flow through global placement with its floorplan and scan check, and the equivalence check of the placed lane against the RTL,
 * the early sign-off of both levels,
 * the top's floorplan, keep-out and scan check on its placement.
@@ -39,7 +38,7 @@ Make targets
    * - ``make top``
      - the top on the lane's views, from synthesis to the merged GDS
    * - ``make signoff``
-     - every level from a clean checkout to GDS, then the sign-off of the lane and the top and the project's own checks, then the beat counter ECO, its sign-off and the same checks on the ECO's top (``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``). Run r58 took about 155 minutes, of which about 65 went to the ECO, its sign-off and its checks.
+     - every level from a clean checkout to GDS, then the sign-off of the lane and the top and the project's own checks, the pin and spare cell checks included (``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``). Without the ECO of release 1.3, run r58's base part took about 90 minutes.
    * - ``make lane-budgets check-lane-budgets``
      - writes the lane's port budgets from ``constraints/txd_lane.budgets.tsv`` into both modes' lane constraints and ``signoff/txd_lane.budgets.toml``, and checks that they match
    * - ``make lane-budget-views``
@@ -59,19 +58,11 @@ Make targets
    * - ``make ir-estimate``
      - a drop estimate of the top's grid at its floorplan, to judge a grid change before routing
    * - ``make doc-images``
-     - copies the routed pictures of both levels and of the ECO's top into ``doc/images/``
-   * - ``make eco-src``
-     - copies the released sources into ``build/eco/src`` and applies the beat counter ECO's patch, ``eco/beat_count.patch``
-   * - ``make eco-apb eco-bench``
-     - the register run and every run of the patched top testbench, in the simulator
-   * - ``make eco-beat-count``
-     - the beat counter ECO on the routed top that ``ECO_START`` names (``build/top/final.odb`` by default): synthesis of the patched copy, netlist edits, repair on extracted wires, finish and views, in ``build/eco``
-   * - ``make picture-eco``
-     - the picture of the ECO's top with the added cells boxed, in ``build/eco/final.png`` (``make doc-images`` copies it)
-   * - ``make signoff-eco``
-     - the ECO's whole sign-off against ``signoff/txd_top_eco.toml``, or only the checks that ``ECO_SIGNOFF_CHECKS`` lists
-   * - ``make flat-timing-eco clock-check-eco pll-check-eco power-eco scan-flat-eco xcheck-top-eco vt-lane-eco``
-     - the project's flat timing, clock, PLL, power, scan, unknown-state and SLVT checks on the ECO's top, in ``build/eco``
+     - copies the routed pictures of both levels into ``doc/images/``
+   * - ``make check-pins``
+     - compares the pins of both levels' hand-off abstracts with the pin tables
+   * - ``make check-spares``
+     - counts the spare cells of both routed layouts by place and cell against the spare tables
    * - ``make model``
      - the Murphi models of the L2 link and the header-cache pipeline (outside CI, about 7 minutes)
 
@@ -96,14 +87,12 @@ Repository
    * - ``constraints/``
      - SDC by level and mode
    * - ``flow/``
-     - floorplan, power grid, scan, placement, clock tree, routing, ECO and finish scripts by level
+     - floorplan, power grid, scan, placement, clock tree, routing, ECO and finish scripts by level, the pin tables and the spare cell tables
    * - ``tools/``
      - everything that names a tool: make recipes, the synthesis script, hooks and notes
    * - ``designs/``, ``signoff/``
      - the design descriptions and sign-off configurations, with the locked limits, the open items and the bump list that ``make bump-sources`` writes
    * - ``doc/``
      - specification, interface, integration notes, design review, protocol models and this guide
-   * - ``eco/``
-     - the beat counter ECO: its patch of the RTL, testbench and documents, and the make include that applies it to a copy
    * - ``runs/``
      - the run table, the release notes and the records of the runs that decided something

@@ -5,6 +5,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/buffer_tree.tcl
 source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/../common/spares.tcl
+source [file dirname [info script]]/../pins/place_pins.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Let placement and its repair use SLVT cells, and have them give back for leakage the slack beyond the
@@ -13,9 +14,31 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_opt_config -spend_slack 1 -area_per_power 1
 
-# Place once without the chains, so that they can be stitched by location. The spare groups go in
-# before the chains, so that their flops join them.
+# Hold cells to half density in the lowest 13.5 um of both SRAM channels, inside the rows' end caps. There each SRAM brings out its
+# 256 read data pins on M4 at every track, so the channel's M4 is taken by pin escapes from both sides,
+# and wires that cross the lane over the SRAMs on M6 come down to the read logic through it.
+set srams [lsort -real -index 1 [lmap inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+  list $inst [[$inst getBBox] xMin]
+}]]
+foreach {west east} {0 1 2 3} {
+  set box_west [[lindex $srams $west 0] getBBox]
+  set box_east [[lindex $srams $east 0] getBBox]
+  set x0 [ord::dbu_to_microns [$box_west xMax]]
+  set x1 [ord::dbu_to_microns [$box_east xMin]]
+  set y0 [ord::dbu_to_microns [$box_west yMin]]
+  create_blockage -region [list [expr {$x0 + 2.5}] $y0 [expr {$x1 - 2.5}] [expr {$y0 + 13.5}]] -max_density 50
+}
+
+# Place once without the chains, so that they can be stitched by location. The texel, reset and scan
+# pins float in this first placement, as they did when the pin placer set them, and only clk and the link
+# pins hold. With every pin held, the east texel pins pulled the east half's read logic to the south
+# edge, and the router stalled at the east channel's mouth (run r59).
+set pin_places [float_pins {tex_* rst_n scan_*}]
 global_placement -density 0.62 -skip_io
+fix_pins $pin_places
+
+# Insert the spare groups before the chains, so that their flops join them.
 insert_spare_groups txd_lane
 stitch_scan_chains $scan_chains
 

@@ -156,3 +156,33 @@ proc place_pins_from_table {path} {
   }
   puts "pins: [dict size $boxes] pins placed as $path gives them"
 }
+
+# Let the pins whose names match the patterns float in a first global placement with -skip_io, as the
+# pin placer's pins did before the tables held them, and return their places for fix_pins.
+proc float_pins {patterns} {
+  set places {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {![llength [lsearch -all -inline [lmap pattern $patterns {string match $pattern $name}] 1]]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend places $bpin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $bpin setPlacementStatus PLACED
+    }
+  }
+  return $places
+}
+
+# Fix the pins again, and stop if one has left its place.
+proc fix_pins {places} {
+  foreach {bpin place} $places {
+    set box [$bpin getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $place} {
+      error "pins: [[$bpin getBTerm] getName] left its table place"
+    }
+    $bpin setPlacementStatus FIRM
+  }
+  puts "pins: [expr {[llength $places] / 2}] pins fixed again at their table places"
+}

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 .PHONY: ci ci-flow help signoff views doc-images synth-lane floorplan-lane place-lane check-lane-floorplan equivalence-lane early-lane picture-lane \
-  cts-lane route-lane finish-lane views-lane timing-lane signoff-lane lane lane-budgets check-lane-budgets \
+  cts-lane route-lane eco-lane finish-lane views-lane timing-lane signoff-lane lane lane-budgets check-lane-budgets \
   check-pins check-spares
 
 BUILD := build
@@ -70,7 +70,7 @@ LANE_PIN_TABLE := flow/pins/txd_lane.pins.tsv
 LANE_FLOW_COMMON := $(wildcard flow/common/*.tcl) $(wildcard flow/spares/*.tsv) flow/lane/setup.tcl tools/layout_hook.tcl
 
 # The lane's layout was signed off at eight threads, and the router's results repeat only at a fixed count.
-synth-lane floorplan-lane place-lane cts-lane route-lane finish-lane views-lane timing-lane lane equivalence-lane: THREADS := 8
+synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane finish-lane views-lane timing-lane lane equivalence-lane: THREADS := 8
 
 synth-lane:
 	$(call stage,synth,$(LANE_RTL) $(LANE_FUNC_SDC) tools/synth.tcl,$(LANE_NETLIST),\
@@ -84,7 +84,8 @@ floorplan-lane: synth-lane
 	  $(call run_layout,flow/lane/floorplan.tcl,$(LANE_BUILD)/floorplan))
 
 place-lane: floorplan-lane
-	$(call stage,place,$(LANE_BUILD)/floorplan.odb $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/scan.tcl flow/lane/place.tcl,\
+	$(call stage,place,$(LANE_BUILD)/floorplan.odb $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/scan.tcl flow/lane/place.tcl \
+	    $(PIN_PLACER),\
 	  $(LANE_BUILD)/place.odb $(LANE_BUILD)/place.def $(LANE_BUILD)/place.v,$(LAYOUT_SETTINGS),\
 	  $(call run_layout,flow/lane/place.tcl,$(LANE_BUILD)/place))
 
@@ -103,11 +104,22 @@ route-lane: cts-lane
 	  $(LANE_BUILD)/route.odb $(LANE_BUILD)/route.def,$(LAYOUT_SETTINGS) $(LANE_FAST_LIB_FILES),\
 	  $(call run_layout,flow/lane/route.tcl,$(LANE_BUILD)/route,$(LANE_TWO_CORNERS)) && $(run_mend_route))
 
+# Swap the cells of the last paths that miss the setup margin to SLVT, chosen on extracted wires at the
+# slow corner, made on the routed database, and checked at both corners.
+eco-lane: route-lane
+	$(call stage,eco,$(LANE_BUILD)/route.odb $(LANE_FUNC_SDC) $(LANE_FLOW_COMMON) flow/lane/eco.tcl,\
+	  $(LANE_BUILD)/eco.odb $(LANE_BUILD)/eco.def,$(LAYOUT_SETTINGS) $(LANE_FAST_LIB_FILES),\
+	  $(call run_layout,flow/lane/eco.tcl,$(LANE_BUILD)/eco_choose,ECO_STEP=choose) && \
+	  $(call run_layout,flow/lane/eco.tcl,$(LANE_BUILD)/eco_apply,ECO_STEP=apply) && \
+	  $(call run_layout,flow/lane/eco.tcl,$(LANE_BUILD)/eco_check_ss,ECO_STEP=check) && \
+	  $(call run_layout,flow/lane/eco.tcl,$(LANE_BUILD)/eco_check_ff,ECO_STEP=check LIB_FILES="$(LANE_FAST_LIB_FILES)") && \
+	  grep -h '^eco:' $(LANE_BUILD)/eco_choose.log $(LANE_BUILD)/eco_apply.log)
+
 # Fill, the final database and its parasitics, the GDS and a picture. The GDS merge keeps the kit's cells as
 # instances and reads their layouts from the platform.
 LANE_GDS_FILES := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
-finish-lane: route-lane
-	$(call stage,finish,$(LANE_BUILD)/route.odb $(LANE_FUNC_SDC) constraints/txd_lane.shift.sdc $(LANE_FLOW_COMMON) \
+finish-lane: eco-lane
+	$(call stage,finish,$(LANE_BUILD)/eco.odb $(LANE_FUNC_SDC) constraints/txd_lane.shift.sdc $(LANE_FLOW_COMMON) \
 	    flow/lane/finish.tcl flow/lane/stream.py scripts/picture.tcl,\
 	  $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.png,\
 	  $(LAYOUT_SETTINGS) $(LANE_FAST_LIB_FILES) $(LANE_GDS_FILES),\

@@ -1,6 +1,6 @@
 # Decode lane finish
 
-set ::env(LANE_DB) $::env(LANE_BUILD)/route.odb
+set ::env(LANE_DB) $::env(LANE_BUILD)/eco.odb
 set ::env(CLOCK_TREE_BUILT) 1
 source [file dirname [info script]]/setup.tcl
 set_propagated_clock [all_clocks]

@@ -163,11 +163,21 @@ proc insert_spare_groups {level} {
   set origin_y [lindex $rows 0 1]
   set keepout [expr {2 * $dbu}]
   set obstacles {}
+  set die [$block getDieArea]
+  set column [expr {6 * $dbu}]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend obstacles [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
-        [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+      [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+
+    # Keep the top's spares out of the band above each lane, the strip below it and the channels beside
+    # it, which carry the links, the texel buffers and the repeaters. Link spares in the band's busiest
+    # part left the top's router over 100 markers there (run r64).
+    if {[[$inst getMaster] getName] eq "txd_lane"} {
+      lappend obstacles [list [expr {[$box xMin] - $column}] [$die yMin] [expr {[$box xMax] + $column}] [$die yMax]]
     }
   }
   foreach blockage [$block getBlockages] {

@@ -168,7 +168,8 @@ proc chain_tail {port_index} {
 # Restitch the chains of one clock domain in the order of the clock tree's leaves, so that neighbours in
 # a chain share a leaf buffer and their shift paths need few hold buffers. The leaves are taken in
 # serpentine order of their centres, and the flops are cut again into chains of equal length. The
-# repeaters that repair put on the old links are removed once they drive nothing.
+# repeaters that repair put on the old links are removed once they drive nothing. Spare cells, which are
+# dont_touch, drive nothing and stay.
 proc restitch_by_leaf {domain port_indices} {
   set block [ord::get_db_block]
   set flops {}
@@ -239,7 +240,7 @@ proc restitch_by_leaf {domain port_indices} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]

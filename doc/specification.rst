@@ -708,7 +708,7 @@ Once the base layers are fixed, a fix can only be made in metal, so both levels 
 
 All are RVT, because a metal-only change cannot swap a cell's threshold afterwards and RVT serves both a repair and a new path. A group takes 3.40 um\ :sup:`2`.
 
-The groups stand at the registers that a late fix is most likely to touch. Each place is the centre of the ungated registers of one unit after the first global placement, and the groups of a place are laid side by side around it, clear of macros and their 2 um halos:
+The groups stand at the registers that a late fix is most likely to touch. Each place is the centre of the ungated registers of one unit once they are placed, and the groups of a place are laid side by side at the nearest free spots, clear of macros and their 2 um halos. At the top they also keep out of the band, the south strip and the channels, which carry the links, the texel buffers and the repeaters, so they stand in the west and centre slots even where the placer has spread a unit's registers into the band:
 
 .. list-table::
    :header-rows: 1
@@ -748,7 +748,7 @@ A lane holds 4 groups (108 cells, 13.6 um\ :sup:`2`, about 0.4% of its cell area
 
 Every input of a group, the flops' ``D`` included, is tied low through the group's own ``TIELOx1``, and the outputs are left open. The gates, the ties and the tie nets are marked dont_touch, so that timing repair neither sizes nor removes them. The spare flops are clocked from the ungated clock of the registers at their place (the lane's ``clk``, the top's core clock, and ``pclk`` at the APB registers), so that the clock tree already reaches them and an ECO needs no new clock wire. They have no reset, because the kit's scan flops have none, so a fix that needs one gates the reset into ``D`` with a spare gate, as the design's synchronous resets are built. They are scan flops on ``scan_en`` and are stitched into the chains with the other registers, so they are tested and shift like any register. In function mode they capture the tied ``D``, and their outputs reach only the next scan input.
 
-The groups are inserted after the first global placement, before the scan chains are stitched. At that point the registers have places to anchor on, the spare flops join the chains and the ``scan_en`` tree by location, and the clock tree is built to them. The groups are held in place through the timing-driven placement that follows, so that the logic is placed around them, and are legalized with the rest. ``make check-spares`` counts the spare cells of both routed layouts by place and cell against the mix and the places above.
+In the lane the groups are inserted after the first global placement, before the scan chains are stitched, so that the spare flops join the chains and the ``scan_en`` tree by location. They are held in place through the timing-driven placement that follows, so that the logic is placed around them, and are legalized with the rest. At the top the first placement has no timing and spreads the logic over the band, so it gives no useful places. There the groups are inserted after the timing-driven placement, and the spare flops join the chains when the clock tree stage stitches them again by leaf. At both levels the clock tree is built to the spare flops. ``make check-spares`` counts the spare cells of both routed layouts by place and cell against the mix and the places above.
 
 Test
 ----

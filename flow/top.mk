@@ -102,7 +102,7 @@ floorplan-top: synth-top
 
 scan-top: floorplan-top
 	$(call top_stage,scan,$(TOP_BUILD)/floorplan.odb $(TOP_FUNC_SDC) $(TOP_FLOW_COMMON) flow/top/scan.tcl flow/top/scan_chains.tcl flow/lane/scan.tcl \
-	    flow/common/buffer_tree.tcl $(PIN_PLACER),\
+	    flow/common/buffer_tree.tcl,\
 	  $(TOP_BUILD)/scan.odb,$(LAYOUT_SETTINGS),\
 	  $(call run_layout_top,flow/top/scan.tcl,TOP_DB=$(TOP_BUILD)/floorplan.odb,scan))
 

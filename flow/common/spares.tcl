@@ -39,14 +39,16 @@ proc net_driver_master {net} {
   return ""
 }
 
-# Return the centre of the ungated registers that match the patterns, and the clock net that most of them
-# share. A register behind a clock gate is left out, so that a spare flop never depends on an enable.
+# Return the centre of the ungated registers that match the patterns, and the clock net and scan enable
+# net that most of them share. A register behind a clock gate is left out, so that a spare flop never
+# depends on an enable. Once scan_en has its buffer tree, the enable net is a leaf of it near them.
 proc spare_anchor {patterns} {
   set block [ord::get_db_block]
   set x 0.0
   set y 0.0
   set count 0
   set clocks [dict create]
+  set enables [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
@@ -69,13 +71,21 @@ proc spare_anchor {patterns} {
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
     dict incr clocks [$clock getName]
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable ne "NULL" && $enable ne ""} {
+      dict incr enables [$enable getName]
+    }
     incr count
   }
   if {$count == 0} {
     error "spares: no ungated register matches $patterns"
   }
   set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $clocks] 0]
-  return [list [expr {round($x / $count)}] [expr {round($y / $count)}] $clock $count]
+  set enable [lindex [lsort -stride 2 -index 1 -integer -decreasing $enables] 0]
+  if {$enable eq ""} {
+    error "spares: no register that matches $patterns is on scan_en"
+  }
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}] $clock $count $enable]
 }
 
 # Lay out one group's cells in rows from a lower-left corner, one site apart, and return the boxes.
@@ -113,24 +123,43 @@ proc spare_row {rows box} {
   return ""
 }
 
+# Return the row that spans x and lies nearest to y, or an empty string. The top's rows do not all lie
+# on one grid, so a place is snapped to a row of its own region.
+proc nearest_row {rows x y} {
+  set best ""
+  foreach row $rows {
+    lassign $row rx0 ry0 rx1 ry1
+    if {$x < $rx0 || $x >= $rx1} {
+      continue
+    }
+    if {$best eq "" || abs($ry0 - $y) < abs([lindex $best 1] - $y)} {
+      set best $row
+    }
+  }
+  return $best
+}
+
 proc spare_group_fits {boxes rows obstacles} {
-  foreach box $boxes {
-    set shape [lrange $box 1 4]
-    if {[spare_row $rows $shape] eq ""} {
+  set outline [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 4}]]]
+  foreach obstacle $obstacles {
+    if {[boxes_overlap $outline $obstacle]} {
       return 0
     }
-    foreach obstacle $obstacles {
-      if {[boxes_overlap $shape $obstacle]} {
-        return 0
-      }
+  }
+  foreach box $boxes {
+    if {[spare_row $rows [lrange $box 1 4]] eq ""} {
+      return 0
     }
   }
   return 1
 }
 
 # Insert the spare groups of one level at their places, inputs tied low, flops on the anchor's clock and
-# on scan_en. The groups are held FIRM through the next global placement, and the gates and ties are
-# dont_touch so that repair neither sizes nor removes them.
+# scan enable nets. The groups are held FIRM through the next global placement, and the gates and ties
+# are dont_touch so that repair neither sizes nor removes them.
 proc insert_spare_groups {level} {
   global spare_tables
   set block [ord::get_db_block]
@@ -159,8 +188,6 @@ proc insert_spare_groups {level} {
   }
   set site [[lindex [$block getRows] 0] getSpacing]
   set row_height [expr {[lindex $rows 0 3] - [lindex $rows 0 1]}]
-  set origin_x [lindex $rows 0 0]
-  set origin_y [lindex $rows 0 1]
   set keepout [expr {2 * $dbu}]
   set obstacles {}
   set die [$block getDieArea]
@@ -173,11 +200,14 @@ proc insert_spare_groups {level} {
     lappend obstacles [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
       [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
 
-    # Keep the top's spares out of the band above each lane, the strip below it and the channels beside
-    # it, which carry the links, the texel buffers and the repeaters. Link spares in the band's busiest
-    # part left the top's router over 100 markers there (run r64).
+    # Keep the top's spares out of the band along the lanes' north edge, the strip along their south edge
+    # and the channels beside them, which carry the links, the texel buffers and the repeaters, so that
+    # they stand in the west and centre slots. Link spares in the band where it meets the centre slot
+    # left the top's router over 100 markers there (run r64).
     if {[[$inst getMaster] getName] eq "txd_lane"} {
       lappend obstacles [list [expr {[$box xMin] - $column}] [$die yMin] [expr {[$box xMax] + $column}] [$die yMax]]
+      lappend obstacles [list [$die xMin] [expr {[$box yMax] - $keepout}] [$die xMax] [$die yMax]]
+      lappend obstacles [list [$die xMin] [$die yMin] [$die xMax] [expr {[$box yMin] + $keepout}]]
     }
   }
   foreach blockage [$block getBlockages] {
@@ -190,49 +220,57 @@ proc insert_spare_groups {level} {
   set pitch_x [expr {$group_width + round(0.5 * $dbu)}]
   set pitch_y [expr {5 * $row_height}]
 
-  set enable [[$block findBTerm scan_en] getNet]
-  if {$enable eq "NULL" || $enable eq ""} {
-    error "spares: scan_en has no net"
+  # grid of offsets from a group's own spot, nearest first
+  set offsets {}
+  for {set i -110} {$i <= 110} {incr i} {
+    for {set j -80} {$j <= 80} {incr j} {
+      set dx [expr {$i * $pitch_x}]
+      set dy [expr {$j * $pitch_y}]
+      lappend offsets [list $dx $dy [expr {hypot($dx, $dy)}]]
+    }
   }
+  set offsets [lsort -real -index 2 $offsets]
+
   set total 0
   foreach place [read_spare_table $spare_tables/places.tsv] {
     if {[dict get $place level] ne $level} {
       continue
     }
     set name [dict get $place place]
-    lassign [spare_anchor [dict get $place registers]] centre_x centre_y clock_name registers
+    lassign [spare_anchor [dict get $place registers]] centre_x centre_y clock_name registers enable_name
     set clock [$block findNet $clock_name]
+    set enable [$block findNet $enable_name]
     set groups [dict get $place groups]
     set columns [expr {int(ceil(sqrt($groups)))}]
     set placed {}
 
-    # Try each group's own spot first, then spots on growing squares around it, clear of macros,
-    # blockages and the groups already laid.
+    # Try each group's own spot first, then the other spots of a grid around it in order of distance, up
+    # to about 500 um away, clear of macros, blockages and the groups already laid.
     for {set group 0} {$group < $groups} {incr group} {
       set column [expr {$group % $columns}]
       set line [expr {$group / $columns}]
-      for {set ring 0} {$ring < 40 && ![info exists layouts($group)]} {incr ring} {
-        for {set dy -$ring} {$dy <= $ring && ![info exists layouts($group)]} {incr dy} {
-          for {set dx -$ring} {$dx <= $ring && ![info exists layouts($group)]} {incr dx} {
-            if {max(abs($dx), abs($dy)) != $ring} {
-              continue
-            }
-            set x [expr {$centre_x + ($column - ($columns - 1) / 2.0 + $dx) * $pitch_x - $group_width / 2}]
-            set y [expr {$centre_y + ($line + $dy) * $pitch_y}]
-            set x [expr {$origin_x + round(($x - $origin_x) / double($site)) * $site}]
-            set y [expr {$origin_y + round(($y - $origin_y) / double($row_height)) * $row_height}]
-            set boxes [spare_group_layout $masters $x $y $group_width $row_height $site]
-            if {[spare_group_fits $boxes $rows [concat $obstacles $placed]]} {
-              set layouts($group) $boxes
-              foreach box $boxes {
-                lappend placed [lrange $box 1 4]
-              }
-            }
+      foreach offset $offsets {
+        lassign $offset dx dy
+        set x [expr {$centre_x + ($column - ($columns - 1) / 2.0) * $pitch_x + $dx - $group_width / 2}]
+        set y [expr {$centre_y + $line * $pitch_y + $dy}]
+        set row [nearest_row $rows $x $y]
+        if {$row eq ""} {
+          continue
+        }
+        set x [expr {[lindex $row 0] + round(($x - [lindex $row 0]) / double($site)) * $site}]
+        set y [lindex $row 1]
+        set boxes [spare_group_layout $masters $x $y $group_width $row_height $site]
+        if {[spare_group_fits $boxes $rows [concat $obstacles $placed]]} {
+          set layouts($group) $boxes
+          foreach box $boxes {
+            lappend placed [lrange $box 1 4]
           }
+          break
         }
       }
       if {![info exists layouts($group)]} {
-        error "spares: no room for group $group near $name"
+        error [format "spares: no room for group %d of %s near (%.1f, %.1f) um" $group $name \
+          [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
       }
     }
 
@@ -277,8 +315,8 @@ proc insert_spare_groups {level} {
       }
       $low setDoNotTouch 1
     }
-    puts [format "spares: %s, %d groups at (%.1f, %.1f) um, clock %s, anchored on %d registers" $name $groups \
-      [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] $clock_name $registers]
+    puts [format "spares: %s, %d groups at (%.1f, %.1f) um, clock %s, scan enable %s, anchored on %d registers" \
+      $name $groups [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] $clock_name $enable_name $registers]
     array unset layouts
   }
   puts "spares: $total cells inserted, ties included"

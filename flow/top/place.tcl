@@ -8,7 +8,12 @@ buffer_ports
 
 # Place again with the chains, the scan enable tree and the port buffers.
 global_placement -density 0.6 -timing_driven -incremental
+
+# Insert the spare groups where the timing-driven placement put their units. The first placement, which
+# has no timing, spreads the top's logic over the band, so it gives no place for them. The clock tree
+# stage stitches the chains again by leaf, and the spare flops join them there.
 source [file dirname [info script]]/../common/spares.tcl
+insert_spare_groups txd_top
 release_spare_groups
 estimate_parasitics -placement
 repair_design

@@ -4,21 +4,14 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/buffer_tree.tcl
 source [file dirname [info script]]/../lane/scan.tcl
 source [file dirname [info script]]/scan_chains.tcl
-source [file dirname [info script]]/../common/spares.tcl
-source [file dirname [info script]]/../pins/place_pins.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Replace every flop by its scan twin.
 replace_scan_flops
 
-# Place once without the chains, so that they can be stitched by location. The west and north pins
-# float in this first placement, as they did when the pin placer set them, and the texel pins hold.
-set pin_places [float_pins {apb_* pclk presetn ref_* rst_n scan_* req_* l2_* core_clk_out}]
+# Place once without the chains, so that they can be stitched by location.
 global_placement -density 0.6 -skip_io
-fix_pins $pin_places
 
-# Insert the spare groups before the chains, so that their flops join them.
-insert_spare_groups txd_top
 
 # Sort the scan flops by clock domain.
 set domains [dict create core_clk {} pclk {} ref_clk {}]

@@ -450,6 +450,12 @@ foreach pin [get_pins -of_objects [get_cells u_lane*] -filter "direction == inpu
   }
 }
 set_path_margin -hold -to $lane_inputs -15
+
+# Leave tex_ready's hold to the ECO stage, which repairs it on extracted wires. Its setup is the tightest
+# of any lane input, and with the spare groups the hold buffers that these estimates called for took the
+# flat margin at its max side to -3.3 ps against the 15 ps asked, while its min side kept 27.2 ps against
+# the 10 ps asked (run r67).
+set_path_margin -hold -to [get_pins u_lane*/tex_ready] -60
 repair_timing -hold -hold_margin 2 -max_buffer_percent 60
 detailed_placement
 check_placement -verbose

@@ -19,8 +19,8 @@ repair_timing -setup -skip_pin_swap -setup_margin 10
 # that repair then gave it (run r34), because they read the lanes' clock pins later against the top's
 # registers than the routed layout has them. At the 12 ps
 # margin, hold repair put up to three buffers on tex_ready, which took 20 to 55 ps from its setup at SS
-# (runs r27 and r34). Those paths are repaired here only where they read 18 ps short; the ECO stage
-# repairs any that miss on the extracted wires.
+# (runs r27 and r34). Those paths are repaired here only where they read 18 ps short, and tex_ready's only
+# where it reads 48 ps short; the ECO stage repairs any that miss on the extracted wires.
 set lane_inputs {}
 foreach pin [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"] {
   if {![regexp {^(clk|scan_)} [get_property $pin lib_pin_name]]} {
@@ -28,6 +28,7 @@ foreach pin [get_pins -of_objects [get_cells u_lane*] -filter "direction == inpu
   }
 }
 set_path_margin -hold -to $lane_inputs -30
+set_path_margin -hold -to [get_pins u_lane*/tex_ready] -60
 repair_timing -hold -hold_margin 12 -max_buffer_percent 60
 
 # Repair shift-mode hold on the same estimates, keeping in hand what the ECO stage keeps (8 ps from the
@@ -51,6 +52,7 @@ set shift_inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clo
 set_path_margin -hold -from [get_ports $shift_inputs] 8
 set_path_margin -hold -from [get_ports scan_in*] 28
 set_path_margin -hold -to $lane_inputs -30
+set_path_margin -hold -to [get_pins u_lane*/tex_ready] -60
 repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent 60
 set_mode func
 global_route -start_incremental

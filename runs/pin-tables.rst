@@ -6,7 +6,7 @@ Until release 1.3 the floorplan of each level solved its pins again in every bui
 Taking the tables
 -----------------
 
-The tables come from the hand-off abstracts of release 1.3 (run r58's ``build/views/txd_lane/txd_lane.lef`` and ``build/views/txd_top/txd_top.lef``). The integration notes state that they equal release 1.2's, and release 1.2's own files were not read. ``flow/pins/write_pin_table.py`` read each abstract, compared every signal pin with the routed DEF of the same run (``build/lane/final.def``, ``build/top/final.def``), compared the pins with the ports of this branch's synthesized netlists, and wrote the table:
+The tables come from the hand-off abstracts of release 1.3 (run r58's ``build/views/txd_lane/txd_lane.lef`` and ``build/views/txd_top/txd_top.lef``). The integration notes state that they equal release 1.2's, and release 1.2's own files were not read. ``flow/pins/write_pin_table.py`` read each abstract, compared every signal pin with the routed DEF of the same run (``build/lane/final.def``, ``build/top/final.def``), compared the pins with the ports of the synthesized netlists of these commits, and wrote the table:
 
 .. code-block:: text
 
@@ -46,7 +46,7 @@ The top's texel pins are not exactly below their lane pins. In release 1.3's bui
 Floorplans
 ----------
 
-``make floorplan-lane`` and ``make floorplan-top`` ran in this branch's own build folder (``floorplan-top`` runs the lane's placement, its early views, the budget views and the top's synthesis first, all at eight threads or fewer, one at a time). Then the check read the floorplan DEFs:
+``make floorplan-lane`` and ``make floorplan-top`` ran in the build folder of these commits (``floorplan-top`` runs the lane's placement, its early views, the budget views and the top's synthesis first, all at eight threads or fewer, one at a time). Then the check read the floorplan DEFs:
 
 .. code-block:: text
 
@@ -60,7 +60,7 @@ Floorplans
 The check also passed on the lane's early abstract, which ``lane-views-early`` writes from the placed lane, and on an abstract of the placed top written in a separate session with the command that the views use. ``make check-lane-floorplan`` and ``make check-top-floorplan`` passed on the placed lane and top (the latter runs the top's scan and placement stages).
 
 .. csv-table:: Pins of the floorplans against release 1.3's routed DEFs
-   :header: level, "release 1.3 (solved in the build)", "this branch (from the table)"
+   :header: level, "release 1.3 (solved in the build)", "from the table"
    :widths: 20, 40, 40
 
    lane, "403 pins, 137 FIXED by place_pin, 266 PLACED", "403 pins equal, every pin FIXED"

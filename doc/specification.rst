@@ -821,6 +821,6 @@ The project's own checks cover what the sign-off command does not measure. ``scr
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``FREEZE_COMMIT``, which holds ``rtl/`` and ``models/`` as the runs of release 1.4 use them. The RTL was first frozen at commit ``2be477d``, on which every release up to 1.3 was built. It changed after that for one reason: release 1.3 added the read-only register ``BEAT_COUNT`` (APB address 0x1C) as an ECO on the routed top, and release 1.4 takes that beat counter into the RTL. The change adds the counter and its event register to ``txd_csr``, the beat flag to ``txd_ret`` and a third counter select to ``txd_apb``, and leaves the lane, the ports and the data paths as they were. The benches, coverage and mutants pass at both levels on the new RTL.
+The RTL is frozen at commit ``9f8165c``, which holds ``rtl/`` and ``models/`` as the runs of release 1.4 use them. The RTL was first frozen at commit ``2be477d``, on which every release up to 1.3 was built. It changed after that for one reason: release 1.3 added the read-only register ``BEAT_COUNT`` (APB address 0x1C) as an ECO on the routed top, and release 1.4 takes that beat counter into the RTL. The change adds the counter and its event register to ``txd_csr``, the beat flag to ``txd_ret`` and a third counter select to ``txd_apb``, wires them through ``txd_ctl`` and ``txd_top``, gives the address its name in ``txd_pkg``, and leaves the lane, the ports and the data paths as they were. The benches, coverage and mutants passed at both levels on the new RTL in the sign-off command's function checks.
 
 From the freeze commit on, an RTL change needs a reason from a sign-off report, a review or a failing test, and the design review table gets a row for any change of the architecture.

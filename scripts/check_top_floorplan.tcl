@@ -208,15 +208,20 @@ proc check_floorplan {} {
   verdict [expr {[llength $high_pins] == 0}] "signal pins on M7 or below ([llength $high_pins] above)"
 
   # scan: every top flop is a scan flop on a chain, and each top chain reaches its scan output
+  # The spare flops go in after the chains are stitched, and join them when the clock tree stage
+  # stitches them again, so at placement they are only counted.
   set plain 0
   set open_inputs 0
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|DHL|DLL)} $master]} {
       incr plain
     }
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } elseif {[string match SDFH* $master]} {
       incr scan_flops
       set net [[$inst findITerm SI] getNet]
       if {$net eq "NULL" || $net eq ""} {
@@ -226,6 +231,7 @@ proc check_floorplan {} {
   }
   verdict [expr {$plain == 0 && $scan_flops > 0}] "every top flop is a scan flop ($scan_flops scan flops, $plain others)"
   verdict [expr {$open_inputs == 0}] "every scan flop is on a chain ($open_inputs scan inputs open)"
+  puts "spare flops, chained at the clock tree stage: $spare_flops"
   set tied {}
   for {set chain 16} {$chain < 22} {incr chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]

@@ -73,6 +73,53 @@ def read_components(def_path):
     return spares
 
 
+def read_spare_pins(def_path):
+    """Return the net of each pin of a spare cell, keyed by (cell, pin)."""
+    pins = {}
+    in_nets = False
+    net = None
+    for line in def_path.read_text().splitlines():
+        if line.startswith("NETS"):
+            in_nets = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not in_nets:
+            continue
+        head = re.match(r"^\s*-\s+(\S+)", line)
+        if head:
+            net = head.group(1)
+        for cell, pin in re.findall(r"\(\s*(spare_\S+)\s+(\S+)\s*\)", line):
+            pins[(cell, pin)] = net
+    return pins
+
+
+def check_connections(level, spares, pins):
+    """Check that each spare flop is clocked, on scan_en and chained, and count the unused gates."""
+    ok = True
+    free = 0
+    for name, (master, _status) in sorted(spares.items()):
+        if master.startswith("TIELO"):
+            continue
+        group = name.rsplit("_", 1)[0]
+        if master.startswith("SDFH"):
+            for pin in ("CLK", "SE", "SI", "QN"):
+                if (name, pin) not in pins:
+                    print(f"FAIL {level}: spare flop {name} has no net on {pin}")
+                    ok = False
+            if pins.get((name, "D")) == f"{group}_low":
+                free += 1
+            continue
+        inputs = [net for (cell, pin), net in pins.items() if cell == name and pin not in ("Y", "QN")]
+        if not inputs:
+            print(f"FAIL {level}: spare gate {name} has no input on a net")
+            ok = False
+        elif all(net == f"{group}_low" for net in inputs):
+            free += 1
+    print(f"check_spares: {level} has {free} spare cells with every input still tied low")
+    return ok
+
+
 def check(level, def_path):
     print(f"check_spares: {level} from {def_path}")
     if not def_path.is_file():
@@ -99,6 +146,7 @@ def check(level, def_path):
             if want != have:
                 print(f"FAIL {level} {place}: {have} {master}, the table gives {want}")
                 ok = False
+    ok = check_connections(level, spares, read_spare_pins(def_path)) and ok
     total = sum(sum(c.values()) for c in found.values())
     flops = sum(c[m] for c in found.values() for m in c if m.startswith("SDFH"))
     ties = sum(c["TIELOx1_ASAP7_75t_R"] for c in found.values())

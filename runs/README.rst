@@ -64,6 +64,16 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r56, top (BEAT_COUNT ECO), "0eb1eec with a 30% slew margin in the ECO's repair", "ECO repair (refused)", "-141.7 at the ECO's ends (ECO session)", -, -, -, -, -, "6 slews over the limit; the margin was taken back"
    r57, top (BEAT_COUNT ECO), "bc043a4, in run r55's build folder with the lane's sign-off folder of run r51", "ECO repair again, flat-timing-eco, sign-off on electrical, frozen, placement, routing, levels and goals, every ECO check target", "+9.3 at the ECO's ends, +2.3 flat (SS)", 0, "+4.5 flat (FF)", -, "0 (sign-off routing)", -, "second slew repair on routed wires: 4 cells, load_slew15425/A at 0.2884 ns in sign-off (was 0.3228); electrical, frozen, placement, routing and levels pass, goals judged its layout items only (270 cells added, 385 nets rerouted, none moved); flat-timing-eco passes with tex_ready's top margin 16.5 ps, which follows the budgets' reference register (eco-beat-count.rst); clock, PLL, SLVT 10.08%, xcheck, scan-flat and power (193.51 mW TT) pass"
    r58, both and the ECO, 2b140d2, make signoff from a clean clone, "lane +15.3, top +22.5, ECO +22.1, flat +2.3 (base and ECO)", 0, "lane +1.3 (FF), top +3.1 (FF), ECO +3.1 (FF), flat +4.5 (FF)", 0 edges short, "lane 0, top 0, ECO 0 (sign-off)", "lane 3,731, top 5,592, ECO 5,625", "release 1.3; recorded in signoff.csv (lane and top rows unchanged from r51, ECO rows new), excerpt in r58-signoff-excerpt.txt; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed; ECO SIGNOFF PASS, 30 passed: 270 cells added, none moved, resized or removed, 385 nets rerouted, worst slew 0.2884 ns, drop 1.32%/1.34%; every project check on both the base and the ECO passes, tex_ready keeps 16.5 ps on the ECO's top; power 193.51 mW TT on the ECO (eco-beat-count.rst)"
+   r59, lane, "766da8a (spare groups, pins from the tables)", detailed route (stopped), "-38.6 (global route estimate)", -, -, 0 edges short, "259 (iteration 7)", -, "every pin fixed in the first placement; the router stalled at the east SRAM channel's mouth; an earlier build of the spare groups with the pin placer's pins reached 20 markers after mending (spare-cells.rst)"
+   r60, lane, "766da8a with the east texel registers moved by script", detailed route (stopped), -, -, -, 0 edges short, "about 480 (iteration 8)", -, "moving 15 texel registers and inverters to their pins' columns made the mouth denser"
+   r61, lane, "766da8a with every pin free in the first placement", global route, -, -, -, "GRT-0116", -, -, "98 of the east texel registers placed west; global routing overflowed"
+   r62, lane, "r61 with every east texel driver moved to its pin's column", detailed route (stopped), -, -, -, 0 edges short, "1,569 (iteration 6)", -, "global route demand 616k against 542k in release 1.2"
+   r63, lane, "766da8a with the texel, reset and scan pins free in the first placement", detailed route (stopped), -, -, -, 0 edges short, "1,619 (iteration 4)", -, "105 of the east texel registers placed west"
+   r64, both, "r63 with cells held to half density in the channels' lowest 13.5 um", "lane to timing, top detailed route (stopped)", "lane -13.2 (extracted)", -26.0, "lane +6.1 (FF)", 0 edges short, "lane 0; top over 100 in the band", -, "the lane routed clean; the top's link spare groups stood where the band meets the centre slot, and its router stalled there"
+   r65, lane, "766da8a with every pin fixed and the channel density held", detailed route (stopped), -, -, -, 0 edges short, "1,630 (iteration 4)", -, "stopped for r64"
+   r66, lane, "accd14b to 3a0c363", "make lane, sign-off", "+10.6 (flow), +16.3 (sign-off)", 0, "+6.1 (flow, FF), +9.3 (sign-off)", 0 edges short, "0 (sign-off)", "3,679", "six repair rounds reach -5.7 ps; the timing ECO stage swaps 117 cells to SLVT; lane sign-off: 28 passed, record failed on the wire length against release 1.2's row (345,740 um against 312,660); spare check 108 cells"
+   r67, top, "62704ed with the groups inserted after the timing-driven placement", "make top, flat checks in a scratch copy", "-50.2 (flow), +7.3 (flat)", -, "+1.5 (flow, FF), +9.8 (flat, FF)", 0 edges short, "0 (router)", -, "the ECO stage refused its edit (-50.24 after against -50.16 before); tex_ready's flat margin -3.3 ps at SS against 15, with two hold buffers; spare flops on scan_en's root broke its slew limit"
+   r68, top, b350966, "make top, flat checks, sign-off", "-1.7 (flow), +10.7 (flat)", 0, "+6.9 (flow, FF), +7.1 (flat, FF)", 0 edges short, "0 (router)", -, "tex_ready's hold left to the ECO stage: its margin 45.3 ps at SS, tex_data 19.5 ps; skew 58.5 ps, insertion 554.7 ps at SS; spare check 513 cells at the top (spare-cells.rst)"
 
 Releases
 --------

@@ -165,7 +165,9 @@ check-bump-sources:
 	  { echo "signoff/txd_top.bumps.toml does not match the bumps of $(TOP_BUILD)/final.def: run make bump-sources"; exit 1; }
 
 signoff-top: check-bump-sources
-	@if pgrep -f "signoff run .*--out $(BUILD)/signoff/txd_top( |$$)" >/dev/null; then echo "signoff-top: a run is going"; exit 1; fi
+	@for pid in $$(pgrep -f "signoff run .*--out $(BUILD)/signoff/txd_top( |$$)"); do \
+	  if [ "$$(readlink /proc/$$pid/cwd)" = "$(CURDIR)" ]; then echo "signoff-top: a run is going in this checkout"; exit 1; fi; \
+	done
 	signoff run $(TOP_SIGNOFF) -j $(THREADS) -D lane_views=$(TOP_LANE_VIEWS) -D lane_gds=$(LANE_GDS) \
 	  --out $(BUILD)/signoff/txd_top $(SIGNOFF_ARGS)
 

@@ -74,11 +74,17 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r66, lane, "accd14b to 3a0c363", "make lane, sign-off", "+10.6 (flow), +16.3 (sign-off)", 0, "+6.1 (flow, FF), +9.3 (sign-off)", 0 edges short, "0 (sign-off)", "3,679", "six repair rounds reach -5.7 ps; the timing ECO stage swaps 117 cells to SLVT; lane sign-off: 28 passed, record failed on the wire length against release 1.2's row (345,740 um against 312,660); spare check 108 cells"
    r67, top, "62704ed with the groups inserted after the timing-driven placement", "make top, flat checks in a scratch copy", "-50.2 (flow), +7.3 (flat)", -, "+1.5 (flow, FF), +9.8 (flat, FF)", 0 edges short, "0 (router)", -, "the ECO stage refused its edit (-50.24 after against -50.16 before); tex_ready's flat margin -3.3 ps at SS against 15, with two hold buffers; spare flops on scan_en's root broke its slew limit"
    r68, top, b350966, "make top, flat checks, sign-off", "-1.7 (flow), +10.7 (flat)", 0, "+6.9 (flow, FF), +7.1 (flat, FF)", 0 edges short, "0 (router)", -, "tex_ready's hold left to the ECO stage: its margin 45.3 ps at SS, tex_data 19.5 ps; skew 58.5 ps, insertion 554.7 ps at SS; spare check 513 cells at the top (spare-cells.rst)"
+   r69, both, 73bf6a2, make signoff from a clean clone, "lane +16.3, top +25.5, flat +10.7", 0, "lane +9.3 (FF), top +8.3 (FF), flat +7.1 (FF)", 0 edges short, "lane 0, top 0 (sign-off)", "lane 3,679, top 5,726", "release 1.4; recorded in signoff.csv, excerpt in r69-signoff-excerpt.txt; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed; every project check passes; pins equal the tables (2,177), spare cells 108 a lane and 513 at the top; layouts equal runs r66 and r68; 76 minutes (release-1.4.rst)"
 
 Releases
 --------
 
-Releases are named by commit. The RTL in ``rtl/`` and ``models/`` has been frozen since commit ``2be477d``, and the beat counter ECO's RTL changes stand as a patch in ``eco/``. To build an old release, check out its commit in a clean clone and run the make line that the README gives for it.
+Releases are named by commit. The RTL in ``rtl/`` and ``models/`` was frozen at commit ``2be477d`` up to release 1.3, whose beat counter ECO carried its RTL changes as a patch, and is frozen at commit ``9f8165c`` from release 1.4 on, which takes the beat counter into the RTL. To build an old release, check out its commit in a clean clone and run the make line that the README gives for it.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is commit ``73bf6a2``, and its record is run r69 (``release-1.4.rst``, ``spare-cells.rst``, ``r69-signoff-excerpt.txt``): ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit, which gave SIGNOFF PASS for the lane and the top, passed every project check, the pin and spare cell checks included, and wrote ``signoff.csv``. It is a base spin: the beat counter is in the RTL, both levels carry the specification's spare groups (108 cells in each lane, 513 at the top), and every pin is placed from the pin tables at release 1.3's place (``pin-tables.rst``). The lane's flow holds cells to half density at the mouths of its SRAM channels and gained a timing ECO stage, and the top inserts its spare groups after its timing-driven placement and leaves ``tex_ready``'s hold to its ECO stage. For integration, the ports, the pins and the abstract are release 1.3's, and the timing views and port margins are this run's (the integration notes). The ECO of release 1.3 is no longer built, because its patch is in the RTL. The commits after ``73bf6a2`` change records and documents only.
 
 Release 1.3
 ~~~~~~~~~~~
@@ -130,15 +136,13 @@ Release 1.0 is commit ``26bdafd`` (run r37, ``r37-signoff-excerpt.txt``). The la
 Weak points
 -----------
 
-These pass their checks but leave little margin, or rest on reasoning rather than a check. Each is still true at release 1.3.
+These pass their checks but leave little margin, or rest on reasoning rather than a check. Each is true at release 1.4 (run r69).
 
-* The lane's hold at FF is +1.3 ps in its sign-off and the top's +3.1 ps, and flat setup is +2.3 ps at SS (``lane-budgets.rst``).
-* The top keeps 16.3 ps at the max side of ``tex_data*`` and 20.0 ps at ``tex_ready`` against the 15 ps that the port budget check asks of every build. A later top build that moves ``tex_data*`` by 1.3 ps more fails the check (``lane-budgets.rst``).
-* The top's own flow, which times the lanes on budget views, still reads ``tex_ready`` 21 ps short, so the flow does not close by its own measure (``lane-budgets.rst``).
-* The lane's texel output budgets could not be tightened further, because the lane's router then stalled at the mouth of its east SRAM channel. The cause was located but not fixed (``lane-budgets.rst``).
+* The lane routes at the mouth of its east SRAM channel only with cells held to half density there. Without that limit, five placements of the same netlist stalled in detailed routing or overflowed in global routing (runs r59 to r63, ``spare-cells.rst``).
+* The lane meets setup only after its timing ECO stage swaps 117 cells of the last failing paths to SLVT. The router's own repair ended 5.7 ps short, on longer wires than release 1.2's (wire length 345,736 um against 312,660, ``spare-cells.rst``).
+* The lane's texel output path keeps 14.7 ps of setup against its budget (76.8 ps in release 1.2), and the top keeps 19.5 ps at the max side of ``tex_data*`` against the 15 ps asked (``release-1.4.rst``).
+* The top's own flow, which times the lanes on budget views, reads ``tex_ready`` about 40 ps below the flat margin. The reasons are known and were left in place, and the flat check judges the budget (``tex-ready-budget-view.rst``).
+* Some top spare groups stand up to 200 um from the registers they serve, because the band, the strip and the lane channels are kept free of them (``spare-cells.rst``).
 * The flow's budget views carry one set of checks for both modes, and the scan ports' functional-mode budgets are not measured on the built design, because no functional top path reaches them (``lane-budgets.rst``).
-* On the ECO's top, the top keeps 16.5 ps at the max side of ``tex_ready``. The figure follows which register is nearest the mean clock arrival, and moved by 5 ps between builds without a change on the path (``eco-beat-count.rst``).
-* The ECO's repair holds its nets to 90% of the slew limit, because its own extraction read one net 10% below sign-off's. That bar is the only margin against the difference (``eco-beat-count.rst``).
-* The mutants check leaves four survivors on the ECO's RTL and five on the base's. The testbench notes (section "Surviving mutants") explain each as a change that no test at the ports can see, by reasoning that was not proved formally (``eco-beat-count.rst``).
+* The mutants check leaves four survivors at the top and three in the lane. The testbench notes (section "Surviving mutants") explain each as a change that no test at the ports can see, by reasoning that was not proved formally.
 * The clock tree stage's alignment rests on a correlation of the clock layers' values measured on one tree, and the tree stage does not check it (``top-clock-alignment.rst``).
-* The pin placer sets the top's pin positions in each build, so release 1.2's pins moved against release 1.1's, ``tex_ready`` by up to 88 um. The integration notes list the moves (section "Outline and ports").

@@ -1,5 +1,5 @@
 Why the top's flow reads tex_ready short
-=======================================
+========================================
 
 The top's own flow times the lanes on budget views, and in release 1.2 its ECO stage read the ``tex_ready`` path 21.1 ps short at SS (``eco: after slow setup -21.11 ps``), while the flat measurement with port budgets gave the top 20.0 ps of margin there against the 15 ps that the check asks. Both readings were taken again from run r58's build, which rebuilt release 1.2 unchanged, in scratch timing sessions with the same Liberty, SPEF and SDC files. Nothing in the repository was changed by this study.
 

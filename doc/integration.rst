@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um (run r17) with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block and how to load its views. The exact ports, formats and protocols are in the interface document. Figures marked r17 come from the clean-clone build of both levels before the clock trunk and the lane's new floorplan, and figures marked r21 from the layout before the clock tree was aligned again; the grid, bumps and outline did not change after r21. Figures marked r45 come from release 1.1's layout, built by the clean-clone run r45, which moved tag SRAM 0 one row down and spread the clock tree's delay chains. Release 1.2 rebuilt the top, and figures marked r51 come from its clean-clone run r51.
+TXD is one shader cluster's texture fetch, a strip of 839.1 x 105.0 um with its own PLL at the west end. The GPU carries four of them. These notes cover what you must provide around the block and how to load its views. The exact ports, formats and protocols are in the interface document. Every measured figure in these notes comes from run r69, the clean-clone build and sign-off of release 1.4 (commit ``73bf6a2``).
 
 Outline and ports
 -----------------
 
-The built outline is 839.052 x 105.030 um (run r17), against the plan's estimate of 841 x 101 um. The signal ports are on M4 at the west edge and on M5 at the north and south edges. The table lists each port group's edge and the span of its pin centres, measured from the lower left corner. It is generated from the routed DEF by ``scripts/port_groups.tcl``, which ``make views`` runs (run r51, release 1.2). Take the positions from this table or from the abstract of the release that you integrate. Every pin is placed from the pin tables, so the positions stay fixed from one build to the next (see Pin positions).
+The built outline is 839.052 x 105.030 um (run r69), against the plan's estimate of 841 x 101 um. The signal ports are on M4 at the west edge and on M5 at the north and south edges. The table lists each port group's edge and the span of its pin centres, measured from the lower left corner. It is generated from the routed DEF by ``scripts/port_groups.tcl``, which ``make views`` runs (run r69, release 1.4). Take the positions from this table or from the abstract of the release that you integrate. Every pin is placed from the pin tables, so the positions stay fixed from one build to the next (see Pin positions).
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +283,9 @@ Each level places every signal pin from a pin table of its own, "Shared top pins
    * - release
      - pins moved
      - reason
+   * - 1.4
+     - none
+     - every pin is placed from the pin tables, and ``make check-pins`` found all 2,177 pins of both levels' abstracts equal to their rows (run r69)
    * - 1.3
      - none
      - the ECO was made on release 1.2's routed top, whose positions the pin tables hold
@@ -303,12 +306,12 @@ The block makes its own core clock from ``ref_clk`` (38.4 MHz) in its PLL, and f
      - FF
      - source
    * - core clock arrival at ``core_clk_out`` from the PLL pin, early to late
-     - 477 to 546 ps
-     - 311 to 354 ps
-     - flat timing with extracted parasitics, one corner a session (``make port-budgets``, run r45)
+     - 473 to 541 ps
+     - 309 to 352 ps
+     - flat timing with extracted parasitics, one corner a session (``make port-budgets``, run r69)
    * - mean register arrival in each lane, lane 0 to lane 3
-     - 506.0, 507.6, 506.0 and 505.9 ps
-     - 343.7, 334.2, 333.0 and 343.3 ps
+     - 498.2, 499.0, 498.4 and 497.5 ps
+     - 330.0, 328.1, 330.6 and 328.8 ps
      - the same sessions
    * - core clock period
      - 943 ps
@@ -318,7 +321,7 @@ The block makes its own core clock from ``ref_clk`` (38.4 MHz) in its PLL, and f
 Port budgets
 ------------
 
-Your side of each port path may take the specification's budget from the edge of ``core_clk_out`` at its pin: 420 ps on the north edge and 380 ps on the south edge, and 5 ns on APB from ``pclk``. The built top leaves these margins (run r45, flat timing with extracted parasitics, ``make port-budgets``):
+Your side of each port path may take the specification's budget from the edge of ``core_clk_out`` at its pin: 420 ps on the north edge and 380 ps on the south edge, and 5 ns on APB from ``pclk``. The built top leaves these margins (run r69, flat timing with extracted parasitics, ``make port-budgets``):
 
 .. list-table::
    :header-rows: 1
@@ -330,33 +333,33 @@ Your side of each port path may take the specification's budget from the edge of
      - state
    * - north inputs
      - 420 / 0
-     - 31.6 / 37.1
-     - 227.6 / 17.9
+     - 49.7 / 31.7
+     - 220.2 / 17.0
      - met
    * - north outputs
      - 420 / 0
-     - 64.9 / 136.0
-     - 289.3 / 47.9
+     - 62.0 / 95.5
+     - 282.5 / 35.7
      - met
    * - south inputs
      - 380 / 0
-     - 25.0 / 80.2
-     - 247.7 / 18.0
+     - 83.5 / 88.6
+     - 277.8 / 32.4
      - met
    * - south outputs
      - 380 / 0
-     - 74.1 / 74.3
-     - 230.2 / 24.0
+     - 28.4 / 93.7
+     - 254.3 / 34.4
      - met
    * - APB inputs
      - 5000 / 0
-     - 4489.6 / 42.7
-     - 4744.2 / 13.7
+     - 4372.3 / 42.1
+     - 4686.6 / 14.1
      - met
    * - APB outputs
      - 5000 / 0
-     - 4796.9 / 119.0
-     - 4890.5 / 53.9
+     - 4795.3 / 118.7
+     - 4889.1 / 53.3
      - met
 
 Every budget is met. The lanes' own budgets and what the top leaves them are in the specification, section "Lane port budgets".
@@ -364,7 +367,7 @@ Every budget is met. The lanes' own budgets and what the top leaves them are in 
 Power
 -----
 
-The block takes ``VDD`` and ``VSS`` from a bump array on M9 over the whole strip. Each bump is 1.8 x 16 um. There are four rows, whose lower edges are at y = 11, 29.5, 48 and 66.5 um, so the rows are 18.5 um apart. One column of bumps stands on the centre of each lane's supply pins, where the lane draws its current, and further columns every 25 um across the lane, with the slots and channels between filled at 25 um or more. ``VDD`` and ``VSS`` alternate along each row and each column, so each rail's bumps are about 50 um apart along a row. There are 63 ``VDD`` and 63 ``VSS`` bumps (run r21), and ``signoff/txd_top.bumps.toml`` lists their supply points. The block's abstract carries them as its supply pins.
+The block takes ``VDD`` and ``VSS`` from a bump array on M9 over the whole strip. Each bump is 1.8 x 16 um. There are four rows, whose lower edges are at y = 11, 29.5, 48 and 66.5 um, so the rows are 18.5 um apart. One column of bumps stands on the centre of each lane's supply pins, where the lane draws its current, and further columns every 25 um across the lane, with the slots and channels between filled at 25 um or more. ``VDD`` and ``VSS`` alternate along each row and each column, so each rail's bumps are about 50 um apart along a row. There are 63 ``VDD`` and 63 ``VSS`` bumps (run r69), and ``signoff/txd_top.bumps.toml`` lists their supply points. The block's abstract carries them as its supply pins.
 
 The PLL has its own 0.7 V supply, ``VDD_PLL``, fed from two dedicated bumps shared with no other supply:
 
@@ -384,14 +387,14 @@ The PLL has its own 0.7 V supply, ``VDD_PLL``, fed from two dedicated bumps shar
      - 19.2 to 20.8
      - 56.0 to 72.0
 
-They reach the PLL's M7 pins over M8 and M9. With the datasheet's 3 mW as the only load, the static drop from the two bumps to the PLL is 2.62 mV, 0.374% of 0.7 V, against the top's share of 1.5% (``scripts/pll_check.tcl``, run r45). The sign-off's own analysis of the rail, with the PLL's supply points, reads 0.45% (run r45). The drop limit of 2% on every rail is shared as 0.5% in each lane and 1.5% at the top.
+They reach the PLL's M7 pins over M8 and M9. With the datasheet's 3 mW as the only load, the static drop from the two bumps to the PLL is 2.62 mV, 0.374% of 0.7 V, against the top's share of 1.5% (``scripts/pll_check.tcl``, run r69). The sign-off's own analysis of the rail, with the PLL's supply points, reads 0.45% (run r69). The drop limit of 2% on every rail is shared as 0.5% in each lane and 1.5% at the top.
 
-The block draws about 193 mW at TT and 181 mW at SS in the testbench's sustained workload (run r45, estimate, because the SRAM views are typical only). The run record of the power analysis gives the split.
+The block draws about 196 mW at TT and 183 mW at SS in the testbench's sustained workload (run r69, estimate, because the SRAM views are typical only). The run record of the power analysis gives the split.
 
 PLL
 ---
 
-The PLL (``u_pll``, a ``txd_pll``) sits in the west slot at x = 6 to 28 um, y = 50.016 to 78.016 um, with its pins facing east (run r17). No cell stands within 4 um of its outline, and M1 to M7 carry no signal wire and no core strap over it. Only M8 and M9 cross it, and they carry its own supply. Do not route over it on M1 to M7 when you place the block. Its views are described for the clocking team in the document "PLL views", and its figures are summarized here:
+The PLL (``u_pll``, a ``txd_pll``) sits in the west slot at x = 6 to 28 um, y = 50.016 to 78.016 um, with its pins facing east (run r69). No cell stands within 4 um of its outline, and M1 to M7 carry no signal wire and no core strap over it. Only M8 and M9 cross it, and they carry its own supply. Do not route over it on M1 to M7 when you place the block. Its views are described for the clocking team in the document "PLL views", and its figures are summarized here:
 
 .. list-table::
    :header-rows: 1
@@ -515,17 +518,16 @@ To place the block, read the kit's technology LEF, ``txd_top.lef`` and the timin
    create_clock -name pclk -period 10000 [get_ports pclk]
    create_clock -name ref_clk -period 26042 [get_ports ref_clk]
 
-The model's arcs of the APB and reference ports are tables of slew and load. The tool that writes the model knows only clocks that enter at a port, so the arcs of the 1,638 core ports against ``core_clk_out`` are added by ``flow/top/views.tcl``. They are single values, taken at the constraints' port load of 5 fF and the timer's own input slews, each port's worst path launched or captured at the clock's arrival on ``core_clk_out``. The model carries the 5% derates and leaves uncertainty to you. ``l2_req_data[47:42]`` are constant and have no arc. To time across the boundary with the block's own wires, read ``txd_top.v`` and ``txd_lane.v`` with the kit's cells and both levels' parasitics, each lane's under its instance.
+The model's arcs of the APB and reference ports are tables of slew and load. The tool that writes the model knows only clocks that enter at a port, so the arcs of the 1,644 core ports against ``core_clk_out`` (run r69) are added by ``flow/top/views.tcl``. They are single values, taken at the constraints' port load of 5 fF and the timer's own input slews, each port's worst path launched or captured at the clock's arrival on ``core_clk_out``. The model carries the 5% derates and leaves uncertainty to you. ``l2_req_data[47:42]`` are constant and have no arc. To time across the boundary with the block's own wires, read ``txd_top.v`` and ``txd_lane.v`` with the kit's cells and both levels' parasitics, each lane's under its instance.
 
-The readback of run r51 loaded every view and passed: each netlist with its parasitics and both modes' constraints at SS, TT and FF, the lanes' abstract and timing models under the top's netlist, the top's abstract and timing models in a wrapper with every core port timed against ``core_clk_out``, and both layouts, whose outlines match their abstracts.
+The readback of run r69 loaded every view and passed: each netlist with its parasitics and both modes' constraints at SS, TT and FF, the lanes' abstract and timing models under the top's netlist, the top's abstract and timing models in a wrapper with every core port timed against ``core_clk_out``, and both layouts, whose outlines match their abstracts.
 
 What was not checked
 --------------------
 
 * No capture cycle and no ATPG pattern was run. Scan is checked by shifting patterns through every chain of the placed lane and of the routed top with its four lanes (``make scan-flat``), and by shift-mode timing.
 * The SRAM views exist at the typical corner only. Their timing at SS and FF is the typical view with a 10% derate, and every power figure that includes them is an estimate.
-* The flow's ``make lvs`` was not used, because it fails as installed. Layout against netlist is checked by the sign-off command alone, which reports no short at either level (run r45).
-* Both levels give SIGNOFF PASS (run r45). The top's hold at FF is +1.4 ps in its sign-off, the thinnest margin of the block. Figures marked r17 were not measured again on the current layout.
+* The flow's ``make lvs`` was not used, because it fails as installed. Layout against netlist is checked by the sign-off command alone, which reports no short at either level (run r69).
+* Both levels give SIGNOFF PASS (run r69). The thinnest margin of the block is its hold at FF, +7.1 ps in flat timing across both levels and +8.3 ps in the top's sign-off.
 * The core ports' arcs in the top's timing model are single values and do not follow your load or slew.
-* The pin tables were checked against release 1.3's abstracts and routed layouts, and both levels' floorplans built from them carry exactly the tables' pins (``make check-pins`` on the floorplans, run record "Pin tables"). No build routed from the tables has been run yet, so no hand-off abstract written from them has been checked.
-* The lanes' timing models of run r17 were written before the lane's extracted wires were read, so their clock tree was about 56 ps short at SS. The views are now written after the wires are read, and flat timing compares every lane pin of the top against them (within 2.1 ps in run r51).
+* Flat timing compares every lane pin of the top against the lane's timing models, which agree within 2.0 ps (run r69). Earlier models, written before the lane's extracted wires were read, had a clock tree about 56 ps short at SS.

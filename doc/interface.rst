@@ -39,7 +39,7 @@ Clocks
 
 The clocks are asynchronous to each other. The PLL multiplies ``ref_clk`` by DIV/2, so the reset value DIV = 55 gives 1056 MHz. DIV must lie between 1 and 55, because the design is timed at 943 ps and DIV = 56 would give 930 ps. The block does not check the value written.
 
-The block forwards its core clock on ``core_clk_out`` at the north edge. The output is a branch of the core clock tree, delayed to reach the port close to the mean arrival of the clock at the block's registers: 4.5 ps after it at SS (519.8 ps after the PLL pin) and 2.3 ps before it at FF (run r45, flat with extracted parasitics, ``make clock-check``). Neighbours on the north and south edges must clock their registers from it, and the port delays below count from its edge at the port. It toggles whenever the PLL runs, through every reset, and carries ``scan_clk`` in the shift mode.
+The block forwards its core clock on ``core_clk_out`` at the north edge. The output is a branch of the core clock tree, delayed to reach the port close to the mean arrival of the clock at the block's registers: 9.2 ps after it at SS (515.2 ps after the PLL pin) and 4.4 ps after it at FF (334.8 ps), in run r69 of release 1.4 (flat with extracted parasitics, ``make clock-check``). Neighbours on the north and south edges must clock their registers from it, and the port delays below count from its edge at the port. It toggles whenever the PLL runs, through every reset, and carries ``scan_clk`` in the shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -749,7 +749,7 @@ Cycles count from edge 0 at which the item is captured at the top's port, with n
      - at least 32
      - ``FIGURE texels_per_cycle`` of the workload runs
 
-The 13 cycles are those of the second subblock of a pair whose first subblock ends in the last quarter of the beat, the worst split. The read latency of the output buffer is fixed by the lane design and does not depend on traffic. The project's latency script measures it, together with the cycles above. The full rate holds at credit latencies of 2 to 6 cycles and at L2 latencies up to about 54 cycles from body request to first beat. Beyond that, the rate falls as described in the integration notes.
+The 13 cycles are those of the second subblock of a pair whose first subblock ends in the last quarter of the beat, the worst split. The read latency of the output buffer is fixed by the lane design and does not depend on traffic. The project's latency script measures it, together with the cycles above. The full rate holds at credit latencies of 2 to 6 cycles (32.0 texels a cycle in the testbench's workload runs at credit latencies 2 and 6, run r69) and at L2 latencies up to about 54 cycles from body request to first beat. Beyond that, the rate falls as described in the integration notes.
 
 Input that breaks the format
 ----------------------------

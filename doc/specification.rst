@@ -744,7 +744,7 @@ The groups stand at the registers that a late fix is most likely to touch. Each 
 
 The eight groups at the counters hold 32 ``XNOR2x2`` and 32 ``AND4x1``. That is enough for a 32-bit equality compare (32 ``XNOR2x2``, ten ``AND4x1`` and an ``AND2x2``) with its enable, or for an all-ones detection on each of the three 32-bit event counters (ten ``AND4x1`` and an ``AND2x2`` each) with the gate that holds its increment. The single groups elsewhere give a few flops, selects and gates for a changed handshake or state bit.
 
-A lane holds 4 groups (108 cells, 13.6 um\ :sup:`2`, about 0.4% of its cell area) and the top 19 groups (513 cells, 64.5 um\ :sup:`2`), 945 spare cells on the die. The spares count in the lane's utilization, which includes every standard cell. They add 0.2 points to it, so the lane stays at 53% and the outline does not change.
+A lane holds 4 groups (108 cells, 13.6 um\ :sup:`2`, about 0.4% of its cell area) and the top 19 groups (513 cells, 64.5 um\ :sup:`2`, about 1.1% of its cell area), 945 spare cells on the die. The spares count in the lane's utilization, which includes every standard cell. They add 0.2 points to it, so the lane stays at 53% and the outline does not change.
 
 Every input of a group, the flops' ``D`` included, is tied low through the group's own ``TIELOx1``, and the outputs are left open. The gates, the ties and the tie nets are marked dont_touch, so that timing repair neither sizes nor removes them. The spare flops are clocked from the ungated clock of the registers at their place (the lane's ``clk``, the top's core clock, and ``pclk`` at the APB registers), so that the clock tree already reaches them and an ECO needs no new clock wire. They have no reset, because the kit's scan flops have none, so a fix that needs one gates the reset into ``D`` with a spare gate, as the design's synchronous resets are built. They are scan flops on ``scan_en`` and are stitched into the chains with the other registers, so they are tested and shift like any register. In function mode they capture the tied ``D``, and their outputs reach only the next scan input.
 

@@ -224,7 +224,7 @@ The worst paths of the ECO's sign-off are start paths: setup at SS and hold at F
 What was not run
 ----------------
 
-The latency check and the lane's own scan and unknown-state checks were not run on the ECO, which changes neither the lane nor the request and body paths. The ``faults`` check has no entry for the ECO's configuration, and ``antenna`` does not apply to the kit. The DRC deck ran on 185 of the die's 924 windows in runs r52 and r58, as the command draws them. The picture of the ECO's top in the README (``make picture-eco``) was drawn after run r58 from the ECO's DEF of run r57's build, which is byte for byte run r58's, and not by run r58 itself.
+The latency check and the lane's own scan and unknown-state checks were not run on the ECO, which changes neither the lane nor the request and body paths. The ``faults`` check has no entry for the ECO's configuration, and ``antenna`` does not apply to the kit. The DRC deck ran on 185 of the die's 924 windows in runs r52 and r58, as the command draws them. The picture of the ECO's top (``doc/images/txd_top_eco.png``, drawn by ``make picture-eco`` at that time) was drawn after run r58 from the ECO's DEF of run r57's build, which is byte for byte run r58's, and not by run r58 itself.
 
 Weak points of release 1.3: hold at FF is +3.1 ps, on a start path; the top keeps 16.5 ps at the max side of ``tex_ready`` against the 15 ps that the port budget check asks, and that figure follows which register is nearest the mean clock arrival, which moved it by 5 ps between runs r51, r55 and r57 without a change on the path; the repair stage's extraction read the ECO's worst slew 10% below sign-off's, so its 90% bar is the only margin against that difference; the mutants check leaves four survivors, three of them in logic that the ECO does not change (the header data SRAM's write data bit 81, a lane clock gate, link 3's read quarter) and one in the APB side's reference-ready term, and the start's own sign-off, which draws its mutants from the unpatched RTL, leaves survivors at the same four places and one more in the snapshot select of ``MISS_COUNT``, where the ECO's draw has no mutant; the testbench notes (section "Surviving mutants") explain each as a change that no test at the ports can see in zero-delay simulation, which is reasoning and was not proved formally.
 

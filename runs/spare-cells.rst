@@ -97,4 +97,5 @@ Weak points
 
 * The lane's routing at the east channel's mouth still rests on the density limit there: runs r59 to r63 show how far the result moves with the placement.
 * The lane needs the timing ECO stage's SLVT swaps to meet setup with the spares in, and its wire length grew by 11%.
+* The kit's scan flops have only an inverted output (``QN``), so the counters' registers offer their bits inverted, and an all-ones detection on them needs a NOR where the mix planned AND4 trees. Each counter group's ``XNOR2x2`` cells, with one input left on the tie, serve as inverters (four a group), and the counters' own incrementers already form the AND of their lower bits as the carry into the top bit. Which of the two a fix takes was not worked out when the mix was chosen.
 * The counter groups stand in the west slot where the counters are placed, but some groups of the band's units (return, request, fetch, cache, links) stand up to 200 um from the registers they serve, because the band is kept free of them.

@@ -143,6 +143,7 @@ These pass their checks but leave little margin, or rest on reasoning rather tha
 * The lane's texel output path keeps 14.7 ps of setup against its budget (76.8 ps in release 1.2), and the top keeps 19.5 ps at the max side of ``tex_data*`` against the 15 ps asked (``release-1.4.rst``).
 * The top's own flow, which times the lanes on budget views, reads ``tex_ready`` about 40 ps below the flat margin. The reasons are known and were left in place, and the flat check judges the budget (``tex-ready-budget-view.rst``).
 * Some top spare groups stand up to 200 um from the registers they serve, because the band, the strip and the lane channels are kept free of them (``spare-cells.rst``).
+* The registers offer their bits only inverted (``QN``), so an all-ones detection on a counter needs inverters or a NOR where the spare mix planned AND4 trees (``spare-cells.rst``).
 * The flow's budget views carry one set of checks for both modes, and the scan ports' functional-mode budgets are not measured on the built design, because no functional top path reaches them (``lane-budgets.rst``).
 * The mutants check leaves four survivors at the top and three in the lane. The testbench notes (section "Surviving mutants") explain each as a change that no test at the ports can see, by reasoning that was not proved formally.
 * The clock tree stage's alignment rests on a correlation of the clock layers' values measured on one tree, and the tree stage does not check it (``top-clock-alignment.rst``).

@@ -15,7 +15,7 @@ The first placement of the lane read the anchors as::
    spares: align, 1 groups at (27.0, 70.6) um, clock clk, anchored on 235 registers
    spares: obuf, 1 groups at (25.2, 54.0) um, clock clk, anchored on 49 registers
 
-The floorplan check counts them in the lane's utilization (``spare groups 108 cells, 13.6 um2, 0.21 points of utilization``). The lane's sign-off passed structure, equivalence (``equiv``), ``rtl``, gate-level simulation and crossings with the spares in place, and the equivalence check of the placed lane against the RTL in CI passed too. None of these needed an entry for the spares: their outputs drive nothing in function mode.
+Before the closure, an early sign-off of the first placed lane with its spare groups (``make early-lane``) passed the five checks that it runs (lock, placement with its taps, exceptions, constrained and sdc). The floorplan check counts them in the lane's utilization (``spare groups 108 cells, 13.6 um2, 0.21 points of utilization``). The lane's sign-off passed structure, equivalence (``equiv``), ``rtl``, gate-level simulation and crossings with the spares in place, and the equivalence check of the placed lane against the RTL in CI passed too. None of these needed an entry for the spares: their outputs drive nothing in function mode.
 
 The lane's east SRAM channel
 ----------------------------

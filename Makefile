@@ -62,6 +62,7 @@ include tools/tools.mk
 -include formal/model.mk
 -include flow/top.mk
 -include tools/checks.mk
+include eco/eco.mk
 
 # lane stages
 LANE_NETLIST := $(LANE_BUILD)/synth/txd_lane.v
@@ -224,3 +225,4 @@ help:
 	@echo "targets: ci, ci-flow, synth-lane, place-lane, cts-lane, route-lane, finish-lane, views-lane, lane,"
 	@echo "         signoff-lane, check-lane-floorplan, equivalence-lane, early-lane,"
 	@echo "         synth-top, place-top, check-top-floorplan, early-top, model, checks, views, check-pins"
+	@echo "         saturate-src, saturate-bench, saturate-run-RUN, saturate-verilator (counter saturation ECO)"

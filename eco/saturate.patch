@@ -77,7 +77,7 @@ index 749e206..864a35a 100644
      end
    end
 diff --git a/tb/README.rst b/tb/README.rst
-index eb0c7af..54aa6f3 100644
+index eb0c7af..4dee925 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -21,6 +21,8 @@ Files
@@ -112,7 +112,7 @@ index eb0c7af..54aa6f3 100644
     * - ``reset_all``
       - All three resets together at their minimum lengths in mid-traffic, twice. An APB read in the first pclk cycle after ``presetn`` rises, a request pending through the reset, registers at their reset values afterwards.
 +   * - ``saturate``
-+     - The three counters hold at 0xFFFF_FFFF. The wrapper deposits a value a few events below all ones into each counter register, and the run checks every counter after each cold request against its own count (requests accepted, header fetches and beats sent by the L2 model, held at all ones). It then checks that a counter at all ones and one just below it do not move while ``COUNT_EN`` is 0, that writes to a counter at all ones are ignored, and that counting resumes and saturates when ``COUNT_EN`` is set again. For each counter, 48 snapshot reads start 0 to 47 core cycles before the two events that take it from 0xFFFF_FFFE to all ones and past it. Each read must return 0xFFFF_FFFE or 0xFFFF_FFFF, both values must be seen, and a read afterwards must return all ones. Last, a core reset clears the saturated counters, and they count the next requests from 0.
++     - The three counters hold at 0xFFFF_FFFF. The wrapper deposits a value a few events below all ones into each counter register, and the run checks every counter after each cold request against its own count (requests accepted, header fetches and beats sent by the L2 model, held at all ones). It then checks that a counter at all ones and one just below it do not move while ``COUNT_EN`` is 0, that writes to a counter at all ones are ignored, and that counting resumes and saturates when ``COUNT_EN`` is set again. For each counter, 128 snapshot reads start from 47 core cycles before to 80 core cycles after the two events that take it from 0xFFFF_FFFE to all ones and past it (two hits, two fills after a flush, or the two beats of a raw pair). Each read must return 0xFFFF_FFFE or 0xFFFF_FFFF, both values must be seen, and a read afterwards must return all ones. Last, a core reset clears the saturated counters, and they count the next requests from 0.
     * - ``random``
       - With ``+seed=N``: case set ``random``, then superblocks of every kind, random latencies, stalls, gaps and backpressure, with core resets, flushes and new superblocks at random points.
  
@@ -169,10 +169,10 @@ index 0000000..aed2089
 +
 +endmodule
 diff --git a/tb/txd_top_tb.sv b/tb/txd_top_tb.sv
-index 93b8190..ada2d0d 100644
+index 93b8190..d7020f3 100644
 --- a/tb/txd_top_tb.sv
 +++ b/tb/txd_top_tb.sv
-@@ -2032,6 +2032,225 @@ module txd_top_tb;
+@@ -2032,6 +2032,229 @@ module txd_top_tb;
      join_none
    end
  
@@ -254,22 +254,28 @@ index 93b8190..ada2d0d 100644
 +    end
 +  endtask
 +
-+  // Send the events that take a counter from all ones less one to all ones and past it, a number of core
-+  // cycles after a snapshot read starts. The read must give one of those two values.
++  // Send the events that take a counter from all ones less one to all ones and past it, and start a
++  // snapshot read a number of core cycles before them (a negative delay starts the read after them).
++  // The read must give one of those two values.
 +  task automatic snapshot_at_saturation(input int which, input int delay, input logic [41:0] first,
 +                                        input logic [41:0] second, input int requests, output logic [31:0] data);
 +    deposit_count(which, ALL_ONES - 1);
 +    fork
 +      begin
-+        core_cycles(delay);
++        if (delay > 0)
++          core_cycles(delay);
 +        for (int i = 0; i < requests; i++)
 +          send(i == 0 ? first : second, 3'(i));
 +      end
-+      apb_read(counter_address(which), data);
++      begin
++        if (delay < 0)
++          core_cycles(-delay);
++        apb_read(counter_address(which), data);
++      end
 +    join
 +    wait_idle(10000);
 +    if (data !== ALL_ONES - 1 && data !== ALL_ONES)
-+      fail($sformatf("%s read %h with events sent %0d core cycles after the read began, expected %h or %h",
++      fail($sformatf("%s read %h with the events sent %0d core cycles after the read began, expected %h or %h",
 +                     counter_name(which), data, delay, ALL_ONES - 1, ALL_ONES));
 +    apb_expect(counter_address(which), ALL_ONES, ALL_ONES);
 +  endtask
@@ -282,7 +288,6 @@ index 93b8190..ada2d0d 100644
 +    logic [31:0] near [3];
 +    int below;
 +    int held;
-+    int delays;
 +
 +    u_l2.header_latency_min = 10;
 +    u_l2.header_latency_max = 10;
@@ -355,17 +360,16 @@ index 93b8190..ada2d0d 100644
 +    $display("[%0t] saturation: COUNT_EN changes at and below all ones passed", $time);
 +
 +    // snapshot reads across the moment of saturation
-+    delays = 48;
 +    for (int which = 0; which < 3; which++) begin
 +      below = 0;
 +      held = 0;
-+      for (int delay = 0; delay < delays; delay++) begin
++      for (int delay = -80; delay < 48; delay++) begin
 +        if (which == MISS_REGISTER)
 +          flush_and_wait();
 +        if (which == REQ_REGISTER)
-+          snapshot_at_saturation(which, delay, pool[delay % 8], pool[delay % 8], 2, data);
++          snapshot_at_saturation(which, delay, pool[(delay + 80) % 8], pool[(delay + 80) % 8], 2, data);
 +        else if (which == MISS_REGISTER)
-+          snapshot_at_saturation(which, delay, pool[2 * (delay % 4)], pool[2 * (delay % 4) + 1], 2, data);
++          snapshot_at_saturation(which, delay, pool[2 * ((delay + 80) % 4)], pool[2 * ((delay + 80) % 4) + 1], 2, data);
 +        else
 +          snapshot_at_saturation(which, delay, raw, raw, 1, data);
 +        if (data === ALL_ONES)
@@ -398,7 +402,7 @@ index 93b8190..ada2d0d 100644
    //--------------------------------------------------------------------------
    // main
  
-@@ -2065,6 +2284,7 @@ module txd_top_tb;
+@@ -2065,6 +2288,7 @@ module txd_top_tb;
          run_reset_all();
        end
        "random": run_random();

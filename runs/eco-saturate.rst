@@ -8,7 +8,7 @@ The new bench run ``saturate`` deposits values a few events below all ones into 
 Bench runs
 ----------
 
-You run them with ``make saturate-bench`` (the simulator named in ``tools/``) and ``make saturate-verilator`` (Verilator 5.046, the sign-off's simulator). Both were run at commit ``ab127d2``. Each run passes only on its own ``BENCH PASS`` as the last line.
+You run them with ``make saturate-bench`` (the simulator named in ``tools/``) and ``make saturate-verilator`` (Verilator 5.046, the sign-off's simulator). Both were run at commit ``ab127d2``, whose patch is the final one. Each run passes only on its own ``BENCH PASS`` as the last line.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ With ``+max_errors=1000`` the run went on and reported 673 errors. Each part of 
 Mutants and coverage
 --------------------
 
-The function checks of the sign-off ran on a full copy of the repository at commit ``d4115bb`` with the patch applied, as ``signoff run signoff/txd_top.toml --only lock,design,bench,mutants,coverage -j 4``. That copy was made from the first version of the patch, whose snapshot sweep started its reads 0 to 47 core cycles before the events. The sign-off does not run ``saturate``, so the figures do not depend on the sweep.
+The function checks of the sign-off ran on a full copy of the repository at commit ``fbe30fa`` with the patch applied, as ``signoff run signoff/txd_top.toml --only lock,design,bench,mutants,coverage -j 4``. A first run on the patch of commit ``be9b173``, whose snapshot sweep started its reads only before the events, gave the same figures, because the sign-off does not run ``saturate``.
 
 The run passed all five checks it ran (lock, design, bench, coverage and mutants) and ended with ``SIGNOFF PARTIAL``, as every ``--only`` run does. Its figures equal those of release 1.4's function run, which the testbench notes list:
 

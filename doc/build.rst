@@ -63,6 +63,8 @@ Make targets
      - compares the pins of both levels' hand-off abstracts with the pin tables
    * - ``make check-spares``
      - counts the spare cells of both routed layouts by place and cell against the spare tables
+   * - ``make saturate-src``, ``make saturate-bench``, ``make saturate-verilator``
+     - copies the sources into ``build/eco/src``, applies release 1.5's counter saturation patch, ``eco/saturate.patch``, and runs the patched top testbench in the simulator or in Verilator
    * - ``make model``
      - the Murphi models of the L2 link and the header-cache pipeline (outside CI, about 7 minutes)
 
@@ -94,5 +96,7 @@ Repository
      - the design descriptions and sign-off configurations, with the locked limits, the open items and the bump list that ``make bump-sources`` writes
    * - ``doc/``
      - specification, interface, integration notes, design review, protocol models and this guide
+   * - ``eco/``
+     - release 1.5's counter saturation patch of the RTL, testbench and interface document, and the make include that applies it to a copy
    * - ``runs/``
      - the run table, the release notes and the records of the runs that decided something

@@ -84,7 +84,7 @@ Releases are named by commit. The RTL in ``rtl/`` and ``models/`` was frozen at 
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 is commit ``73bf6a2``, and its record is run r69 (``release-1.4.rst``, ``spare-cells.rst``, ``r69-signoff-excerpt.txt``): ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit, which gave SIGNOFF PASS for the lane and the top, passed every project check, the pin and spare cell checks included, and wrote ``signoff.csv``. It is a base spin: the beat counter is in the RTL, both levels carry the specification's spare groups (108 cells in each lane, 513 at the top), and every pin is placed from the pin tables at release 1.3's place (``pin-tables.rst``). The lane's flow holds cells to half density at the mouths of its SRAM channels and gained a timing ECO stage, and the top inserts its spare groups after its timing-driven placement and leaves ``tex_ready``'s hold to its ECO stage. For integration, the ports, the pins and the abstract are release 1.3's, and the timing views and port margins are this run's (the integration notes). The ECO of release 1.3 is no longer built, because its patch is in the RTL. The commits after ``73bf6a2`` change records and documents only.
+Release 1.4 is commit ``73bf6a2``, and its record is run r69 (``release-1.4.rst``, ``spare-cells.rst``, ``r69-signoff-excerpt.txt``): ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit, which gave SIGNOFF PASS for the lane and the top, passed every project check, the pin and spare cell checks included, and wrote ``signoff.csv``. It is a base spin: the beat counter is in the RTL, both levels carry the specification's spare groups (108 cells in each lane, 513 at the top), and every pin is placed from the pin tables at release 1.3's place (``pin-tables.rst``). The lane's flow holds cells to half density at the mouths of its SRAM channels and gained a timing ECO stage, and the top inserts its spare groups after its timing-driven placement and leaves ``tex_ready``'s hold to its ECO stage. For integration, the ports, the pins and the abstract are release 1.3's, and the timing views and port margins are this run's (the integration notes). The ECO of release 1.3 is no longer built, because its patch is in the RTL. The commits after ``73bf6a2`` change records and documents, and add release 1.5's counter saturation patch with its bench targets, which ``make signoff`` does not run (``eco-saturate.rst``).
 
 Release 1.3
 ~~~~~~~~~~~

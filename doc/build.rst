@@ -65,6 +65,8 @@ Make targets
      - counts the spare cells of both routed layouts by place and cell against the spare tables
    * - ``make saturate-src``, ``make saturate-bench``, ``make saturate-verilator``
      - copies the sources into ``build/eco/src``, applies release 1.5's counter saturation patch, ``eco/saturate.patch``, and runs the patched top testbench in the simulator or in Verilator
+   * - ``make saturate-synth``
+     - synthesizes the patched copy's top, the reference for the layout ECO, in ``build/eco/synth``
    * - ``make model``
      - the Murphi models of the L2 link and the header-cache pipeline (outside CI, about 7 minutes)
 

@@ -1,6 +1,6 @@
 # Counter saturation ECO: patched copy of the sources and its bench runs
 
-.PHONY: saturate-src saturate-bench saturate-verilator
+.PHONY: saturate-src saturate-bench saturate-verilator saturate-synth
 
 SATURATE_BUILD := $(BUILD)/eco
 SATURATE_SRC := $(SATURATE_BUILD)/src
@@ -116,3 +116,12 @@ saturate-verilator: saturate-src
 	done; \
 	if [ -n "$$failed" ]; then echo "saturate verilator: failed runs:$$failed"; exit 1; fi; \
 	echo "saturate verilator: all $(words $(SATURATE_RUNS)) runs passed"
+
+# Synthesize the patched top again, as the reference that the layout ECO is proved against. The lanes
+# and the PLL stay black boxes, read from the same views as the base top's synthesis.
+SATURATE_TOP_RTL = $(foreach u,$(TOP_UNITS),$(SATURATE_SRC)/rtl/$(u).sv)
+saturate-synth: TOP_RTL = $(SATURATE_TOP_RTL)
+saturate-synth: saturate-src lane-budget-views
+	$(call saturate_stage,synth,$(SATURATE_TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_MACRO_LIB_FILES),\
+	  $(SATURATE_BUILD)/synth/txd_top.v,$(LIB_FILES) $(TOP_MACRO_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_SETTINGS),\
+	  $(call run_synth_top,$(SATURATE_BUILD)/synth))

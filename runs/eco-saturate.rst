@@ -95,3 +95,8 @@ What was not run
 * Gate-level simulation, synthesis, equivalence and the layout ECO were not run. The deposit names RTL registers and runs on the RTL alone.
 * The lane was not rerun, because the patch changes no lane source.
 * The window of 4 core cycles after a ``COUNT_EN`` change is still not checked, because the order there is free. The run changes ``COUNT_EN`` only with the block idle.
+
+Synthesis of the patched top
+----------------------------
+
+``make saturate-synth`` synthesizes the patched copy's top again, with the lanes and the PLL as black boxes read from the same views as the base top, as the reference that the layout ECO is to be proved against. On release 1.4's lane views it gave 18,569 cells with 9,038 registers, against 18,559 cells with 9,038 registers in release 1.4's own synthesis (run r69): the three saturations take ten cells. The layout ECO onto the spare cells, its sign-off and its hand-off views were not built.

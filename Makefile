@@ -63,6 +63,7 @@ include tools/tools.mk
 -include flow/top.mk
 -include tools/checks.mk
 include eco/eco.mk
+-include flow/eco.mk
 
 # lane stages
 LANE_NETLIST := $(LANE_BUILD)/synth/txd_lane.v
@@ -203,7 +204,7 @@ ci-flow: synth-lane place-lane check-lane-floorplan equivalence-lane early-lane
 signoff:
 	@status=0; \
 	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views check-pins \
-	    check-spares power; do \
+	    check-spares power $(ECO_SIGNOFF_TARGETS); do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -225,4 +226,5 @@ help:
 	@echo "targets: ci, ci-flow, synth-lane, place-lane, cts-lane, route-lane, finish-lane, views-lane, lane,"
 	@echo "         signoff-lane, check-lane-floorplan, equivalence-lane, early-lane,"
 	@echo "         synth-top, place-top, check-top-floorplan, early-top, model, checks, views, check-pins"
-	@echo "         saturate-src, saturate-bench, saturate-run-RUN, saturate-verilator (counter saturation ECO)"
+	@echo "         saturate-src, saturate-bench, saturate-run-RUN, saturate-verilator, saturate-synth,"
+	@echo "         eco-saturate, signoff-eco, check-spares-eco and the ECO's checks CHECK-eco (counter saturation ECO)"

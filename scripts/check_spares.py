@@ -94,10 +94,34 @@ def read_spare_pins(def_path):
     return pins
 
 
-def check_connections(level, spares, pins):
-    """Check that each spare flop is clocked, on scan_en and chained, and count the unused gates."""
+def read_used(path):
+    """Return {spare: master} from an ECO's table of the spare cells it connects."""
+    rows = read_table(Path(path))
+    if not rows:
+        raise SystemExit(f"check_spares: {path} lists no spare cell")
+    used = {}
+    for row in rows:
+        if "spare" not in row or "master" not in row:
+            raise SystemExit(f"check_spares: {path} has no spare or master column")
+        used[row["spare"]] = row["master"]
+    return used
+
+
+def check_connections(level, spares, pins, used=None):
+    """Check that each spare flop is clocked, on scan_en and chained, and count the unused gates. Where an
+    ECO's table of used spares is given, each of those must be off its tie with its output on a net, and
+    every other spare gate still tied."""
     ok = True
     free = 0
+    used = used or {}
+    free_kinds = collections.defaultdict(collections.Counter)
+    for name, master in sorted(used.items()):
+        if name not in spares:
+            print(f"FAIL {level}: used spare {name} is not in the layout")
+            ok = False
+        elif spares[name][0] != master:
+            print(f"FAIL {level}: used spare {name} is a {spares[name][0]}, the table gives {master}")
+            ok = False
     for name, (master, _status) in sorted(spares.items()):
         if master.startswith("TIELO"):
             continue
@@ -111,16 +135,31 @@ def check_connections(level, spares, pins):
                 free += 1
             continue
         inputs = [net for (cell, pin), net in pins.items() if cell == name and pin not in ("Y", "QN")]
+        tied = [net for net in inputs if net == f"{group}_low"]
         if not inputs:
             print(f"FAIL {level}: spare gate {name} has no input on a net")
             ok = False
-        elif all(net == f"{group}_low" for net in inputs):
+        elif name in used:
+            if tied or (name, "Y") not in pins:
+                print(f"FAIL {level}: used spare {name} has {len(tied)} inputs still tied "
+                      f"and {'an' if (name, 'Y') in pins else 'no'} output net")
+                ok = False
+        elif len(tied) == len(inputs):
             free += 1
-    print(f"check_spares: {level} has {free} spare cells with every input still tied low")
+            free_kinds[group.rsplit("_", 1)[0]][master] += 1
+        elif used:
+            print(f"FAIL {level}: spare gate {name} is off its tie but not in the table of used spares")
+            ok = False
+    print(f"check_spares: {level} has {free} spare cells with every input still tied low"
+          + (f", {len(used)} used by the ECO" if used else ""))
+    if used:
+        for group, kinds in sorted(free_kinds.items()):
+            cells = ", ".join(f"{n} {m.split('_ASAP7')[0]}" for m, n in sorted(kinds.items()))
+            print(f"  free gates at {group.removeprefix('spare_')}: {cells}")
     return ok
 
 
-def check(level, def_path):
+def check(level, def_path, used=None):
     print(f"check_spares: {level} from {def_path}")
     if not def_path.is_file():
         print(f"FAIL {level}: {def_path} is missing")
@@ -146,7 +185,7 @@ def check(level, def_path):
             if want != have:
                 print(f"FAIL {level} {place}: {have} {master}, the table gives {want}")
                 ok = False
-    ok = check_connections(level, spares, read_spare_pins(def_path)) and ok
+    ok = check_connections(level, spares, read_spare_pins(def_path), used) and ok
     total = sum(sum(c.values()) for c in found.values())
     flops = sum(c[m] for c in found.values() for m in c if m.startswith("SDFH"))
     ties = sum(c["TIELOx1_ASAP7_75t_R"] for c in found.values())
@@ -161,13 +200,21 @@ def check(level, def_path):
 def main():
     parser = argparse.ArgumentParser(description="Count the spare cells of routed layouts against their tables.")
     parser.add_argument("layouts", nargs="+", metavar="LEVEL=DEF", help="for example txd_lane=build/lane/final.def")
+    parser.add_argument("--used", action="append", default=[], metavar="LEVEL=TABLE",
+                        help="an ECO's table of the spare cells that it connects, for a layout after the ECO")
     args = parser.parse_args()
+    used = {}
+    for item in args.used:
+        if "=" not in item:
+            raise SystemExit(f"check_spares: {item} is not LEVEL=TABLE")
+        level, path = item.split("=", 1)
+        used[level] = read_used(path)
     ok = True
     for item in args.layouts:
         if "=" not in item:
             raise SystemExit(f"check_spares: {item} is not LEVEL=DEF")
         level, path = item.split("=", 1)
-        ok = check(level, Path(path)) and ok
+        ok = check(level, Path(path), used.get(level)) and ok
     print("check_spares: PASS" if ok else "check_spares: FAIL")
     return 0 if ok else 1
 

@@ -67,6 +67,10 @@ Make targets
      - copies the sources into ``build/eco/src``, applies release 1.5's counter saturation patch, ``eco/saturate.patch``, and runs the patched top testbench in the simulator or in Verilator
    * - ``make saturate-synth``
      - synthesizes the patched copy's top, the reference for the layout ECO, in ``build/eco/synth``
+   * - ``make eco-saturate``
+     - release 1.5's layout ECO on the routed top in ``build/top``: finds each counter's increment enable (``map-eco``), connects spare cells of the counters' groups and routes the changed nets again (``edit-eco``), writes the final database, netlist, parasitics and GDS (``finish-eco``), times the counters' paths before and after at SS and FF (``timing-eco``), writes the hand-off views into ``build/eco/views`` and requires their abstract to equal the top's (``views-eco``), and draws the counters' corner (``picture-eco``)
+   * - ``make signoff-eco``, ``make check-spares-eco``, ``make flat-timing-eco`` and the other ``CHECK-eco`` targets
+     - the ECO's sign-off (``signoff/txd_top_eco.toml``), its spare cell count, and the project's flat timing, clock, PLL, scan shift, unknown-state and SLVT checks on the ECO's top; ``make signoff`` runs all of them after the base levels
    * - ``make model``
      - the Murphi models of the L2 link and the header-cache pipeline (outside CI, about 7 minutes)
 
@@ -99,6 +103,6 @@ Repository
    * - ``doc/``
      - specification, interface, integration notes, design review, protocol models and this guide
    * - ``eco/``
-     - release 1.5's counter saturation patch of the RTL, testbench and interface document, and the make include that applies it to a copy
+     - release 1.5's counter saturation patch of the RTL, testbench and interface document, and the make include that applies it to a copy; the layout ECO's scripts are in ``flow/eco/`` and ``flow/eco.mk``
    * - ``runs/``
      - the run table, the release notes and the records of the runs that decided something

@@ -35,6 +35,9 @@ include tools/eco_layout.mk
 
 ECO_FLOW := $(TOP_FLOW_COMMON) flow/eco/changes.tcl
 
+# The router's results repeat at a fixed thread count: the top's four.
+edit-eco finish-eco timing-eco views-eco: THREADS := 4
+
 # Time the lanes on their extracted models, as the ECO's sign-off does, not on the budget views of the
 # top's own flow.
 ECO_LAYOUT_STAGES := edit-eco finish-eco

@@ -217,6 +217,7 @@ check-spares:
 doc-images:
 	magick $(LANE_BUILD)/final.png -resize 640x doc/images/txd_lane.png
 	cp $(BUILD)/top/final.png doc/images/txd_top.png
+	cp $(BUILD)/eco/counters.png doc/images/txd_top_eco_counters.png
 
 # integration checks, as run on every landing
 ci:

@@ -75,16 +75,25 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r67, top, "62704ed with the groups inserted after the timing-driven placement", "make top, flat checks in a scratch copy", "-50.2 (flow), +7.3 (flat)", -, "+1.5 (flow, FF), +9.8 (flat, FF)", 0 edges short, "0 (router)", -, "the ECO stage refused its edit (-50.24 after against -50.16 before); tex_ready's flat margin -3.3 ps at SS against 15, with two hold buffers; spare flops on scan_en's root broke its slew limit"
    r68, top, b350966, "make top, flat checks, sign-off", "-1.7 (flow), +10.7 (flat)", 0, "+6.9 (flow, FF), +7.1 (flat, FF)", 0 edges short, "0 (router)", -, "tex_ready's hold left to the ECO stage: its margin 45.3 ps at SS, tex_data 19.5 ps; skew 58.5 ps, insertion 554.7 ps at SS; spare check 513 cells at the top (spare-cells.rst)"
    r69, both, 73bf6a2, make signoff from a clean clone, "lane +16.3, top +25.5, flat +10.7", 0, "lane +9.3 (FF), top +8.3 (FF), flat +7.1 (FF)", 0 edges short, "lane 0, top 0 (sign-off)", "lane 3,679, top 5,726", "release 1.4; recorded in signoff.csv, excerpt in r69-signoff-excerpt.txt; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed; every project check passes; pins equal the tables (2,177), spare cells 108 a lane and 513 at the top; layouts equal runs r66 and r68; 76 minutes (release-1.4.rst)"
+   r70, top ECO, "ca7da3a to 92f7cc2", "make eco-saturate, signoff-eco and the ECO's checks in the main build", "+15.3 (counters, top alone), +21.1 (sign-off)", 0, "+8.3 (sign-off, FF)", 0 edges short, "0 (router)", "5,726", "release 1.5's layout ECO on release 1.4's top; a first edit gated the enable with the counter's own carry and missed setup by 313 ps at SS; the spare-gate tree took 48 gates and changed 155 nets; sign-off failed only levels (no lane run in that build) and record (release 1.3's rows) (eco-saturate.rst)"
+   r71, both, 92f7cc2, make signoff from a clean clone, "lane +16.3, top +25.5, ECO top +21.1, flat +10.7", 0, "lane +9.3, top +8.3, ECO top +8.3, flat +7.1 (FF)", 0 edges short, "0 (sign-off)", "lane 3,679, top 5,726", "release 1.5; base layouts equal run r69's; txd_top_eco SIGNOFF PASS, 30 passed, frozen 12 of 12, 0 cells changed, 159 nets rerouted; every project check passes on both tops; recorded in signoff.csv, excerpt in r71-signoff-excerpt.txt; 133 minutes (release-1.5.rst)"
 
 Releases
 --------
 
 Releases are named by commit. The RTL in ``rtl/`` and ``models/`` was frozen at commit ``2be477d`` up to release 1.3, whose beat counter ECO carried its RTL changes as a patch, and is frozen at commit ``9f8165c`` from release 1.4 on, which takes the beat counter into the RTL. To build an old release, check out its commit in a clean clone and run the make line that the README gives for it.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is commit ``92f7cc2``, and its record is run r71 (``release-1.5.rst``, ``eco-saturate.rst``, ``r71-signoff-excerpt.txt``): ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit. The run rebuilt release 1.4's lane and top byte for byte, signed both off, then built the counter saturation ECO on that top, which gave SIGNOFF PASS (30 checks) with its frozen table and goals met, and passed the project's flat timing, clock, PLL, scan, unknown-state, SLVT and spare checks on the ECO's top. The ECO connects 48 spare gates of the counters' groups and reroutes 159 nets, and adds, moves, resizes or removes no cell. The ports, pins, abstract and constraints are release 1.4's; the timing views and parasitics are the ECO's.
+
+At commit ``92f7cc2``, ``make lane top views`` builds release 1.4's layouts, and ``make eco-saturate`` then builds release 1.5 from that top in ``build/eco``, whose ``views`` folder holds its hand-off views under the top's names. ``make signoff`` does both and signs both off. The commits after ``92f7cc2`` change records and documents.
+
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 is commit ``73bf6a2``, and its record is run r69 (``release-1.4.rst``, ``spare-cells.rst``, ``r69-signoff-excerpt.txt``): ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit, which gave SIGNOFF PASS for the lane and the top, passed every project check, the pin and spare cell checks included, and wrote ``signoff.csv``. It is a base spin: the beat counter is in the RTL, both levels carry the specification's spare groups (108 cells in each lane, 513 at the top), and every pin is placed from the pin tables at release 1.3's place (``pin-tables.rst``). The lane's flow holds cells to half density at the mouths of its SRAM channels and gained a timing ECO stage, and the top inserts its spare groups after its timing-driven placement and leaves ``tex_ready``'s hold to its ECO stage. For integration, the ports, the pins and the abstract are release 1.3's, and the timing views and port margins are this run's (the integration notes). The ECO of release 1.3 is no longer built, because its patch is in the RTL. The commits after ``73bf6a2`` change records and documents, and add release 1.5's counter saturation patch with its bench targets, which ``make signoff`` does not run (``eco-saturate.rst``).
+Release 1.4 is commit ``73bf6a2``, and its record is run r69 (``release-1.4.rst``, ``spare-cells.rst``, ``r69-signoff-excerpt.txt``): ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit, which gave SIGNOFF PASS for the lane and the top, passed every project check, the pin and spare cell checks included, and wrote ``signoff.csv``. It is a base spin: the beat counter is in the RTL, both levels carry the specification's spare groups (108 cells in each lane, 513 at the top), and every pin is placed from the pin tables at release 1.3's place (``pin-tables.rst``). The lane's flow holds cells to half density at the mouths of its SRAM channels and gained a timing ECO stage, and the top inserts its spare groups after its timing-driven placement and leaves ``tex_ready``'s hold to its ECO stage. For integration, the ports, the pins and the abstract are release 1.3's, and the timing views and port margins are this run's (the integration notes). The ECO of release 1.3 is no longer built, because its patch is in the RTL. The commits after ``73bf6a2`` change records and documents, and add release 1.5's counter saturation patch and its layout ECO.
 
 Release 1.3
 ~~~~~~~~~~~
@@ -136,14 +145,17 @@ Release 1.0 is commit ``26bdafd`` (run r37, ``r37-signoff-excerpt.txt``). The la
 Weak points
 -----------
 
-These pass their checks but leave little margin, or rest on reasoning rather than a check. Each is true at release 1.4 (run r69).
+These pass their checks but leave little margin, or rest on reasoning rather than a check. Each is true at release 1.5 (run r71), whose base levels are release 1.4's (run r69).
 
 * The lane routes at the mouth of its east SRAM channel only with cells held to half density there. Without that limit, five placements of the same netlist stalled in detailed routing or overflowed in global routing (runs r59 to r63, ``spare-cells.rst``).
 * The lane meets setup only after its timing ECO stage swaps 117 cells of the last failing paths to SLVT. The router's own repair ended 5.7 ps short, on longer wires than release 1.2's (wire length 345,736 um against 312,660, ``spare-cells.rst``).
 * The lane's texel output path keeps 14.7 ps of setup against its budget (76.8 ps in release 1.2), and the top keeps 19.5 ps at the max side of ``tex_data*`` against the 15 ps asked (``release-1.4.rst``).
 * The top's own flow, which times the lanes on budget views, reads ``tex_ready`` about 40 ps below the flat margin. The reasons are known and were left in place, and the flat check judges the budget (``tex-ready-budget-view.rst``).
 * Some top spare groups stand up to 200 um from the registers they serve, because the band, the strip and the lane channels are kept free of them (``spare-cells.rst``).
-* The registers offer their bits only inverted (``QN``), so an all-ones detection on a counter needs inverters or a NOR where the spare mix planned AND4 trees (``spare-cells.rst``).
+* The registers offer their bits only inverted (``QN``). Release 1.5's ECO took 68 of the 96 counter bits from inverters that synthesis had left on them, and paired the other 28 into NOR2 gates, which used 15 of the counters' 16 NOR2 and 27 of their 32 AND4. A further change at the counters would have to build inverters from XNOR2 gates with a tied input, or use the register block's group (``release-1.5.rst``).
+* Release 1.5's ECO cost the counters about 16 ps of setup at SS: their carry chains are now the top's worst setup paths in sign-off (+21.1 ps, release 1.4 +25.5) and keep +15.3 ps in the top's own timing on the lanes' final views, because the new gates load the nets that the chains start from (``release-1.5.rst``).
+* The ``saturate`` bench run, the only test that reaches all ones, runs on the RTL alone, through a deposit that the sign-off's bench may not make. Saturation on the ECO's netlist rests on the sign-off's equivalence proof against the patched synthesis; no gate-level simulation reaches all ones (``eco-saturate.rst``).
+* The ECO's map script judges its gating point by simulation on 3,007 counter values at each setting of the other inputs, not by proof; the sign-off's equivalence check proves the result (``eco-saturate.rst``).
 * The flow's budget views carry one set of checks for both modes, and the scan ports' functional-mode budgets are not measured on the built design, because no functional top path reaches them (``lane-budgets.rst``).
 * The mutants check leaves four survivors at the top and three in the lane. The testbench notes (section "Surviving mutants") explain each as a change that no test at the ports can see, by reasoning that was not proved formally.
 * The clock tree stage's alignment rests on a correlation of the clock layers' values measured on one tree, and the tree stage does not check it (``top-clock-alignment.rst``).

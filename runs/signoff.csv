@@ -29,16 +29,16 @@ txd_top,timed_endpoints,40520
 txd_top,wire_length_um,415035
 txd_top_eco,bench_beat_to_texel_cycles,13
 txd_top_eco,bench_texels_per_cycle,32
-txd_top_eco,cell_area_um2,5625.27
+txd_top_eco,cell_area_um2,5726.25
 txd_top_eco,core_area_um2,88125.6
 txd_top_eco,die_area_um2,88125.6
 txd_top_eco,excepted_endpoints,534
 txd_top_eco,exceptions,35
-txd_top_eco,hold_slack_ns,0.003094
+txd_top_eco,hold_slack_ns,0.008279
 txd_top_eco,max_delays_ns,10.943
 txd_top_eco,period_ns,26.042
-txd_top_eco,power_mw,271
-txd_top_eco,setup_slack_ns,0.022112
-txd_top_eco,synth_cells,18573
-txd_top_eco,timed_endpoints,40444
-txd_top_eco,wire_length_um,422470
+txd_top_eco,power_mw,273.249
+txd_top_eco,setup_slack_ns,0.021071
+txd_top_eco,synth_cells,18560
+txd_top_eco,timed_endpoints,40520
+txd_top_eco,wire_length_um,415702

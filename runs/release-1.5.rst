@@ -16,6 +16,35 @@ Verdicts
 
 Every project check of ``make signoff`` passed on the base levels, as in run r69, and on the ECO's top: ``check-spares-eco``, ``flat-timing-eco`` with the port budgets, ``clock-check-eco``, ``pll-check-eco``, ``scan-flat-eco`` (22 chains), ``xcheck-top-eco`` and ``vt-lane-eco``. ``r71-signoff-excerpt.txt`` holds the result lines. The run took 133 minutes, of which the ECO's part took about 62 (the ECO's sign-off 53, most of it DRC and mutants at four threads).
 
+The sign-off's items behind the figures below, from the ECO's ``report.json`` of run r71:
+
+.. code-block:: text
+
+   frozen  pass  base_layers: 0 changes
+   frozen  pass  placement: 0 changes
+   frozen  pass  ports: 0 changes
+   frozen  pass  pins: 0 changes
+   frozen  pass  pin_order: 0 changes
+   frozen  pass  outline: 0 changes
+   frozen  pass  clock_tree: 0 changes
+   frozen  pass  layer/V7: 0 changes
+   frozen  pass  layer/M8: 0 changes
+   frozen  pass  layer/V8: 0 changes
+   frozen  pass  layer/M9: 0 changes
+   frozen  pass  layer/V9: 0 changes
+   goals   pass  bench_texels_per_cycle: 32 (at least 32)
+   goals   pass  die_area_um2: 88126 (at most 89000)
+   goals   pass  cells_added: 0 (at most 0)
+   goals   pass  cells_removed: 0 (at most 0)
+   goals   pass  cells_moved: 0 (at most 0)
+   goals   pass  cells_resized: 0 (at most 0)
+   goals   pass  nets_rerouted: 159 (at most 180)
+   ir      pass  drop/VDD: 1.3356 % (at most 1.5), 9.35 mV at u_lane0 (123.237, 42.777)
+   ir      pass  drop/VDD_PLL: 0.45314 % (at most 1.5), 3.17 mV at u_pll (20.096, 64.016)
+   ir      pass  drop/VSS: 1.3483 % (at most 1.5), 9.44 mV at u_lane1 (307.749, 45.093)
+   slack   pass  setup/func/SS: 0.021071 ns (at least 0), u_ctl.u_csr.beat_count[0]$_SDFFE_PP0P_/QN to u_ctl.u_csr.beat_count[31]$_SDFFE_PP0P_/D
+   slack   pass  hold/func/FF: 0.008279 ns (at least 0), u_link1.g_slot[0].held_n[426]$_DFF_P_/QN to u_link1.g_slot[1].held_n[35]$_DFF_P_/SI
+
 What the ECO keeps
 ------------------
 

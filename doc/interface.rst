@@ -567,17 +567,17 @@ The APB3 registers run on ``pclk``. ``apb_paddr`` is a byte address. Unused bits
      - ``REQ_COUNT``
      - RO
      - 0
-     - requests accepted, 32 bits, wrapping
+     - requests accepted, 32 bits, saturating
    * - 0x18
      - ``MISS_COUNT``
      - RO
      - 0
-     - header fills, 32 bits, wrapping
+     - header fills, 32 bits, saturating
    * - 0x1C
      - ``BEAT_COUNT``
      - RO
      - 0
-     - beats taken on the L2 return port, header fills and bodies, 32 bits, wrapping
+     - beats taken on the L2 return port, header fills and bodies, 32 bits, saturating
 
 Transfers end with ``apb_pslverr`` high, no effect and read data 0 in these cases: an address that is not in the table or not word aligned, a ``FLUSH`` write or a counter read while the core is in reset, and a PLL word write while the reference side is in reset. A write to ``STATUS``, ``REQ_COUNT``, ``MISS_COUNT`` or ``BEAT_COUNT`` is ignored and completes without error, also while the core is in reset. Every transfer except a PLL word write and a counter read completes after at most two wait states.
 
@@ -586,6 +586,8 @@ Transfers end with ``apb_pslverr`` high, no effect and read data 0 in these case
 ``STATUS`` reads each bit through a two-flop synchronizer on ``pclk``. ``LOCK`` is the PLL's lock output. ``CORE_READY`` is 1 when the core is out of reset. ``REF_READY`` is 1 when the reference side is out of reset. ``FLUSH_BUSY`` is 1 from the end of a ``FLUSH`` write that starts a flush until the core has completed it, as described below.
 
 ``REQ_COUNT``, ``MISS_COUNT`` and ``BEAT_COUNT`` are the counters. They live in the core and are cleared by the core reset. A read asks the core for a snapshot and holds ``apb_pready`` low until the snapshot arrives, within 16 ``pclk`` cycles. The value is the count at some core cycle between the start and the end of the read. If the core is in reset when the read starts, or enters reset before the snapshot arrives, the read ends with ``apb_pslverr`` and 0.
+
+A counter that has reached 0xFFFF_FFFF holds that value, and further events leave it there until a core reset clears it. A read of 0xFFFF_FFFF therefore means that the capture overflowed: the counter has seen at least that many events since the core reset, and the true number is not known.
 
 ``BEAT_COUNT`` counts every cycle in which the core takes a beat, that is every cycle with ``l2_rsp_valid`` high while the core is out of reset, whether the beat is a header fill or a body. A beat is in the count from the second core edge after the edge that captures it. Multiplied by 64, the count gives the bytes that the L2 has returned.
 

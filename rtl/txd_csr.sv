@@ -85,11 +85,11 @@ module txd_csr (
     end
   end
 
-  // event counters
+  // saturating event counters
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       req_count <= '0;
-    end else if (count_en_core && req_event_q) begin
+    end else if (count_en_core && req_event_q && req_count != '1) begin
       req_count <= req_count + 1'b1;
     end
   end
@@ -97,7 +97,7 @@ module txd_csr (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       miss_count <= '0;
-    end else if (count_en_core && miss_event_q) begin
+    end else if (count_en_core && miss_event_q && miss_count != '1) begin
       miss_count <= miss_count + 1'b1;
     end
   end
@@ -105,7 +105,7 @@ module txd_csr (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       beat_count <= '0;
-    end else if (count_en_core && beat_event_q) begin
+    end else if (count_en_core && beat_event_q && beat_count != '1) begin
       beat_count <= beat_count + 1'b1;
     end
   end

@@ -2033,6 +2033,229 @@ module txd_top_tb;
   end
 
   //--------------------------------------------------------------------------
+  // saturation
+
+  localparam logic [31:0] ALL_ONES = 32'hFFFF_FFFF;
+  localparam int REQ_REGISTER = 0;
+  localparam int MISS_REGISTER = 1;
+  localparam int BEAT_REGISTER = 2;
+
+  // Deposit request, taken by the wrapper txd_top_sat_tb at a falling core clock edge. The plain bench
+  // has no wrapper, so a deposit there fails.
+  bit deposit_valid = 1'b0;
+  bit deposit_done = 1'b0;
+  int deposit_which = 0;
+  logic [31:0] deposit_value = '0;
+
+  task automatic deposit_count(input int which, input logic [31:0] value);
+    @(posedge core_clk);
+    deposit_which = which;
+    deposit_value = value;
+    deposit_done = 1'b0;
+    deposit_valid = 1'b1;
+    repeat (2) @(posedge core_clk);
+    deposit_valid = 1'b0;
+    if (!deposit_done)
+      fail("no counter deposit taken: run saturate with the top txd_top_sat_tb");
+  endtask
+
+  function automatic logic [7:0] counter_address(input int which);
+    return which == REQ_REGISTER ? REQ_COUNT : (which == MISS_REGISTER ? MISS_COUNT : BEAT_COUNT);
+  endfunction
+
+  function automatic string counter_name(input int which);
+    return which == REQ_REGISTER ? "REQ_COUNT" : (which == MISS_REGISTER ? "MISS_COUNT" : "BEAT_COUNT");
+  endfunction
+
+  // events of each counter as the bench sees them
+  function automatic longint counter_events(input int which);
+    return which == REQ_REGISTER ? accepted_total :
+           (which == MISS_REGISTER ? longint'(u_l2.header_fetches) : longint'(u_l2.beats_sent));
+  endfunction
+
+  function automatic logic [31:0] saturated(input logic [31:0] start, input longint events);
+    longint sum;
+    sum = longint'(start) + events;
+    return sum >= longint'(ALL_ONES) ? ALL_ONES : 32'(sum);
+  endfunction
+
+  // Own counts: the value each counter started from and its events at that moment
+  logic [31:0] count_start [3];
+  longint events_start [3];
+
+  task automatic restart_count(input int which, input logic [31:0] value);
+    count_start[which] = value;
+    events_start[which] = counter_events(which);
+  endtask
+
+  // Deposit every counter close to all ones with the block idle, and read each back
+  task automatic deposit_all(input logic [31:0] values [3]);
+    for (int which = 0; which < 3; which++) begin
+      deposit_count(which, values[which]);
+      restart_count(which, values[which]);
+      apb_expect(counter_address(which), values[which], ALL_ONES);
+    end
+  endtask
+
+  // Compare each counter with its own count; counted tells whether COUNT_EN was set
+  task automatic expect_counts(input bit counted, input string where);
+    logic [31:0] data;
+    logic [31:0] expected;
+    for (int which = 0; which < 3; which++) begin
+      expected = counted ? saturated(count_start[which], counter_events(which) - events_start[which]) : count_start[which];
+      apb_read(counter_address(which), data);
+      if (data !== expected)
+        fail($sformatf("%s %s: read %h, expected %h (start %h, %0d events)", counter_name(which), where, data,
+                       expected, count_start[which], counter_events(which) - events_start[which]));
+    end
+  endtask
+
+  // Send the events that take a counter from all ones less one to all ones and past it, and start a
+  // snapshot read a number of core cycles before them (a negative delay starts the read after them).
+  // The read must give one of those two values.
+  task automatic snapshot_at_saturation(input int which, input int delay, input logic [41:0] first,
+                                        input logic [41:0] second, input int requests, output logic [31:0] data);
+    deposit_count(which, ALL_ONES - 1);
+    fork
+      begin
+        if (delay > 0)
+          core_cycles(delay);
+        for (int i = 0; i < requests; i++)
+          send(i == 0 ? first : second, 3'(i));
+      end
+      begin
+        if (delay < 0)
+          core_cycles(-delay);
+        apb_read(counter_address(which), data);
+      end
+    join
+    wait_idle(10000);
+    if (data !== ALL_ONES - 1 && data !== ALL_ONES)
+      fail($sformatf("%s read %h with the events sent %0d core cycles after the read began, expected %h or %h",
+                     counter_name(which), data, delay, ALL_ONES - 1, ALL_ONES));
+    apb_expect(counter_address(which), ALL_ONES, ALL_ONES);
+  endtask
+
+  // Saturation of the three counters, from deposits close to all ones
+  task automatic run_saturate();
+    logic [41:0] raw;
+    logic [41:0] cold;
+    logic [31:0] data;
+    logic [31:0] near [3];
+    int below;
+    int held;
+
+    u_l2.header_latency_min = 10;
+    u_l2.header_latency_max = 10;
+    u_l2.data_latency_min = 10;
+    u_l2.data_latency_max = 10;
+    make_pool(8, 700);
+    raw = header_index(720, 8'hD0);
+    make_raw_superblock(raw);
+    foreach (pool[i])
+      send(pool[i], 3'(i));
+    send(raw, 3'd0);
+    wait_idle(10000);
+    apb_write(CTRL, 1);
+    repeat (4) @(posedge pclk);
+
+    // Counted events carry each counter to all ones, where it holds.
+    near = '{ALL_ONES - 3, ALL_ONES - 2, ALL_ONES - 5};
+    deposit_all(near);
+    for (int i = 0; i < 8; i++) begin
+      cold = header_index(740 + i, 8'hE0 + i);
+      make_half_superblock(cold);
+      send(cold, 3'(i));
+      wait_idle(10000);
+      expect_counts(1'b1, $sformatf("after %0d cold requests", i + 1));
+    end
+    send(pool[0], 3'd1);
+    send(raw, 3'd2);
+    wait_idle(10000);
+    expect_counts(1'b1, "after hits at all ones");
+    $display("[%0t] saturation: all three counters hold at all ones after %0d requests, %0d misses, %0d beats", $time,
+             counter_events(REQ_REGISTER) - events_start[REQ_REGISTER],
+             counter_events(MISS_REGISTER) - events_start[MISS_REGISTER],
+             counter_events(BEAT_REGISTER) - events_start[BEAT_REGISTER]);
+
+    // COUNT_EN low at all ones and just below it, then set again
+    apb_write(CTRL, 0);
+    repeat (4) @(posedge pclk);
+    for (int which = 0; which < 3; which++)
+      restart_count(which, ALL_ONES);
+    cold = header_index(760, 8'hE8);
+    make_half_superblock(cold);
+    send(cold, 3'd0);
+    send(raw, 3'd3);
+    wait_idle(10000);
+    expect_counts(1'b0, "at all ones with COUNT_EN low");
+    apb_write(REQ_COUNT, 0);
+    apb_write(MISS_COUNT, 0);
+    apb_write(BEAT_COUNT, 0);
+    expect_counts(1'b0, "at all ones after writes");
+    near = '{ALL_ONES - 1, ALL_ONES - 1, ALL_ONES - 2};
+    deposit_all(near);
+    cold = header_index(761, 8'hE9);
+    make_half_superblock(cold);
+    send(cold, 3'd1);
+    send(raw, 3'd4);
+    wait_idle(10000);
+    expect_counts(1'b0, "below all ones with COUNT_EN low");
+    apb_write(CTRL, 1);
+    repeat (4) @(posedge pclk);
+    for (int which = 0; which < 3; which++)
+      restart_count(which, near[which]);
+    for (int i = 0; i < 3; i++) begin
+      cold = header_index(762 + i, 8'hEA + i);
+      make_half_superblock(cold);
+      send(cold, 3'(i));
+      send(raw, 3'(5 + i));
+      wait_idle(10000);
+      expect_counts(1'b1, $sformatf("after COUNT_EN set again and %0d cold requests", i + 1));
+    end
+    $display("[%0t] saturation: COUNT_EN changes at and below all ones passed", $time);
+
+    // snapshot reads across the moment of saturation
+    for (int which = 0; which < 3; which++) begin
+      below = 0;
+      held = 0;
+      for (int delay = -80; delay < 48; delay++) begin
+        if (which == MISS_REGISTER)
+          flush_and_wait();
+        if (which == REQ_REGISTER)
+          snapshot_at_saturation(which, delay, pool[(delay + 80) % 8], pool[(delay + 80) % 8], 2, data);
+        else if (which == MISS_REGISTER)
+          snapshot_at_saturation(which, delay, pool[2 * ((delay + 80) % 4)], pool[2 * ((delay + 80) % 4) + 1], 2, data);
+        else
+          snapshot_at_saturation(which, delay, raw, raw, 1, data);
+        if (data === ALL_ONES)
+          held++;
+        else
+          below++;
+      end
+      $display("[%0t] saturation: %s snapshots %0d below all ones, %0d at all ones", $time, counter_name(which), below, held);
+      if (below == 0 || held == 0)
+        fail($sformatf("%s snapshots did not straddle the moment of saturation", counter_name(which)));
+    end
+
+    // A core reset clears a saturated counter, which then counts from 0.
+    for (int which = 0; which < 3; which++)
+      apb_expect(counter_address(which), ALL_ONES, ALL_ONES);
+    pulse_rst_n(16);
+    wait_status(32'h2, 32'h2, 100);
+    for (int which = 0; which < 3; which++)
+      restart_count(which, 0);
+    expect_counts(1'b1, "after a core reset");
+    apb_expect(CTRL, 1, ALL_ONES);
+    for (int i = 0; i < 4; i++)
+      send(pool[i], 3'(i));
+    send(raw, 3'd6);
+    wait_idle(10000);
+    expect_counts(1'b1, "counting again after a core reset");
+    $display("[%0t] saturation: core reset at all ones passed", $time);
+  endtask
+
+  //--------------------------------------------------------------------------
   // main
 
   initial begin
@@ -2065,6 +2288,7 @@ module txd_top_tb;
         run_reset_all();
       end
       "random": run_random();
+      "saturate": run_saturate();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

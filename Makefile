@@ -62,8 +62,7 @@ include tools/tools.mk
 -include formal/model.mk
 -include flow/top.mk
 -include tools/checks.mk
-include eco/eco.mk
--include flow/eco.mk
+include tools/bench.mk
 
 # lane stages
 LANE_NETLIST := $(LANE_BUILD)/synth/txd_lane.v
@@ -204,7 +203,7 @@ ci-flow: synth-lane place-lane check-lane-floorplan equivalence-lane early-lane
 signoff:
 	@status=0; \
 	for target in check-lane-budgets lane signoff-lane top signoff-top flat-timing clock-check pll-check scan-flat checks views check-pins \
-	    check-spares power $(ECO_SIGNOFF_TARGETS); do \
+	    check-spares power saturate-run; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -217,7 +216,6 @@ check-spares:
 doc-images:
 	magick $(LANE_BUILD)/final.png -resize 640x doc/images/txd_lane.png
 	cp $(BUILD)/top/final.png doc/images/txd_top.png
-	cp $(BUILD)/eco/counters.png doc/images/txd_top_eco_counters.png
 
 # integration checks, as run on every landing
 ci:
@@ -227,5 +225,4 @@ help:
 	@echo "targets: ci, ci-flow, synth-lane, place-lane, cts-lane, route-lane, finish-lane, views-lane, lane,"
 	@echo "         signoff-lane, check-lane-floorplan, equivalence-lane, early-lane,"
 	@echo "         synth-top, place-top, check-top-floorplan, early-top, model, checks, views, check-pins"
-	@echo "         saturate-src, saturate-bench, saturate-run-RUN, saturate-verilator, saturate-synth,"
-	@echo "         eco-saturate, signoff-eco, check-spares-eco and the ECO's checks CHECK-eco (counter saturation ECO)"
+	@echo "         saturate-run"

@@ -1,4 +1,5 @@
 # Counter saturation ECO: patched copy of the sources and its bench runs
+# Release 1.5 (commit 92f7cc2) runs it. The counters saturate in the RTL since, so no make file includes it.
 
 .PHONY: saturate-src saturate-bench saturate-verilator saturate-synth
 

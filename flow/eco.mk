@@ -1,4 +1,5 @@
 # Counter saturation: the metal-only layout ECO on the released routed top
+# Release 1.5 (commit 92f7cc2) runs it. The counters saturate in the RTL since, so no make file includes it.
 #
 # The ECO starts from the routed top that the base levels build (build/top/final.odb), connects spare cells
 # of the counters' groups and routes the changed nets again. It adds, moves, resizes and removes no cell.

@@ -44,6 +44,7 @@ step lane-equivalence make equivalence-lane
 step lane-early make early-lane
 step top-early make early-top
 step top-floorplan make check-top-floorplan
+step top-saturate make saturate-run
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -1,4 +1,5 @@
 # Shared top after the counter saturation ECO, a metal-only change on the released routed top
+# Release 1.5 (commit 92f7cc2) signs it off. The counters saturate in the RTL since, so no build target runs it.
 include = ["signoff/txd_top.limits.toml", "signoff/txd_top.bumps.toml"]
 design = "designs/txd_top_eco.json"
 patience = 3

@@ -1,4 +1,5 @@
 # Simulator recipe of the saturation ECO's bench runs
+# Release 1.5 (commit 92f7cc2) runs it. The counters saturate in the RTL since, so no make file includes it.
 
 POPPY ?= poppy
 SATURATE_SIM_THREADS := 2

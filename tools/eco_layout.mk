@@ -1,4 +1,5 @@
 # Tool recipes of the top's layout ECO
+# Release 1.5 (commit 92f7cc2) runs it. The counters saturate in the RTL since, so no make file includes it.
 
 # One ECO stage, one session of the router's OpenROAD shell with the top's settings, threads pinned. Its
 # results go to the ECO's folder, and the log is searched for errors and unmatched constraints.

@@ -90,7 +90,7 @@ The plan of TXD was reviewed before any design work by working concrete cases th
    * - b
      - The core keeps running while the PLL is unlocked or relocking after a PLL word write, clocked by an irregular clock in mid-traffic.
      - high
-     - The core, the lanes and the L2 far side are held in reset while the reference side is in reset, a PLL word update is in progress or ``LOCK`` is low, and are released 16 cycles after lock is stable.
+     - The core, the lanes and the L2 far side are held in reset while the reference side is in reset, a PLL word update is in progress or ``LOCK`` is low, and are released 16 cycles after the update has ended and ``LOCK`` is high.
      - ``txd_top_tb +test=pll`` and ``+test=reset_ref`` (both pass)
    * - c
      - An L2 response still outstanding at a core reset returns after it and answers a later request.

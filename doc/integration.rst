@@ -450,9 +450,9 @@ The sequence is as follows:
 1. Start ``ref_clk`` and ``pclk``, and assert the three resets.
 2. Release ``ref_rst_n`` and ``presetn`` after their minimum lengths. The PLL locks on its reset words (``PLL_DIV`` 55, ``PLL_BAND`` 6).
 3. Release ``rst_n`` once it has been low for 16 core cycles with the PLL locked.
-4. Wait for ``STATUS.CORE_READY``. The core is released 16 core cycles after ``rst_n``, the reference reset, any PLL word update and the loss of lock have all cleared, and ``l2_rst_n`` rises with it.
+4. Wait for ``STATUS.CORE_READY``. The core is released 16 core cycles after ``rst_n``, the reference reset, any PLL word update and the loss of lock have all cleared, and ``l2_rst_n`` rises with it. The reference reset holds the core from up to three ``ref_clk`` cycles after its pin falls, so poll ``STATUS.CORE_READY`` only after every reset has been released.
 
-A write that changes ``PLL_DIV`` or ``PLL_BAND`` resets the core and loses the traffic in flight, so stop traffic first. The design is timed for ``PLL_DIV`` up to 55, its reset value. What a reset of one domain alone does, and the value of every port in reset, are given in the interface document, section "Resets".
+A write that changes ``PLL_DIV`` or ``PLL_BAND`` resets the core and loses the traffic in flight, so stop traffic first. ``PLL_DIV`` must lie between 8 and 55, its reset value. Above 55 the design is not timed, and below 8 a word change can reach the PLL before the core is in reset. What a reset of one domain alone does, and the value of every port in reset, are given in the interface document, section "Resets".
 
 Requests
 --------

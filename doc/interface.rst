@@ -37,7 +37,7 @@ Clocks
      - not used
      - 10 ns
 
-The clocks are asynchronous to each other. The PLL multiplies ``ref_clk`` by DIV/2, so the reset value DIV = 55 gives 1056 MHz. DIV must lie between 1 and 55, because the design is timed at 943 ps and DIV = 56 would give 930 ps. The block does not check the value written.
+The clocks are asynchronous to each other. The PLL multiplies ``ref_clk`` by DIV/2, so the reset value DIV = 55 gives 1056 MHz. DIV must lie between 8 and 55. Above 55 the design is not timed (DIV = 56 would give 930 ps), and below 8 a word change can reach the PLL before the core is in reset. The block does not check the value written.
 
 The block forwards its core clock on ``core_clk_out`` at the north edge. The output is a branch of the core clock tree, delayed to reach the port close to the mean arrival of the clock at the block's registers: 9.2 ps after it at SS (515.2 ps after the PLL pin) and 4.4 ps after it at FF (334.8 ps), in run r69 of release 1.4 (flat with extracted parasitics, ``make clock-check``). Neighbours on the north and south edges must clock their registers from it, and the port delays below count from its edge at the port. It toggles whenever the PLL runs, through every reset, and carries ``scan_clk`` in the shift mode.
 
@@ -136,7 +136,7 @@ The column "in reset" gives the value that an output holds while the logic behin
      - 32
      - west
      - 0
-     - read data, 0 outside the last cycle of a read
+     - read data, 0 outside the last cycle of a read, a read that ``presetn`` cuts included (section "Resets")
    * - ``apb_pready``
      - out
      - 1
@@ -453,7 +453,7 @@ Header cache
 
 The header cache holds 512 headers in 256 sets of two ways. Header ``h`` falls into set ``h[7:0]`` with tag ``h[41:8]``. A hit or a fill makes its way the most recently used one. A fill goes to an invalid way if there is one (way 0 first), else to the least recently used way. The cache is empty after a core reset and after a flush.
 
-The cache blocks on a miss. The missing request and every younger request already in the lookup stages are squashed, the header line is fetched, the header is written into the chosen way, and the squashed requests are looked up again in order, starting with the missing one. As seen from the ports, every request is looked up one at a time in order of acceptance. Each miss sends exactly one header fetch, and ``MISS_COUNT`` counts fills, so a replayed request is never counted twice.
+The cache blocks on a miss. The missing request and every younger request already in the lookup stages are squashed, the header line is fetched, the header is written into the chosen way, and the squashed requests are looked up again in order, starting with the missing one. As seen from the ports, every request is looked up one at a time in order of acceptance. Each miss sends exactly one header fetch and is counted once in ``MISS_COUNT`` when the lookup finds it, so a replayed request is never counted twice.
 
 The cache is not coherent with L2. If you rewrite a header or a body in L2 while the block may still use it, flush the cache after the write has reached L2 and before the first request that must see it.
 
@@ -572,7 +572,7 @@ The APB3 registers run on ``pclk``. ``apb_paddr`` is a byte address. Unused bits
      - ``MISS_COUNT``
      - RO
      - 0
-     - header fills, 32 bits, saturating
+     - header misses, one for each header fetch, counted when the lookup finds the miss, 32 bits, saturating
    * - 0x1C
      - ``BEAT_COUNT``
      - RO
@@ -596,21 +596,21 @@ Cache flush
 
 A ``FLUSH`` write with bit 0 set raises a flush request flag in the APB domain, and the write completes at once. ``STATUS.FLUSH_BUSY`` reads 1 from then on. A write with bit 0 clear has no effect, and a write while ``FLUSH_BUSY`` is 1 completes without error and is ignored. The request flag is cleared by the core reset and not by ``presetn``, so a flush that has been requested is carried out even if the APB side is reset.
 
-The core takes the flush within 4 core cycles after the write completes and stops accepting requests. Every request accepted before that then completes its lookup, fills included. Only then are all valid bits cleared and the request port reopened, and the flush is complete. Completion does not wait for body fetches or texel words of the older requests, which go on as usual. A request accepted in the 4 core cycles after the write may be ordered before or after the flush, and every request accepted later sees the cleared cache. ``FLUSH_BUSY`` falls within 4 ``pclk`` cycles after completion. A core reset ends a flush at once and empties the cache in any case.
+The core takes the flush within 4 core cycles after the write completes and stops accepting requests. Every request accepted before that then completes its lookup, fills included. Only then are all valid bits cleared and the request port reopened, and the flush is complete. Completion does not wait for body fetches or texel words of the older requests, which go on as usual, except that a lookup waiting for staging space in a lane whose texel port is held completes only after that port takes words. A request accepted in the 4 core cycles after the write may be ordered before or after the flush, and every request accepted later sees the cleared cache. ``FLUSH_BUSY`` falls within 4 ``pclk`` cycles after completion. A core reset ends a flush at once and empties the cache in any case.
 
 PLL words
 ~~~~~~~~~
 
 The PLL's DIV and BAND inputs come from the reference copy of the two words, in the ``ref_clk`` domain, which ``ref_rst_n`` sets to 55 and 6. The APB side keeps the word being written, a request flag and a mirror of the reference copy. The request flag and the mirror are cleared by ``ref_rst_n`` through a synchronizer on ``pclk``, and the word register has no reset, because a reset could change its bits while the reference side is taking them. An APB reset changes none of the three.
 
-A write to ``PLL_DIV`` or ``PLL_BAND`` loads the APB-side copy, raises the request flag and holds ``apb_pready`` low. The reference side takes the word and acknowledges, and the write then completes without error, within 8 ``ref_clk`` cycles and 8 ``pclk`` cycles. The PLL never sees a mix of old and new bits. A read returns the reference copy, which the APB side mirrors and updates only when an acknowledge returns, so a read never shows a word that the PLL has not taken. If the reference side is in reset when a write starts, the write ends with ``apb_pslverr`` and changes nothing. A write whose word equals the current one completes normally and changes nothing.
+A write to ``PLL_DIV`` or ``PLL_BAND`` loads the APB-side copy, raises the request flag and holds ``apb_pready`` low. The reference side takes the word and acknowledges, and the write then completes without error, within 8 ``ref_clk`` cycles plus 8 ``pclk`` cycles. The PLL never sees a mix of old and new bits. A read returns the reference copy, which the APB side mirrors and updates only when an acknowledge returns, so a read never shows a word that the PLL has not taken. If the reference side is in reset when a write starts, the write ends with ``apb_pslverr`` and changes nothing. A write whose word equals the current one completes normally and changes nothing.
 
-When a write changes DIV or BAND, the reference side first holds the core in reset and only then drives the new word to the PLL. The core stays in reset until ``LOCK`` is high again and is released 16 core cycles after lock is stable. The write completes when the word has been taken, before lock returns, so poll ``STATUS.CORE_READY`` before you send requests again. Every request, L2 response and texel word in flight is lost, as in a core reset, and ``core_clk`` and ``core_clk_out`` may be irregular while the PLL relocks. Stop traffic before you change a PLL word.
+When a write changes DIV or BAND, the reference side first holds the core in reset and only then drives the new word to the PLL. A PLL word update lasts 32 ``ref_clk`` cycles from the word change or from the end of the reference reset, and then until ``LOCK`` is high. The core is released 16 core cycles after that, plus the synchronizers. The write completes when the word has been taken, before lock returns, so poll ``STATUS.CORE_READY`` before you send requests again. Every request, L2 response and texel word in flight is lost, as in a core reset, and ``core_clk`` and ``core_clk_out`` may be irregular while the PLL relocks. Stop traffic before you change a PLL word.
 
 Resets
 ------
 
-Every reset is active low and asynchronous at its pin. Each is synchronized by a two-flop synchronizer in its own domain, and every register uses a synchronous reset. The logic behind a pin enters reset within two cycles of its clock after the pin falls and leaves it two cycles after the pin rises, plus the release delay given below. Ports take their reset values from the first edge at which the logic is in reset.
+Every reset is active low and asynchronous at its pin. Each is synchronized by a two-flop synchronizer in its own domain, and every register uses a synchronous reset. The APB and reference registers take their reset values at the third edge of their clock after the pin falls. The top's core registers, and with them ``req_ready``, ``l2_req_valid``, ``l2_rsp_credit`` and ``l2_rst_n``, take theirs at the fourth core edge, and the lanes' registers, ``tex_valid`` among them, at the sixth. The logic leaves reset two cycles after the pin rises, plus the release delay given below. Ports take their reset values from the first edge at which the logic is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -633,7 +633,7 @@ Every reset is active low and asynchronous at its pin. Each is synchronized by a
      - 4 ``ref_clk`` cycles
      - the reference copy of the PLL words and its acknowledge flag, and through a synchronizer on ``pclk`` the APB-side copy and its request flag
 
-The core is held in reset while ``rst_n`` is low, while the reference side is in reset, while a PLL word update is in progress and while ``LOCK`` is low. It is released 16 core cycles after all of these have cleared. ``core_clk`` must run at its locked period to count the 16 cycles of ``rst_n``.
+The core is held in reset while ``rst_n`` is low, while the reference side is in reset, while a PLL word update is in progress and while ``LOCK`` is low. It is released 16 core cycles after all of these have cleared, plus the synchronizers, and the length of a PLL word update is given in section "PLL words". The reference reset holds the core from up to three ``ref_clk`` cycles after its pin falls, so poll ``STATUS.CORE_READY`` only after every reset has been released. ``core_clk`` must run at its locked period to count the 16 cycles of ``rst_n``.
 
 The minimum lengths are set by what each reset must clear:
 
@@ -654,13 +654,13 @@ A reset of one domain alone has these effects:
      - Requests, L2 traffic and texel words in flight are lost, the header cache is emptied, and the counters and ``FLUSH_BUSY`` are cleared. The first request after the reset misses.
      - ``CTRL`` and the PLL words keep their values and the PLL stays locked. ``STATUS.CORE_READY`` reads 0, and ``FLUSH`` writes and counter reads end with ``apb_pslverr``.
    * - ``presetn``
-     - A transfer in progress is abandoned without a response and ``CTRL`` returns to 0, so the counters stop but keep their values.
+     - A transfer in progress is abandoned. In the ``pclk`` cycles before the APB logic is in reset it may still end with ``apb_pready`` and its read data, and a ``CTRL`` or ``FLUSH`` write that it cuts may take effect. ``CTRL`` then returns to 0, so the counters stop but keep their values.
      - A PLL word that the APB side has loaded is still delivered to the PLL, and the core is reset if the word changes. A requested flush is carried out. A snapshot answer that arrives after the reset is dropped.
    * - ``ref_rst_n``
      - The PLL words return to 55 and 6, and the PLL relocks if they change.
-     - The core is held in reset until the reference side is out of reset and lock is stable. A PLL word write in progress ends with ``apb_pslverr`` unless the reference side acknowledged first, and the words are 55 and 6 afterwards either way. ``STATUS.REF_READY`` reads 0.
+     - The core is held in reset until the reference side is out of reset and the PLL word update that follows has ended. A PLL word write in progress ends with ``apb_pslverr`` unless the reference side acknowledged first, and the words are 55 and 6 afterwards either way. ``STATUS.REF_READY`` reads 0.
 
-A reset that meets a PLL word write gives these outcomes, taking the write's APB cycles in order:
+The master may end the transfer at any edge after ``presetn`` falls. A write whose access phase (``apb_psel`` and ``apb_penable`` high at an edge) is not sampled before the APB logic is in reset changes nothing. One whose access phase is sampled reaches the PLL. A reset that meets a PLL word write gives these outcomes, taking the write's APB cycles in order:
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +715,7 @@ Where requests meet
    * - a ``FLUSH`` write while ``FLUSH_BUSY`` is 1
      - Ignored, without error.
    * - a PLL word write and traffic
-     - The core is reset until lock is stable, and all traffic in flight is lost.
+     - The core is reset until the PLL word update has ended, and all traffic in flight is lost.
    * - a core reset and an outstanding L2 response
      - The L2 far side discards every response of a request accepted before ``l2_rst_n`` rose, late ones included, so no old beat can answer a later request.
    * - an APB reset and a PLL word transfer

@@ -800,7 +800,7 @@ The top testbench is written from the interface document, independently of the R
    * - ``+test=apb``
      - register map, errors, counters, flush against traffic and against a fill in flight
    * - ``+test=pll``
-     - PLL word writes in traffic, the core hold until lock is stable
+     - PLL word writes in traffic, the core hold until the PLL word update has ended
    * - ``+test=reset_core``
      - ``rst_n`` alone at its minimum length in traffic and in each cycle of a two-beat response, then an access in the first cycle after it
    * - ``+test=reset_apb``

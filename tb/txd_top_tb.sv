@@ -1398,6 +1398,10 @@ module txd_top_tb;
     done = 1'b0;
     completed = 1'b0;
     error = 1'b0;
+
+    // Start just after a pclk edge, so that the setup phase is sampled at the next one.
+    @(posedge pclk);
+    #0.2;
     fork
       begin
         apb_access(1'b1, address, value);
@@ -1428,28 +1432,120 @@ module txd_top_tb;
     repeat (10) @(posedge pclk);
   endtask
 
-  // presetn in each cycle of a PLL word transfer
-  task automatic sweep_presetn_pll(input int length);
+  // Name the cycle of a PLL word write in which presetn falls
+  function automatic string write_cycle(input int delay, input int length);
+    if (delay == 0)
+      return "setup phase";
+    if (delay == 1)
+      return "access phase";
+    if (delay < length - 1)
+      return $sformatf("wait state %0d", delay - 1);
+    if (delay == length - 1)
+      return "PREADY";
+    return "after PREADY";
+  endfunction
+
+  // Check the PLL words and the core after presetn has met a PLL_DIV write
+  task automatic check_pll_outcome(input string where, input logic [31:0] expected, input bit changed,
+                                   input int resets_before);
     logic [31:0] data;
+    ack_wait();
+    wait_status(32'hB, 32'hB, 400);
+    apb_read(PLL_DIV, data);
+    if (data[7:0] != expected[7:0])
+      fail($sformatf("presetn in %s: PLL_DIV reads %0d, expected %0d", where, data[7:0], expected[7:0]));
+    apb_read(PLL_BAND, data);
+    if (data[3:0] != 6)
+      fail($sformatf("presetn in %s: PLL_BAND reads %0d, expected 6", where, data[3:0]));
+    if (!changed && core_resets != resets_before)
+      fail($sformatf("presetn in %s: the core was reset, but no PLL word changed", where));
+    if (changed && core_resets == resets_before)
+      fail($sformatf("presetn in %s: PLL_DIV changed, but the core was not reset", where));
+    pll_div_now = expected;
+    check_core_period(pll_div_now);
+  endtask
+
+  // presetn in each cycle of a PLL_DIV write, from the setup phase to two cycles after
+  // PREADY, first with a master that leaves the bus at the next pclk edge and then with
+  // one that leaves it as soon as presetn falls. A write whose access phase is not
+  // sampled before the reset must leave the words alone, and every later one must
+  // deliver its word.
+  task automatic sweep_presetn_pll(input int length);
     bit completed;
     bit error;
+    bit taken;
     logic [31:0] target;
-    for (int delay = 0; delay <= length + 1; delay++) begin
-      target = pll_div_now == 55 ? 54 : 55;
-      pll_write_with_reset(PLL_DIV, target, delay, 0, completed, error);
-      ack_wait();
-      wait_status(32'hB, 32'hB, 400);
-      apb_read(PLL_DIV, data);
-      if (data[7:0] != target && data[7:0] != pll_div_now)
-        fail($sformatf("presetn at cycle %0d of a PLL_DIV write: read %0d, expected %0d or %0d", delay, data[7:0], pll_div_now, target));
-      if ((delay >= 2 || (completed && !error)) && data[7:0] != target)
-        fail($sformatf("presetn at cycle %0d after the access phase of a PLL_DIV write: reads %0d, expected %0d",
-                       delay, data[7:0], target));
-      pll_div_now = data[7:0];
-      check_core_period(pll_div_now);
-    end
-    $display("[%0t] presetn across PLL word transfers passed", $time);
+    logic [31:0] expected;
+    int resets_before;
+    string master;
+    string outcome;
+    string where;
 
+    for (int round = 0; round < 2; round++) begin
+      u_apb.async_reset = round == 1;
+
+      // Point the cut bus at PLL_BAND in the second round, so that a late band select shows.
+      u_apb.cut_address = round == 1 ? PLL_BAND : 8'h40;
+      master = "synchronous";
+      if (round == 1)
+        master = "asynchronous";
+      for (int delay = 0; delay <= length + 1; delay++) begin
+        target = pll_div_now == 55 ? 54 : 55;
+        taken = delay >= (u_apb.async_reset ? 2 : 1);
+        expected = taken ? target : pll_div_now;
+        where = $sformatf("cycle %0d (%s) of a PLL_DIV write of %0d, %s master", delay,
+                          write_cycle(delay, length), target, master);
+        resets_before = core_resets;
+        pll_write_with_reset(PLL_DIV, target, delay, 0, completed, error);
+        if (completed && error)
+          fail($sformatf("presetn in %s: the write ended with PSLVERR", where));
+        if (completed && !taken)
+          fail($sformatf("presetn in %s: the write completed", where));
+        check_pll_outcome(where, expected, taken, resets_before);
+        outcome = "cut, no write";
+        if (taken)
+          outcome = completed ? "completed" : "cut, word delivered";
+        $display("[%0t] presetn in %s: PLL_DIV %0d, %s", $time, where, pll_div_now, outcome);
+      end
+    end
+    u_apb.async_reset = 1'b0;
+    u_apb.cut_address = 8'h40;
+    $display("[%0t] presetn across PLL word transfers passed", $time);
+  endtask
+
+  // A PLL_DIV write started just after a presetn that cut the previous one in its
+  // access phase finds that write's handshake still busy, so its word waits. presetn
+  // in each cycle of the waiting write must still deliver its word once its access
+  // phase has been sampled.
+  task automatic sweep_presetn_held_pll(input int length);
+    bit completed;
+    bit error;
+    logic [31:0] words [$];
+    logic [31:0] expected;
+    int resets_before;
+    string where;
+
+    for (int delay = 0; delay <= length + 1; delay++) begin
+      words.delete();
+      for (int value = 53; value <= 55; value++)
+        if (value != pll_div_now)
+          words.push_back(value);
+      expected = delay >= 1 ? words[1] : words[0];
+      where = $sformatf("cycle %0d of a PLL_DIV write of %0d that waits behind a cut write of %0d",
+                        delay, words[1], words[0]);
+      resets_before = core_resets;
+
+      // Cut the first write after its access phase. The setup phase of the second is
+      // then sampled at the first edge after the APB side leaves reset.
+      pll_write_with_reset(PLL_DIV, words[0], 1, 0, completed, error);
+      @(posedge pclk);
+      pll_write_with_reset(PLL_DIV, words[1], delay, 0, completed, error);
+      if (completed && error)
+        fail($sformatf("presetn in %s: the write ended with PSLVERR", where));
+      check_pll_outcome(where, expected, 1'b1, resets_before);
+      $display("[%0t] presetn in %s: PLL_DIV %0d", $time, where, pll_div_now);
+    end
+    $display("[%0t] presetn across waiting PLL word writes passed", $time);
   endtask
 
   // ref_rst_n in each cycle of a PLL word transfer
@@ -1826,7 +1922,9 @@ module txd_top_tb;
 
     // presetn in each cycle of a PLL word transfer
     pll_div_now = 54;
+    $display("PLL_DIV write takes %0d pclk cycles", pll_length);
     sweep_presetn_pll(pll_length);
+    sweep_presetn_held_pll(pll_length);
   endtask
 
   // Pulse presetn for its minimum length after a number of pclk edges

@@ -5,12 +5,13 @@ module txd_apb
 (
   input  logic                  pclk,
   input  logic                  presetn,
+  // Transfers are decoded at the setup edge. PLL words and counter selects are
+  // taken only at edges that sample the access phase.
   input  logic                  apb_psel,
-  // Decoding starts at the first cycle of PSEL, so PENABLE is not needed.
-  // verilator lint_off UNUSEDSIGNAL
   input  logic                  apb_penable,
   input  logic                  apb_pwrite,
   input  logic [APB_ADDR_W-1:0] apb_paddr,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0]           apb_pwdata,
   // verilator lint_on UNUSEDSIGNAL
   output logic [31:0]           apb_prdata,
@@ -39,6 +40,7 @@ module txd_apb
   typedef enum logic [2:0] {
     APB_IDLE,
     APB_PLL_START,
+    APB_PLL_HOLD,
     APB_PLL_ACK,
     APB_SNAP_START,
     APB_SNAP_ACK
@@ -61,6 +63,9 @@ module txd_apb
   logic pll_req_q;
   logic [DIV_W-1:0] pll_word_q;
   logic pll_sel_band_q;
+  logic pll_held_q;
+  logic [DIV_W-1:0] pll_held_word_q;
+  logic pll_held_band_q;
   logic [DIV_W-1:0] div_copy;
   logic [BAND_W-1:0] band_copy;
   logic snap_req_q;
@@ -70,6 +75,7 @@ module txd_apb
   logic flush_req_q;
 
   logic start;
+  logic access;
   logic is_ctrl;
   logic is_flush;
   logic is_div;
@@ -86,6 +92,8 @@ module txd_apb
   logic pll_wait;
   logic snap_wait;
   logic error;
+  logic pll_take;
+  logic pll_free;
   logic pll_issue;
   logic snap_issue;
   logic flush_issue;
@@ -143,6 +151,7 @@ module txd_apb
 
   // decode
   assign start = apb_psel && (state == APB_IDLE) && !pready_q;
+  assign access = apb_rst_n && apb_psel && apb_penable;
   assign is_ctrl = (apb_paddr == REG_CTRL);
   assign is_flush = (apb_paddr == REG_FLUSH);
   assign is_div = (apb_paddr == REG_PLL_DIV);
@@ -208,7 +217,18 @@ module txd_apb
             pready_q <= 1'b1;
             pslverr_q <= 1'b1;
             state <= APB_IDLE;
-          end else if (!pll_req_q && !pll_ack_apb) begin
+          end else if (pll_take && pll_free) begin
+            state <= APB_PLL_ACK;
+          end else if (pll_take) begin
+            state <= APB_PLL_HOLD;
+          end
+        end
+        APB_PLL_HOLD: begin
+          if (!ref_ok) begin
+            pready_q <= 1'b1;
+            pslverr_q <= 1'b1;
+            state <= APB_IDLE;
+          end else if (pll_free) begin
             state <= APB_PLL_ACK;
           end
         end
@@ -227,7 +247,7 @@ module txd_apb
             pready_q <= 1'b1;
             pslverr_q <= 1'b1;
             state <= APB_IDLE;
-          end else if (!snap_req_q && !snap_ack_apb) begin
+          end else if (snap_issue) begin
             state <= APB_SNAP_ACK;
           end
         end
@@ -258,9 +278,13 @@ module txd_apb
     end
   end
 
-  // Issue a handshake only when the previous one has fully returned to idle.
-  assign pll_issue = apb_rst_n && (state == APB_PLL_START) && ref_ok && !pll_req_q && !pll_ack_apb;
-  assign snap_issue = apb_rst_n && (state == APB_SNAP_START) && core_ready_apb && !snap_req_q && !snap_ack_apb;
+  // Take a PLL word only at an edge that samples the access phase, and only
+  // while no earlier word is held. Issue a handshake only when the previous one
+  // has fully returned to idle.
+  assign pll_take = access && (state == APB_PLL_START) && ref_ok && !pll_held_q;
+  assign pll_free = ref_ok && !pll_req_q && !pll_ack_apb;
+  assign pll_issue = pll_free && (pll_take || pll_held_q);
+  assign snap_issue = access && (state == APB_SNAP_START) && core_ready_apb && !snap_req_q && !snap_ack_apb;
   assign flush_issue = apb_rst_n && start && apb_pwrite && is_flush && apb_pwdata[0] && core_ready_apb && !flush_busy;
 
   // The PLL request is cleared by the reference reset seen on pclk, never by
@@ -273,10 +297,31 @@ module txd_apb
     end
   end
 
+  // A word taken while the previous handshake is busy waits here. presetn does
+  // not clear it, so a write cut after its access phase was sampled still
+  // reaches the PLL, and the reference reset cancels it as it does the request.
+  always_ff @(posedge pclk) begin
+    if (!ref_ok || pll_issue) begin
+      pll_held_q <= 1'b0;
+    end else if (pll_take) begin
+      pll_held_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (pll_take) begin
+      pll_held_word_q <= apb_pwdata[DIV_W-1:0];
+      pll_held_band_q <= is_band;
+    end
+  end
+
   // The word has no reset: it changes only at an issue, so a reset can never
   // change it while the reference side samples it.
   always_ff @(posedge pclk) begin
-    if (pll_issue) begin
+    if (pll_issue && pll_held_q) begin
+      pll_word_q <= pll_held_word_q;
+      pll_sel_band_q <= pll_held_band_q;
+    end else if (pll_issue) begin
       pll_word_q <= apb_pwdata[DIV_W-1:0];
       pll_sel_band_q <= is_band;
     end

@@ -1572,6 +1572,38 @@ module txd_top_tb;
     $display("[%0t] ref_rst_n across PLL word transfers passed", $time);
   endtask
 
+  // ref_rst_n in each cycle of a PLL_DIV write that waits behind a write cut by presetn
+  // in its access phase. The reference reset cancels both words.
+  task automatic sweep_ref_rst_held_pll(input int length);
+    logic [31:0] data;
+    bit completed;
+    bit error;
+    string outcome;
+    for (int delay = 0; delay <= length + 1; delay++) begin
+      pll_write_with_reset(PLL_DIV, 54, 1, 0, completed, error);
+      @(posedge pclk);
+      pll_write_with_reset(PLL_DIV, 53, delay, 1, completed, error);
+      ack_wait();
+      wait_status(32'hB, 32'hB, 400);
+      apb_read(PLL_DIV, data);
+      if (data[7:0] != 55)
+        fail($sformatf("ref_rst_n at cycle %0d of a PLL_DIV write behind a cut one: PLL_DIV reads %0d, expected 55",
+                       delay, data[7:0]));
+      apb_read(PLL_BAND, data);
+      if (data[3:0] != 6)
+        fail($sformatf("ref_rst_n at cycle %0d of a PLL_DIV write behind a cut one: PLL_BAND reads %0d, expected 6",
+                       delay, data[3:0]));
+      pll_div_now = 55;
+      check_core_period(pll_div_now);
+      outcome = "without error";
+      if (error)
+        outcome = "with PSLVERR";
+      $display("[%0t] ref_rst_n at cycle %0d of a PLL_DIV write behind a cut one: ended %s, PLL_DIV 55",
+               $time, delay, outcome);
+    end
+    $display("[%0t] ref_rst_n across waiting PLL word writes passed", $time);
+  endtask
+
   // Measure a PLL word write: change DIV and put it back
   task automatic pll_write_length(output int length);
     apb_write(PLL_DIV, 54);
@@ -1997,6 +2029,7 @@ module txd_top_tb;
 
     pll_write_length(length);
     sweep_ref_rst_pll(length);
+    sweep_ref_rst_held_pll(length);
     keep_traffic = 1'b0;
     wait_idle(10000);
   endtask

@@ -50,8 +50,8 @@ The plan of TXD was reviewed before any design work by working concrete cases th
    * - 8
      - An APB reset within about 58 ns of a PLL word write loads reset or mixed words into the PLL, which then relocks.
      - high
-     - The APB-side PLL word copy and its request flag are cleared by ``ref_rst_n`` through a synchronizer on ``pclk``. A write holds ``apb_pready`` low until the reference side acknowledges, fails while that side is in reset, and reads return the reference copy.
-     - ``txd_top_tb +test=reset_apb`` and ``+test=reset_ref`` with the reset in each cycle of a PLL word transfer (both pass)
+     - The APB-side PLL word copy and its request flag are cleared by ``ref_rst_n`` through a synchronizer on ``pclk``. A write holds ``apb_pready`` low until the reference side acknowledges, fails while that side is in reset, and reads return the reference copy. The word is taken only at an edge that samples the access phase, and a word taken while the previous request is outstanding waits in a held copy that ``presetn`` does not clear and ``ref_rst_n`` does.
+     - ``txd_top_tb +test=reset_apb`` with ``presetn`` in each cycle of a ``PLL_DIV`` write, from a master that leaves the bus at the next edge and from one that leaves it at once, both driving other data after the cut: no write before the access phase is sampled, the new word after it, and a write that waits behind a cut one still delivered. ``+test=reset_ref`` with ``ref_rst_n`` in each cycle of a PLL word transfer and of a write that waits behind a cut one. Both pass.
    * - 9
      - A subblock that codes to exactly 512 bits has the same size as a raw one and cannot be told apart.
      - medium

@@ -123,7 +123,7 @@ Every crossing goes through a wrapper. ``txd_sync`` is a two-flop synchronizer f
 Resets
 ------
 
-Each reset pin feeds a ``txd_rst_sync`` in its own domain, and every register uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The core hold combines the synchronized ``rst_n``, the reference reset, the reference side's update flag and ``LOCK``, each synchronized to ``core_clk``. A counter releases the core 16 cycles after the last of them clears. The counter's output register drives the core reset, which reaches the lanes through the band register and the register behind each lane's ``rst_n`` pin, and a separate register drives ``l2_rst_n``. The reference reset also reaches ``pclk`` through its own synchronizer, and clears the APB-side PLL word copy and its request flag, so that an APB reset alone leaves the PLL locked and its words unchanged.
+Each reset pin feeds a ``txd_rst_sync`` in its own domain, and every register uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The core hold combines the synchronized ``rst_n``, the reference reset, the reference side's update flag and ``LOCK``, each synchronized to ``core_clk``. A counter releases the core 16 cycles after the last of them clears. The counter's output register drives the core reset, which reaches the lanes through the band register and the register behind each lane's ``rst_n`` pin, and a separate register drives ``l2_rst_n``. The reference reset also reaches ``pclk`` through its own synchronizer, and clears the APB-side PLL word copy, its request flag and the flag of a word that waits for an earlier request, so that an APB reset alone leaves the PLL locked and its words unchanged.
 
 The minimum length of each reset, its derivation, what a reset of one domain alone does and the value of every port in reset are given in the interface document, section "Resets".
 

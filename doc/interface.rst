@@ -601,7 +601,7 @@ The core takes the flush within 4 core cycles after the write completes and stop
 PLL words
 ~~~~~~~~~
 
-The PLL's DIV and BAND inputs come from the reference copy of the two words, in the ``ref_clk`` domain, which ``ref_rst_n`` sets to 55 and 6. The APB side keeps the word being written, a request flag and a mirror of the reference copy. The request flag and the mirror are cleared by ``ref_rst_n`` through a synchronizer on ``pclk``, and the word register has no reset, because a reset could change its bits while the reference side is taking them. An APB reset changes none of the three.
+The PLL's DIV and BAND inputs come from the reference copy of the two words, in the ``ref_clk`` domain, which ``ref_rst_n`` sets to 55 and 6. The APB side keeps the word being written, a request flag and a mirror of the reference copy. The request flag and the mirror are cleared by ``ref_rst_n`` through a synchronizer on ``pclk``, and the word register has no reset, because a reset could change its bits while the reference side is taking them. An APB reset changes none of the three. The APB side also holds one word that waits for the previous request to be acknowledged, with a flag that ``ref_rst_n`` clears and ``presetn`` does not.
 
 A write to ``PLL_DIV`` or ``PLL_BAND`` loads the APB-side copy, raises the request flag and holds ``apb_pready`` low. The reference side takes the word and acknowledges, and the write then completes without error, within 8 ``ref_clk`` cycles plus 8 ``pclk`` cycles. The PLL never sees a mix of old and new bits. A read returns the reference copy, which the APB side mirrors and updates only when an acknowledge returns, so a read never shows a word that the PLL has not taken. If the reference side is in reset when a write starts, the write ends with ``apb_pslverr`` and changes nothing. A write whose word equals the current one completes normally and changes nothing.
 
@@ -679,7 +679,7 @@ The master may end the transfer at any edge after ``presetn`` falls. A write who
      - the transfer may or may not be seen to complete, and the word reaches the PLL either way
      - the write completes without error or ends with ``apb_pslverr``, and the words are 55 and 6 afterwards
 
-The APB side does not start a new PLL word write until the previous request flag has been acknowledged, so a write that follows an APB reset waits with ``apb_pready`` low.
+A PLL word write's word is taken at the first edge that samples its access phase. If the previous request is still outstanding, as after an APB reset that cut a write, the word waits and the write holds ``apb_pready`` low, and a ``presetn`` then still delivers it. Only one word waits at a time. A further write whose access phase comes while a word waits is taken only once that word has been issued, and a ``presetn`` before then gives no write.
 
 No port accepts a transfer while the logic behind it is in reset. While the core is in reset ``req_ready``, ``l2_req_valid``, ``l2_rsp_credit``, ``l2_rst_n`` and ``tex_valid`` are 0, and ``l2_rsp_valid`` and ``tex_ready`` are ignored. While the APB logic is in reset ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. A lane in reset drives ``tex_valid`` and ``link_free`` low. Each port accepts a transfer from the first cycle in which its ready is high after the reset, and an APB transfer whose access phase overlaps the end of ``presetn`` completes normally after it.
 

@@ -148,7 +148,7 @@ reason = "reserved bits of the L2 request, zero by the request format"
 [[allow]]
 what = "unread_input"
 names = ["apb_penable", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register holds more than 8 bits; the APB block starts a transfer on PSEL in its idle state and completes it in the next cycle, so PENABLE is not read"
+reason = "no register holds more than 8 bits; the APB block decodes a transfer at the first cycle of PSEL and never reads PENABLE"
 
 # Clock-domain crossings, as the specification lists them (Clocks and resets). Every level crosses through a
 # txd_sync or txd_rst_sync, and every word is held stable under a synchronized request or acknowledge.

@@ -23,7 +23,7 @@
     "data": ["tests/cases"],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=stream", "+test=cases", "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2"]
+    "plusargs": ["+test=stream", "+test=cases", "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2", "+test=malformed"]
   },
   "spec": "doc/specification.rst",
   "model": "model/txd_model.py",

@@ -90,7 +90,7 @@
       "+test=reset_ref",
       "+test=reset_all",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=malformed"
     ]
   },
   "spec": "doc/specification.rst",

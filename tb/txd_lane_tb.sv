@@ -70,6 +70,7 @@ module txd_lane_tb;
     logic [1:0] raw;
     bit two;
     pair_t texels;
+    bit loose;
   } request_t;
 
   request_t requests[$];
@@ -110,6 +111,7 @@ module txd_lane_tb;
     request.raw = {raw1, raw0};
     request.two = (size0 + size1) > 512;
     request.texels = {second, first};
+    request.loose = 1'b0;
     return request;
   endfunction
 
@@ -184,7 +186,7 @@ module txd_lane_tb;
       return;
     end
     want = expected[0].texels[256*word_index +: 256];
-    if (tex_data !== want)
+    if (!expected[0].loose && tex_data !== want)
       for (int n = 0; n < 8; n++)
         if (tex_data[32*n +: 32] !== want[32*n +: 32]) begin
           fail($sformatf("request %0d word %0d texel %0d (raw %b two %b): expected %h, got %h; word expected %h got %h",
@@ -351,6 +353,7 @@ module txd_lane_tb;
       if (request.two)
         request.body[1023:512] = line_of(line + 40'd1);
       request.texels = case_tex[i];
+      request.loose = 1'b0;
       if (decode_pair(request.body, request.raw) != request.texels)
         fail($sformatf("case %s request %0d: file and bench decoder disagree", name, i));
       requests.push_back(request);
@@ -515,6 +518,129 @@ module txd_lane_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // bodies that break the format
+
+  localparam int FORMS = 7;
+  int only_form = -1;
+
+  function automatic pair_t random_body();
+    pair_t body;
+    for (int i = 0; i < 32; i++)
+      body[32*i +: 32] = $urandom;
+    return body;
+  endfunction
+
+  function automatic string form_name(int form);
+    case (form)
+      0: return "one beat, first subblock coded to 704 bits";
+      1: return "one beat, first subblock raw";
+      2: return "one beat, second subblock raw";
+      3: return "one beat, both subblocks raw";
+      4: return "one beat, two coded 400-bit subblocks";
+      5: return "random body, random raw flags and beat count";
+      default: return "two beats, coded subblocks of 1408 bits";
+    endcase
+  endfunction
+
+  // Queue a command whose body claims more than its beats hold. Its texels are not judged.
+  task automatic queue_malformed(input int form);
+    request_t request;
+    pair_t code0;
+    pair_t code1;
+    int size0;
+    int size1;
+    bit raw0;
+    bit raw1;
+    request.body = random_body();
+    request.raw = 2'b00;
+    request.two = 1'b0;
+    request.texels = '0;
+    request.loose = 1'b1;
+    case (form)
+      0: request.body[31:0] = request.body[31:0] | 32'h8888_8888;
+      1: request.raw = 2'b01;
+      2: request.raw = 2'b10;
+      3: request.raw = 2'b11;
+      4: begin
+        encode(make_texels(widths_for(0, 21, $urandom), $urandom), 1'b0, 0, code0, size0, raw0);
+        encode(make_texels(widths_for(0, 21, $urandom), $urandom), 1'b0, 0, code1, size1, raw1);
+        if (size0 != 400 || size1 != 400 || raw0 || raw1)
+          fail($sformatf("bench generator: subblocks of %0d and %0d bits, wanted 400", size0, size1));
+        request.body = code0 | (code1 << size0);
+      end
+      5: begin
+        request.raw = 2'($urandom_range(3));
+        request.two = 1'($urandom_range(1));
+      end
+      default: begin
+        request.body[31:0] = request.body[31:0] | 32'h8888_8888;
+        request.body[704 +: 32] = request.body[704 +: 32] | 32'h8888_8888;
+        request.two = 1'b1;
+      end
+    endcase
+    if (!request.two)
+      request.body[1023:512] = '0;
+    requests.push_back(request);
+  endtask
+
+  function automatic request_t good_request();
+    return make_request(random_subblock($urandom_range(3)), random_subblock($urandom_range(3)), $urandom_range(1));
+  endfunction
+
+  task automatic run_malformed();
+    int form;
+    int loose_count;
+
+    // Send each form alone, then good pairs behind it
+    for (form = 0; form < FORMS; form++) begin
+      if (only_form >= 0 && form != only_form)
+        continue;
+      for (int round = 0; round < 4; round++) begin
+        command_gap_percent = 20 * round;
+        beat_gap_percent = 20 * round;
+        ready_percent = 100 - 20 * round;
+        queue_malformed(form);
+        for (int i = 0; i < 3; i++)
+          requests.push_back(good_request());
+        wait_idle(3000);
+      end
+      $display("[%0t] %s: four words each, good pairs after it checked, %0d words so far", $time, form_name(form), words);
+    end
+    if (only_form >= 0)
+      return;
+
+    // Mix the forms into random pairs with gaps and backpressure
+    command_gap_percent = 20;
+    beat_gap_percent = 20;
+    ready_percent = 50;
+    loose_count = 0;
+    for (int i = 0; i < 300; i++)
+      if ($urandom_range(3) == 0) begin
+        queue_malformed($urandom_range(FORMS - 1));
+        loose_count++;
+      end else begin
+        requests.push_back(good_request());
+      end
+    wait_idle(40000);
+    $display("[%0t] %0d malformed commands among 300, %0d words so far", $time, loose_count, words);
+
+    // Fill staging behind a held port with malformed and good pairs, then drain
+    command_gap_percent = 0;
+    beat_gap_percent = 0;
+    ready_percent = 0;
+    for (int i = 0; i < 100; i++)
+      if (i % 3 == 0)
+        queue_malformed($urandom_range(FORMS - 1));
+      else
+        requests.push_back(good_request());
+    wait_full(3000);
+    repeat (100) @(posedge clk);
+    ready_percent = 60;
+    wait_idle(40000);
+    $display("[%0t] staging filled and drained with malformed commands, %0d words so far", $time, words);
+  endtask
+
+  //--------------------------------------------------------------------------
   // watchdog and main
 
   initial begin
@@ -529,6 +655,7 @@ module txd_lane_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("form=%d", only_form));
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
     $display("txd_lane_tb: test %s seed %0d clk %0.3f ns", test, seed, period);
@@ -546,6 +673,7 @@ module txd_lane_tb;
       "cases": run_cases();
       "backpressure": run_backpressure();
       "random": run_random();
+      "malformed": run_malformed();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -420,6 +420,7 @@ module txd_top_tb;
 
   request_t pending[$];
   logic [41:0] pool[$];
+  bit loose_header [logic [41:0]];
   bit pending_through_reset = 1'b0;
   expect_t lane_queue [4][$];
   int lane_word [4];
@@ -546,7 +547,7 @@ module txd_top_tb;
     want = entry.texels[256*word +: 256];
     if (first_valid_cycle[lane][word] == 0)
       first_valid_cycle[lane][word] = cycle;
-    if (got !== want) begin
+    if (got !== want && !loose_header.exists(entry.hdr)) begin
       for (int n = 0; n < 8; n++)
         if (got[32*n +: 32] !== want[32*n +: 32]) begin
           fail($sformatf("lane %0d request %0d (header %h pair %0d, accepted at cycle %0d) word %0d texel %0d: expected %h, got %h; word expected %h got %h",
@@ -2008,6 +2009,145 @@ module txd_top_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // input that breaks the format
+
+  function automatic logic [511:0] random_line();
+    logic [511:0] line;
+    for (int i = 0; i < 16; i++)
+      line[32*i +: 32] = $urandom;
+    return line;
+  endfunction
+
+  // Write a superblock whose pairs claim more than their beats hold. Pair 0 has a first subblock
+  // coded to 704 bits in one beat, pairs 1 to 3 raw flags in one beat, pair 4 two coded 400-bit
+  // subblocks in one beat, pair 5 two beats of coded subblocks that need 1408 bits, and pairs 6
+  // and 7 random lines. With random_pairs set, every pair is random lines with random flags.
+  task automatic write_malformed_superblock(input logic [41:0] hdr, input bit random_pairs);
+    logic [127:0] header;
+    logic [39:0] line;
+    logic [511:0] header_data;
+    pair_t code0;
+    pair_t code1;
+    pair_t body;
+    int size0;
+    int size1;
+    bit raw0;
+    bit raw1;
+    bit two;
+    logic [1:0] raw;
+
+    header = '0;
+    header[39:0] = next_body_line;
+    line = next_body_line;
+    for (int p = 0; p < 8; p++) begin
+      body = {random_line(), random_line()};
+      raw = 2'b00;
+      two = 1'b0;
+      if (random_pairs || p >= 6) begin
+        raw = 2'($urandom_range(3));
+        two = 1'($urandom_range(1));
+      end else if (p == 0) begin
+        body[31:0] = body[31:0] | 32'h8888_8888;
+      end else if (p <= 3) begin
+        raw = 2'(p);
+      end else if (p == 4) begin
+        encode(make_texels(widths_for(0, 21, $urandom), $urandom), 1'b0, 0, code0, size0, raw0);
+        encode(make_texels(widths_for(0, 21, $urandom), $urandom), 1'b0, 0, code1, size1, raw1);
+        if (size0 != 400 || size1 != 400 || raw0 || raw1)
+          fail($sformatf("bench generator: subblocks of %0d and %0d bits, wanted 400", size0, size1));
+        body = code0 | (code1 << size0);
+      end else begin
+        body[31:0] = body[31:0] | 32'h8888_8888;
+        body[704 +: 32] = body[704 +: 32] | 32'h8888_8888;
+        two = 1'b1;
+      end
+      header[40+p] = two;
+      header[48+2*p +: 2] = raw;
+      store_line(line, body[511:0]);
+      line = line + 40'd1;
+      if (two) begin
+        store_line(line, body[1023:512]);
+        line = line + 40'd1;
+      end
+    end
+    next_body_line = line + 40'd3;
+
+    header_data = u_l2.line_data(hdr[41:2]);
+    header_data[128*int'(hdr[1:0]) +: 128] = header;
+    u_l2.mem[hdr[41:2]] = header_data;
+    loose_header[hdr] = 1'b1;
+  endtask
+
+  // Pad with good requests until the next request goes to lane 0
+  task automatic send_lane0_next();
+    while ((accepted_since_reset + longint'(pending.size())) % 4 != 0)
+      send(pool[$urandom_range(pool.size() - 1)], 3'($urandom_range(7)));
+  endtask
+
+  // Send malformed pairs to lane 0 among good requests on every lane
+  task automatic run_malformed();
+    logic [41:0] broken [2];
+    logic [41:0] hdr;
+    int loose_count;
+    u_l2.credit_latency_min = 2;
+    u_l2.credit_latency_max = 6;
+    u_l2.header_latency_min = 8;
+    u_l2.header_latency_max = 40;
+    u_l2.data_latency_min = 8;
+    u_l2.data_latency_max = 40;
+    for (int i = 0; i < 6; i++) begin
+      hdr = header_index(700 + i, 8'hD0 + i);
+      if (i < 4)
+        make_half_superblock(hdr);
+      else
+        make_boundary_superblock(hdr, i % 2);
+      pool.push_back(hdr);
+    end
+    broken[0] = header_index(710, 8'hD8);
+    broken[1] = header_index(711, 8'hD9);
+    write_malformed_superblock(broken[0], 1'b0);
+    write_malformed_superblock(broken[1], 1'b1);
+
+    // Send each broken pair alone to lane 0, with good requests on the other lanes and after it
+    for (int b = 0; b < 2; b++)
+      for (int p = 0; p < 8; p++) begin
+        send_lane0_next();
+        send(broken[b], 3'(p));
+        for (int i = 0; i < 11; i++)
+          send(pool[$urandom_range(pool.size() - 1)], 3'($urandom_range(7)));
+        wait_idle(4000);
+        core_cycles(4);
+        if (!req_ready)
+          fail($sformatf("req_ready low with the block idle after header %h pair %0d", broken[b], p));
+      end
+    $display("[%0t] 16 malformed pairs on lane 0 alone: four words each, %0d texel words so far", $time, words_total);
+
+    // Mix broken pairs on lane 0 into hits, with gaps and backpressure
+    valid_percent = 70;
+    ready_percent = '{50, 70, 85, 100};
+    loose_count = 0;
+    for (int i = 0; i < 400; i++)
+      if ((accepted_since_reset + longint'(pending.size())) % 4 == 0 && $urandom_range(2) == 0) begin
+        send(broken[$urandom_range(1)], 3'($urandom_range(7)));
+        loose_count++;
+      end else begin
+        send(pool[$urandom_range(pool.size() - 1)], 3'($urandom_range(7)));
+      end
+    wait_idle(20000);
+    $display("[%0t] %0d malformed pairs among 400 requests, %0d texel words so far", $time, loose_count, words_total);
+
+    // Finish with good requests on every lane
+    valid_percent = 100;
+    ready_percent = '{100, 100, 100, 100};
+    for (int i = 0; i < 200; i++)
+      send(pool[$urandom_range(pool.size() - 1)], 3'($urandom_range(7)));
+    wait_idle(10000);
+    core_cycles(4);
+    if (!req_ready)
+      fail("req_ready low with the block idle after the malformed pairs");
+  endtask
+
+  //--------------------------------------------------------------------------
   // watchdog
 
   initial begin
@@ -2288,6 +2428,7 @@ module txd_top_tb;
         run_reset_all();
       end
       "random": run_random();
+      "malformed": run_malformed();
       "saturate": run_saturate();
       default: fail($sformatf("unknown test %s", test));
     endcase

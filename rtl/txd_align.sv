@@ -120,6 +120,7 @@ module txd_align
   logic [5:0] first_pixel_size;
   logic [10:0] header_end;
   logic [3:0] pair_rows;
+  logic pair_in;
   logic produce;
   logic pair_done;
   logic load_pair;
@@ -140,6 +141,7 @@ module txd_align
   logic [9:0] pixel_ring;
   logic [9:0] quad_ring;
   logic [3:0] head_rows;
+  logic head_in;
   logic pair_complete;
   logic issue;
   logic pop;
@@ -231,10 +233,13 @@ module txd_align
   assign pixel_size = 6'(pixel_width[0]) + 6'(pixel_width[1]) + 6'(pixel_width[2]) + 6'(pixel_width[3]);
   assign lead = sub_raw ? 6'd0 : 6'd16 + quad_size;
 
-  // Wait for the header rows unless the subblock is raw
+  // Wait for the header rows unless the subblock is raw. A body whose sizes run past its
+  // beats stops waiting once every row of the command is in, so that the pair still ends.
   assign header_end = {1'b0, sub_start, 2'b00} + 11'd64;
   assign pair_rows = rows_of(pair_beat, pair_two, rows_seen, owner_seen);
-  assign produce = pair_valid && !next_valid && !start_pending && (sub_raw || {pair_rows, 7'd0} >= header_end);
+  assign pair_in = pair_two ? pair_rows[3] : pair_rows[2];
+  assign produce = pair_valid && !next_valid && !start_pending
+                   && (sub_raw || pair_in || {pair_rows, 7'd0} >= header_end);
   assign pair_done = produce && pair_sub;
   assign load_pair = (!pair_valid || pair_done) && staged_valid;
 
@@ -353,11 +358,12 @@ module txd_align
   assign part_end = pixel_position + 11'(10'(TEXELS) * 10'(head.pixel_size));
   assign quad_position = {head.start, 2'b00} + 10'd64 + part_first_quad;
   assign head_rows = rows_of(head.beat, head.two, rows_seen, owner_seen);
+  assign head_in = head.two ? head_rows[3] : head_rows[2];
 
   // Hold the last part of a pair until every row of its beats is in, so that no row of the
   // pair arrives after its ring halves are released.
   assign pair_complete = rows_of(head.beat, head.two, rows_now, owner_now) == (head.two ? 4'd8 : 4'd4);
-  assign issue = head_valid && ({head_rows, 7'd0} >= part_end) && (part != '0 || buffer_room)
+  assign issue = head_valid && (head_in || {head_rows, 7'd0} >= part_end) && (part != '0 || buffer_room)
                  && !(last_part && head.sub && !pair_complete);
   assign pop = issue && last_part;
 

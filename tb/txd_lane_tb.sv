@@ -89,6 +89,8 @@ module txd_lane_tb;
   longint window_texels = 0;
   longint last_command_cycle = -1;
 
+  bit loose_shown = 1'b0;
+
   // quarter stream state
   bit in_beat = 1'b0;
   int quarter = 0;
@@ -135,6 +137,11 @@ module txd_lane_tb;
       // texel words
       if (tex_valid && tex_ready)
         check_word();
+
+      // A malformed command can read ring rows that were never written, which four-state
+      // simulation shows as unknown texels. The flag is nonblocking so that the port checks
+      // see it for the word on the port, whichever block runs first.
+      loose_shown <= expected.size() != 0 && expected[0].loose;
 
       // command
       link_cmd_valid <= 1'b0;
@@ -218,7 +225,7 @@ module txd_lane_tb;
         fail($sformatf("tex_valid %b link_free %b with the lane in reset", tex_valid, link_free));
       if (rst_n && reset_cycles == 0 && held_valid && (!tex_valid || tex_data !== held_data))
         fail($sformatf("tex_valid/tex_data changed while tex_ready was low: valid %b data %h, held %h", tex_valid, tex_data, held_data));
-      if (tex_valid && $isunknown(tex_data))
+      if (tex_valid && $isunknown(tex_data) && !loose_shown)
         fail("unknown tex_data with tex_valid");
     end
     held_valid = tex_valid && !tex_ready && rst_n;

@@ -569,6 +569,12 @@ module txd_top_tb;
     end
   endtask
 
+  // A malformed request can read ring rows that were never written, which four-state
+  // simulation shows as unknown texels.
+  function automatic bit loose_head(int lane);
+    return lane_queue[lane].size() != 0 && loose_header.exists(lane_queue[lane][0].hdr);
+  endfunction
+
   // Core-clock monitor: reset, request handshake, texel checks, port drive
   always @(posedge core_clk) begin
     cycle++;
@@ -581,7 +587,7 @@ module txd_top_tb;
       if (l2_req_valid && $isunknown(l2_req_data))
         fail("unknown l2_req_data with l2_req_valid");
       for (int lane = 0; lane < 4; lane++)
-        if (tex_valid[lane] && $isunknown(tex_data[256*lane +: 256]))
+        if (tex_valid[lane] && $isunknown(tex_data[256*lane +: 256]) && !loose_head(lane))
           fail($sformatf("unknown tex_data on lane %0d with tex_valid", lane));
 
       if (!l2_rst_n) begin

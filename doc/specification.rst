@@ -811,8 +811,10 @@ The top testbench is written from the interface document, independently of the R
      - the three resets together at their minimum lengths from a random start state
    * - ``+test=random +seed=N``
      - random traffic on the ``random`` set with random credit latency and backpressure
+   * - ``+test=malformed``
+     - bodies that claim more than their beats hold and a header that points at random lines, on lane 0 among good traffic: four words for every request and the block keeps running
 
-The lane testbench ``txd_lane_tb`` has the runs ``+test=stream``, ``+test=cases``, ``+test=backpressure`` and ``+test=random +seed=N``. Each bench ends with ``BENCH PASS`` or prints ``BENCH FAIL``. The top runs take under 40 s together in Verilator.
+The lane testbench ``txd_lane_tb`` has the runs ``+test=stream``, ``+test=cases``, ``+test=backpressure``, ``+test=random +seed=N`` and ``+test=malformed``. Each bench ends with ``BENCH PASS`` or prints ``BENCH FAIL``. The top runs take under 40 s together in Verilator.
 
 The link protocol and the header-cache pipeline are model-checked in Murphi before their RTL is written, with ``formal/txd_link.m`` and ``formal/txd_hcache.m``, run by ``make model`` outside CI. The link model holds the request, credit, beat and reset messages at the smallest size at which beats collide (two lanes of two slots and one header fill), treats a message that a state does not expect as an error, and checks that no beat arrives without a credit or overruns a slot, that beats reach their destination in order, that no response of a request accepted before a reset is used after it, and that traffic cannot deadlock. The cache model follows the lookup pipeline cycle by cycle with one set of two ways, three headers, the squash and replay and the flush, and checks that no set holds a tag twice, that every lookup uses the header in L2, that requests complete in order and that a flush leaves no old header. Both models pass, and each of their faulty variants fails with its own counterexample. The protocol models chapter gives their sizes, what they found and decided, what they leave out, and the bench case that each counterexample became. Its main finding is that a link slot's credit may be on the port at the earliest three cycles before the slot's last quarter leaves. A release two cycles ahead keeps one cycle of margin. The RTL releases at the three-cycle limit, which a separate run of the link model with that timing passed (2.3 million states in 330 s, over the five-minute bound of ``make model`` and so not part of it), so any extra register on the return path would overflow a slot.
 

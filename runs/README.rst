@@ -77,6 +77,8 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r69, both, 73bf6a2, make signoff from a clean clone, "lane +16.3, top +25.5, flat +10.7", 0, "lane +9.3 (FF), top +8.3 (FF), flat +7.1 (FF)", 0 edges short, "lane 0, top 0 (sign-off)", "lane 3,679, top 5,726", "release 1.4; recorded in signoff.csv, excerpt in r69-signoff-excerpt.txt; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed; every project check passes; pins equal the tables (2,177), spare cells 108 a lane and 513 at the top; layouts equal runs r66 and r68; 76 minutes (release-1.4.rst)"
    r70, top ECO, "ca7da3a to 92f7cc2", "make eco-saturate, signoff-eco and the ECO's checks in the main build", "+15.3 (counters, top alone), +21.1 (sign-off)", 0, "+8.3 (sign-off, FF)", 0 edges short, "0 (router)", "5,726", "release 1.5's layout ECO on release 1.4's top; a first edit gated the enable with the counter's own carry and missed setup by 313 ps at SS; the spare-gate tree took 48 gates and changed 155 nets; sign-off failed only levels (no lane run in that build) and record (release 1.3's rows) (eco-saturate.rst)"
    r71, both, 92f7cc2, make signoff from a clean clone, "lane +16.3, top +25.5, ECO top +21.1, flat +10.7", 0, "lane +9.3, top +8.3, ECO top +8.3, flat +7.1 (FF)", 0 edges short, "0 (sign-off)", "lane 3,679, top 5,726", "release 1.5; base layouts equal run r69's; txd_top_eco SIGNOFF PASS, 30 passed, frozen 12 of 12, 0 cells changed, 159 nets rerouted; every project check passes on both tops; recorded in signoff.csv, excerpt in r71-signoff-excerpt.txt; 133 minutes (release-1.5.rst)"
+   r72, lane, a6d7eb6, synthesis (four threads), -, -, -, -, -, -, "20,566 cells, 3,648 registers, SLVT 20.1%; the alignment of 087d286 with the same settings gives 20,721 cells, 3,648 registers, SLVT 10.5%; synthesis estimates of the worst slack -40.8 ps against -90.3 ps; no layout built"
+   r73, both, a6d7eb6, "sign-off, only lock, design, bench, mutants and coverage", -, -, -, -, -, -, "both PARTIAL with every check run passing; malformed-body runs added at both levels, the top's in place of random seed 2; lane mutants 28 of 30 and 19 of 20, lines 316 of 316, branches 132 of 132; top mutants 28 of 30 and 18 of 20, lines 799 of 815, branches 345 of 351; survivors as in r69; both malformed runs fail on the alignment of 087d286"
 
 Releases
 --------

@@ -823,6 +823,28 @@ The project's own checks cover what the sign-off command does not measure. ``scr
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``9f8165c``, which holds ``rtl/`` and ``models/`` as the runs of release 1.4 use them. The RTL was first frozen at commit ``2be477d``, on which every release up to 1.3 was built. It changed after that for one reason: release 1.3 added the read-only register ``BEAT_COUNT`` (APB address 0x1C) as an ECO on the routed top, and release 1.4 takes that beat counter into the RTL. The change adds the counter and its event register to ``txd_csr``, the beat flag to ``txd_ret`` and a third counter select to ``txd_apb``, wires them through ``txd_ctl`` and ``txd_top``, gives the address its name in ``txd_pkg``, and leaves the lane, the ports and the data paths as they were. The benches, coverage and mutants passed at both levels on the new RTL in the sign-off command's function checks.
+The RTL is frozen at commit ``358fe80``, which holds ``rtl/`` and ``models/`` as the runs of release 1.6 use them. It was first frozen at commit ``2be477d``, on which every release up to 1.3 was built, and has changed since for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - release
+     - units
+     - change and reason
+   * - 1.4
+     - ``txd_csr``, ``txd_ret``, ``txd_apb``, ``txd_ctl``, ``txd_top``, ``txd_pkg``
+     - the read-only register ``BEAT_COUNT`` (APB 0x1C), which release 1.3 added as an ECO on the routed top
+   * - 1.6
+     - ``txd_csr``
+     - the counters hold at all ones, which release 1.5 made them do by an ECO on the routed top
+   * - 1.6
+     - ``txd_apb``
+     - a PLL word and a counter select are taken only at an edge that samples the access phase, because a PLL word write that ``presetn`` cut in its setup phase loaded the bus contents that followed (testbench run ``reset_apb``)
+   * - 1.6
+     - ``txd_align``
+     - the waits for a subblock's header and for a part's rows also end once every row that the command announces is in, because a body that claims more bits than its beats hold stopped the lane and then the request port (testbench runs ``malformed`` of both levels)
+
+The ports, the lane's interface and the data paths on well-formed input did not change. The benches, coverage and mutants pass at both levels on the frozen RTL in the sign-off command's function checks.
 
 From the freeze commit on, an RTL change needs a reason from a sign-off report, a review or a failing test, and the design review table gets a row for any change of the architecture.

@@ -40,11 +40,12 @@ switch -- $::env(ECO_STEP) {
     # until none miss it. The twin has the same footprint and pins, so no wire changes. The router's own
     # repair left the lane with spare cells 5.7 ps short at SS on one cone into the output buffer's part
     # registers, behind 28 ps of skew from a clock gate (run r66), and repair that may pick SLVT freely
-    # takes the lane far over the SLVT share.
+    # takes the lane far over the SLVT share. Up to 16 rounds are allowed, because the lane of 358fe80 was
+    # still gaining in the eighth (worst -1.4 ps before it, 15 cells) and ended 0.8 ps short.
     set margin 10.0
     set swapped 0
     set swaps {}
-    for {set round 1} {$round <= 8} {incr round} {
+    for {set round 1} {$round <= 16} {incr round} {
       set paths [find_timing_paths -path_delay max -group_path_count 50 -slack_max $margin]
       if {![llength $paths]} {
         break

@@ -77,11 +77,20 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r69, both, 73bf6a2, make signoff from a clean clone, "lane +16.3, top +25.5, flat +10.7", 0, "lane +9.3 (FF), top +8.3 (FF), flat +7.1 (FF)", 0 edges short, "lane 0, top 0 (sign-off)", "lane 3,679, top 5,726", "release 1.4; recorded in signoff.csv, excerpt in r69-signoff-excerpt.txt; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed; every project check passes; pins equal the tables (2,177), spare cells 108 a lane and 513 at the top; layouts equal runs r66 and r68; 76 minutes (release-1.4.rst)"
    r70, top ECO, "ca7da3a to 92f7cc2", "make eco-saturate, signoff-eco and the ECO's checks in the main build", "+15.3 (counters, top alone), +21.1 (sign-off)", 0, "+8.3 (sign-off, FF)", 0 edges short, "0 (router)", "5,726", "release 1.5's layout ECO on release 1.4's top; a first edit gated the enable with the counter's own carry and missed setup by 313 ps at SS; the spare-gate tree took 48 gates and changed 155 nets; sign-off failed only levels (no lane run in that build) and record (release 1.3's rows) (eco-saturate.rst)"
    r71, both, 92f7cc2, make signoff from a clean clone, "lane +16.3, top +25.5, ECO top +21.1, flat +10.7", 0, "lane +9.3, top +8.3, ECO top +8.3, flat +7.1 (FF)", 0 edges short, "0 (sign-off)", "lane 3,679, top 5,726", "release 1.5; base layouts equal run r69's; txd_top_eco SIGNOFF PASS, 30 passed, frozen 12 of 12, 0 cells changed, 159 nets rerouted; every project check passes on both tops; recorded in signoff.csv, excerpt in r71-signoff-excerpt.txt; 133 minutes (release-1.5.rst)"
+   r72, both, "lane at 8061b61, top at 087d286 (saturating counters)", "make lane top in the development build", "-3.7 (top ECO stage, budget views)", -, "shift -3.55 (top ECO stage, FF, 2 ps in hand)", 0 edges short, "0 (router)", -, "the top's ECO stage stopped on shift-mode hold at u_lane0/tex_ready: its hold and input buffers were LVT after the stage's setup repair (799 cells resized); the repair's reroutes took four rounds (release-1.6.rst)"
+   r73, both, 2da70ef, make signoff from a clean clone, "-0.81 (lane timing ECO stage)", -, -, -, -, -, "the routed lane of the frozen RTL read -10.0 ps before the SLVT swaps; eight rounds, 750 swaps, and the eighth still gained; every later target failed for want of the lane (release-1.6.rst)"
+   r74, top, "2da70ef to fa293a6, development build on release 1.4's lane abstract", "make top, flat timing", "-28.2 (ECO stage, budget views), +7.4 (flat)", -, "+9.8 (flat, FF)", 0 edges short, "0 (router)", -, "port budgets: top keeps 1.1 ps at scan_in* and 4.5 ps at scan_out*; ECO stage trials (scan buffers BUFx6f or SLVT, tex_ready buffers one threshold faster) fixed those and moved tex_data*/tex_valid to 8.2/12.1 and -0.8/3.0 ps; none kept; a second shift-mode hold repair changed nothing (release-1.6.rst)"
+   r75, both, fa293a6, make signoff from a clean clone, "lane +12.2, top +4.9, flat +6.8", 0, "lane +8.4, top +12.0, flat +9.3 (FF)", 0 edges short, "0 (sign-off)", "lane 3,740, top 5,777", "release 1.6; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed; every project check passes but the port budgets (top keeps 5.8 ps at tex_data*); lane timing ECO 16 rounds, 790 swaps; recorded in signoff.csv, excerpt in r75-signoff-excerpt.txt; 111 minutes (release-1.6.rst)"
 
 Releases
 --------
 
-Releases are named by commit. The RTL in ``rtl/`` and ``models/`` was frozen at commit ``2be477d`` up to release 1.3, whose beat counter ECO carried its RTL changes as a patch, and is frozen at commit ``9f8165c`` from release 1.4 on, which takes the beat counter into the RTL. To build an old release, check out its commit in a clean clone and run the make line that the README gives for it.
+Releases are named by commit. The RTL in ``rtl/`` and ``models/`` was frozen at commit ``2be477d`` up to release 1.3, whose beat counter ECO carried its RTL changes as a patch, at commit ``9f8165c`` for releases 1.4 and 1.5, and is frozen at commit ``358fe80`` from release 1.6 on (the specification, section "RTL freeze"). To build an old release, check out its commit in a clean clone and run the make line that the README gives for it.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is commit ``fa293a6``, and its record is run r75 (``release-1.6.rst``, ``r75-signoff-excerpt.txt``): ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit. It is a new layout of both levels from the RTL frozen at ``358fe80``, which holds release 1.5's counter saturation and mends the PLL word write that ``presetn`` cuts and the lane that a malformed body stopped. The run gave SIGNOFF PASS for the lane (28 checks) and the top (29) and passed every project check but the port budget check, which finds the top keeping 5.8 ps of the ``tex_data*`` budget where it must keep 15 ps. The pins, the pin tables, the constraints, the floorplan and the spare groups are release 1.4's. Release 1.5's layout ECO is no longer built; its files stay in the tree and run at ``92f7cc2``. The commits after ``fa293a6`` change records and documents.
 
 Release 1.5
 ~~~~~~~~~~~
@@ -145,17 +154,18 @@ Release 1.0 is commit ``26bdafd`` (run r37, ``r37-signoff-excerpt.txt``). The la
 Weak points
 -----------
 
-These pass their checks but leave little margin, or rest on reasoning rather than a check. Each is true at release 1.5 (run r71), whose base levels are release 1.4's (run r69).
+These pass their checks but leave little margin, or rest on reasoning rather than a check. Each is true at release 1.6 (run r75).
 
 * The lane routes at the mouth of its east SRAM channel only with cells held to half density there. Without that limit, five placements of the same netlist stalled in detailed routing or overflowed in global routing (runs r59 to r63, ``spare-cells.rst``).
-* The lane meets setup only after its timing ECO stage swaps 117 cells of the last failing paths to SLVT. The router's own repair ended 5.7 ps short, on longer wires than release 1.2's (wire length 345,736 um against 312,660, ``spare-cells.rst``).
-* The lane's texel output path keeps 14.7 ps of setup against its budget (76.8 ps in release 1.2), and the top keeps 19.5 ps at the max side of ``tex_data*`` against the 15 ps asked (``release-1.4.rst``).
+* The lane meets setup only after its timing ECO stage swaps 790 cells of the last failing paths to SLVT in 16 rounds. The router's own repair ended 10.0 ps short, on the alignment's header path (``release-1.6.rst``).
+* The lane's texel output path keeps 6.4 ps of setup against its budget (14.7 ps in release 1.4), and the top keeps 5.8 ps at the max side of ``tex_data*``, which misses the 15 ps asked (``release-1.6.rst``).
+* The top's worst setup path in sign-off is the ``l2_req_ready`` input into ``u_fetch.pending_sent[6]`` at +4.9 ps.
 * The top's own flow, which times the lanes on budget views, reads ``tex_ready`` about 40 ps below the flat margin. The reasons are known and were left in place, and the flat check judges the budget (``tex-ready-budget-view.rst``).
 * Some top spare groups stand up to 200 um from the registers they serve, because the band, the strip and the lane channels are kept free of them (``spare-cells.rst``).
-* The registers offer their bits only inverted (``QN``). Release 1.5's ECO took 68 of the 96 counter bits from inverters that synthesis had left on them, and paired the other 28 into NOR2 gates, which used 15 of the counters' 16 NOR2 and 27 of their 32 AND4. A further change at the counters would have to build inverters from XNOR2 gates with a tied input, or use the register block's group (``release-1.5.rst``).
-* Release 1.5's ECO cost the counters about 16 ps of setup at SS: their carry chains are now the top's worst setup paths in sign-off (+21.1 ps, release 1.4 +25.5) and keep +15.3 ps in the top's own timing on the lanes' final views, because the new gates load the nets that the chains start from (``release-1.5.rst``).
-* The ``saturate`` bench run, the only test that reaches all ones, runs on the RTL alone, through a deposit that the sign-off's bench may not make. Saturation on the ECO's netlist rests on the sign-off's equivalence proof against the patched synthesis; no gate-level simulation reaches all ones (``eco-saturate.rst``).
-* The ECO's map script judges its gating point by simulation on 3,007 counter values at each setting of the other inputs, not by proof; the sign-off's equivalence check proves the result (``eco-saturate.rst``).
+* The ``saturate`` bench run, the only test that reaches all ones, runs on the RTL alone, through a deposit that the sign-off's bench may not make. On the netlists saturation rests on the sign-off's equivalence proof; no gate-level simulation reaches all ones.
+* Only one PLL word waits behind an outstanding request. A third write that starts while a word waits, which needs two APB resets in a row, is taken only once that word has gone, and a ``presetn`` before then gives no write. No test drives it.
+* The counter select is now taken at the access phase, but no test at the ports can see the difference, because an answer after an APB reset is dropped anyway.
+* The top bench's ``malformed`` run takes the place of ``random +seed=2`` in the sign-off's list of twelve runs.
 * The flow's budget views carry one set of checks for both modes, and the scan ports' functional-mode budgets are not measured on the built design, because no functional top path reaches them (``lane-budgets.rst``).
 * The mutants check leaves four survivors at the top and three in the lane. The testbench notes (section "Surviving mutants") explain each as a change that no test at the ports can see, by reasoning that was not proved formally.
 * The clock tree stage's alignment rests on a correlation of the clock layers' values measured on one tree, and the tree stage does not check it (``top-clock-alignment.rst``).

@@ -38,7 +38,7 @@ Make targets
    * - ``make top``
      - the top on the lane's views, from synthesis to the merged GDS
    * - ``make signoff``
-     - every level from a clean checkout to GDS, then the sign-off of the lane and the top and the project's own checks, the pin and spare cell checks included (``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``). Without the ECO of release 1.3, run r58's base part took about 90 minutes.
+     - every level from a clean checkout to GDS, then the sign-off of the lane and the top and the project's own checks, the pin and spare cell checks and the ``saturate`` run included (``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``). Run r75 took 111 minutes.
    * - ``make lane-budgets check-lane-budgets``
      - writes the lane's port budgets from ``constraints/txd_lane.budgets.tsv`` into both modes' lane constraints and ``signoff/txd_lane.budgets.toml``, and checks that they match
    * - ``make lane-budget-views``
@@ -63,14 +63,8 @@ Make targets
      - compares the pins of both levels' hand-off abstracts with the pin tables
    * - ``make check-spares``
      - counts the spare cells of both routed layouts by place and cell against the spare tables
-   * - ``make saturate-src``, ``make saturate-bench``, ``make saturate-verilator``
-     - copies the sources into ``build/eco/src``, applies release 1.5's counter saturation patch, ``eco/saturate.patch``, and runs the patched top testbench in the simulator or in Verilator
-   * - ``make saturate-synth``
-     - synthesizes the patched copy's top, the reference for the layout ECO, in ``build/eco/synth``
-   * - ``make eco-saturate``
-     - release 1.5's layout ECO on the routed top in ``build/top``: finds each counter's increment enable (``map-eco``), connects spare cells of the counters' groups and routes the changed nets again (``edit-eco``), writes the final database, netlist, parasitics and GDS (``finish-eco``), times the counters' paths before and after at SS and FF (``timing-eco``), writes the hand-off views into ``build/eco/views`` and requires their abstract to equal the top's (``views-eco``), and draws the counters' corner (``picture-eco``)
-   * - ``make signoff-eco``, ``make check-spares-eco``, ``make flat-timing-eco`` and the other ``CHECK-eco`` targets
-     - the ECO's sign-off (``signoff/txd_top_eco.toml``), its spare cell count, and the project's flat timing, clock, PLL, scan shift, unknown-state and SLVT checks on the ECO's top; ``make signoff`` runs all of them after the base levels
+   * - ``make saturate-run``
+     - the top testbench's ``saturate`` run, which needs the wrapper ``tb/txd_top_sat_tb.sv`` as its top and so is not among the sign-off's runs
    * - ``make model``
      - the Murphi models of the L2 link and the header-cache pipeline (outside CI, about 7 minutes)
 
@@ -103,6 +97,6 @@ Repository
    * - ``doc/``
      - specification, interface, integration notes, design review, protocol models and this guide
    * - ``eco/``
-     - release 1.5's counter saturation patch of the RTL, testbench and interface document, and the make include that applies it to a copy; the layout ECO's scripts are in ``flow/eco/`` and ``flow/eco.mk``
+     - release 1.5's counter saturation patch and the make include that applies it to a copy. The RTL holds the saturation since release 1.6, so no target of this tree runs them. They run at commit ``92f7cc2``, with the layout ECO's scripts in ``flow/eco/``, ``flow/eco.mk`` and ``tools/eco_layout.mk``, and its sign-off configuration ``signoff/txd_top_eco.toml``.
    * - ``runs/``
      - the run table, the release notes and the records of the runs that decided something

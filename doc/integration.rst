@@ -476,12 +476,17 @@ Registers
 
 The APB registers and their rules are given in the interface document, section "Registers". The read-only counter ``BEAT_COUNT`` at address 0x1C counts the beats that the block takes from the L2, header fills and bodies alike, so the bytes returned are 64 times the count. It came in release 1.3 as an ECO on release 1.2's routed top and is in the RTL from release 1.4. It adds no port. In release 1.2 and earlier, an access to 0x1C ends with ``apb_pslverr``.
 
-Release 1.5: saturating counters
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.6
+~~~~~~~~~~~
 
-Release 1.5 is release 1.4 with one metal-only ECO. ``REQ_COUNT``, ``MISS_COUNT`` and ``BEAT_COUNT`` now hold at 0xFFFF_FFFF instead of wrapping, and an event while a counter holds all ones leaves it there. The core reset still clears them, and ``COUNT_EN``, the snapshot read, its wait and its ``apb_pslverr`` cases are unchanged. For the driver: a read of 0xFFFF_FFFF means that the counter overflowed during the capture, and its count is not valid. At 1.06 GHz a counter that counts every core cycle reaches all ones after about 4.05 s, so a profiling tool that reads the counters at the start and end of a longer capture must treat all ones as "at least 2\ :sup:`32` - 1 events" rather than subtract. A driver written for release 1.4, which read a wrapped value, needs no other change. Release 1.5's interface document is the patched copy that ``make saturate-src`` writes to ``build/eco/src/doc/interface.rst`` from ``eco/saturate.patch``: its register table gives the counters as "32 bits, saturating". The interface document in ``doc/`` stays release 1.4's, because release 1.5 changes no source of release 1.4 but by that patch.
+Release 1.6 is a new layout of both levels from the frozen RTL. For the driver and the system it changes these points:
 
-For integration nothing changed. The ports, the pins and the abstract ``txd_top.lef`` are release 1.4's: the ECO's views stage compares its abstract with the top's byte for byte and fails on any difference, and the sign-off's ``frozen`` check found the ports, pins, pin order, outline, placement, clock tree and every cell unchanged. The constraints of both modes are the same files. The GDS differs only in the signal layers M1 to M7 and the vias V1 to V6 around the counters; the power grid's layers V7 to M9 are unchanged. The timing models and parasitics are extracted again from the ECO's layout. Against release 1.4's, about 1,100 table values a corner moved: at most 3.3 ps at SS, 2.1 ps at TT and 1.6 ps at FF, those in the setup and hold constraints of ``scan_in`` against ``ref_clk``, and 0.11 ps or less on every other arc (run r71). No port budget moved: the flat port budgets of the ECO's top pass as release 1.4's do. Use release 1.5's timing views and parasitics with release 1.5's GDS.
+* ``REQ_COUNT``, ``MISS_COUNT`` and ``BEAT_COUNT`` hold at 0xFFFF_FFFF instead of wrapping, as in release 1.5, and an event while a counter holds all ones leaves it there. A read of all ones means that the counter overflowed during the capture and its count is not valid, so a profiling tool that reads the counters at the start and end of a long capture must treat all ones as "at least 2\ :sup:`32` - 1 events" rather than subtract. At 1.06 GHz a counter that counts every core cycle reaches all ones after about 4.05 s.
+* A PLL word write takes its word only from an access phase that the block samples. A ``presetn`` that cuts the write before that leaves the PLL words as they were, whatever the master drives on the bus after it drops ``apb_psel``. The block now reads ``apb_penable``, which every APB3 master drives.
+* A body that claims more bits than the beats its header announces, or lines that hold no surface, give four words of undefined texels for the request, and the lane and the request port go on serving later requests.
+* ``PLL_DIV`` must lie between 8 and 55, as given under "Resets" above.
+
+The ports, the pins and their positions are release 1.4's: ``make check-pins`` finds every pin of both abstracts at its place in the pin tables. The constraints of both modes are the same files. The GDS, the timing models and the parasitics are new, so use release 1.6's views together.
 
 Views
 -----

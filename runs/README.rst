@@ -166,6 +166,7 @@ These pass their checks but leave little margin, or rest on reasoning rather tha
 * Only one PLL word waits behind an outstanding request. A third write that starts while a word waits, which needs two APB resets in a row, is taken only once that word has gone, and a ``presetn`` before then gives no write. No test drives it.
 * The counter select is now taken at the access phase, but no test at the ports can see the difference, because an answer after an APB reset is dropped anyway.
 * The top bench's ``malformed`` run takes the place of ``random +seed=2`` in the sign-off's list of twelve runs.
+* The top bench's task that writes the malformed superblocks repeats the declarations and the header writing of the task that writes the good ones, which the duplicates tool found after run r75. It is left as it is, so that the bench stays the one that run r75 signed off.
 * The flow's budget views carry one set of checks for both modes, and the scan ports' functional-mode budgets are not measured on the built design, because no functional top path reaches them (``lane-budgets.rst``).
 * The mutants check leaves four survivors at the top and three in the lane. The testbench notes (section "Surviving mutants") explain each as a change that no test at the ports can see, by reasoning that was not proved formally.
 * The clock tree stage's alignment rests on a correlation of the clock layers' values measured on one tree, and the tree stage does not check it (``top-clock-alignment.rst``).

@@ -25,8 +25,10 @@ LANE_LEF ?= $(TOP_LANE_VIEWS)/txd_lane.lef
 LANE_VIEW_STAGE := $(if $(filter $(LANE_EARLY_VIEWS),$(TOP_LANE_VIEWS)),lane-views-early)
 
 # The top's own flow times the lanes on budget views (scripts/lane_budget_views.py): each lane port's check
-# or clock-to-output is what the lane's port budget leaves the top, less the top's margin, wherever that is
-# stricter than the lane's extracted model, so that the top's repair keeps the budgets. The margins are the
+# or clock-to-output, at the rising and the falling edge, is what the lane's port budget leaves the top, less
+# the top's margin, wherever that is stricter than the lane's extracted model, so that the top's repair keeps
+# the budgets. A clock-to-output keeps a small slope over the load, so that the timer still sees a driver
+# and counts the wire behind the lane pin. The margins are the
 # specification's. The top's checks count from the late or early arrival at a lane's clock pin, where the
 # flat measurement counts from the mean between them, so each check gets a credit. With these credits the
 # flow stayed a few ps stricter than flat timing at the lane inputs' min side (run r50). Sign-off, flat
@@ -297,9 +299,11 @@ views-readback: handoff-lane views-top
 	if [ $$failed -ne 0 ]; then echo "views-readback: FAIL, logs in $(READ_BUILD)"; exit 1; fi; \
 	echo "views-readback: PASS"
 
-# Port budgets of the lanes and the top against the flat design, each mode and corner in a session of its
-# own, and the lane alone against its budgets in sessions of its own, tabulated in build/flat/port_budgets.rst.
-# A lane group whose budget the top or the lane does not keep fails the target.
+# Port budgets of the lanes and the top, each mode and corner in a session of its own: the times at the lane
+# pins from the top timed against the lane's views, counted from each lane's mean register arrival in both
+# levels flat, and the top's ports flat. The lane alone is timed against its budgets in sessions of its own.
+# Tabulated in build/flat/port_budgets.rst. A lane group whose budget the top or the lane does not keep fails
+# the target.
 port-budgets:
 	@mkdir -p $(FLAT_BUILD)
 	@failed=0; \

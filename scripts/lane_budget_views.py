@@ -75,7 +75,63 @@ def targets(row, corner, arrival, top, margin_max, margin_min, credit):
     return {("rising_edge", True): value}
 
 
+# Slope in ps per fF that a clock-to-output table keeps where the budget sets its value. The timer takes a
+# driver's resistance from the slope of its delay over the load, and with none it lumps the net and drops
+# the wire's delay and the slew it loses along the way, which flat timing counts. A slope of 0.01 ps/fF
+# keeps that resistance above zero and adds less than 1 ps over the tables' loads.
+LOAD_SLOPE = 0.01
+
+
+def read_units(lines):
+    """Check that the view counts time in ps and load in fF, as the budgets and LOAD_SLOPE do."""
+    text = "\n".join(lines[:200])
+    if not re.search(r'^\s*time_unit : "1ps";$', text, re.MULTILINE):
+        fail("the view's time unit is not 1ps")
+    if not re.search(r"^\s*capacitive_load_unit \(1,fF\);$", text, re.MULTILINE):
+        fail("the view's load unit is not 1 fF")
+
+
+def read_templates(lines):
+    """Each table template's variables and indexes: {name: {"variables": [...], "indexes": [[...], ...]}}."""
+    templates = {}
+    name = None
+    for line in lines:
+        match = re.match(r"^\s*lu_table_template\((\w+)\) \{$", line)
+        if match:
+            name = match.group(1)
+            templates[name] = {"variables": [], "indexes": []}
+            continue
+        if name is None:
+            continue
+        match = re.match(r"^\s*variable_\d : (\w+);$", line)
+        if match:
+            templates[name]["variables"].append(match.group(1))
+        match = re.match(r'^\s*index_\d\("([^"]*)"\);$', line)
+        if match:
+            templates[name]["indexes"].append([float(value) for value in match.group(1).split(",")])
+        if re.match(r"^\s*\}$", line):
+            name = None
+    return templates
+
+
+def budget_line(template, key, target, number):
+    """The function of (row, column) that bounds a clock-to-output table of this template: the target,
+    sloped over the load so that the table keeps a driver resistance. Constraint tables take the target."""
+    if key[0] != "rising_edge":
+        return lambda row, column: target
+    if template is None or template["variables"] != ["input_net_transition", "total_output_net_capacitance"]:
+        fail(f"line {number}: a clock-to-output table whose template is not input transition by load")
+    loads = template["indexes"][1]
+    if key[1]:
+        # early: at most the target at the largest load, falling towards the smaller ones
+        return lambda row, column: target - LOAD_SLOPE * (loads[-1] - loads[column])
+    # late: at least the target at the smallest load, rising towards the larger ones
+    return lambda row, column: target + LOAD_SLOPE * (loads[column] - loads[0])
+
+
 def rewrite(lines, corner, arrival, rows, top, margin_max, margin_min, credit):
+    read_units(lines)
+    templates = read_templates(lines)
     out = []
     pin = direction = None
     timing = None
@@ -92,7 +148,7 @@ def rewrite(lines, corner, arrival, rows, top, margin_max, margin_min, credit):
             direction = match.group(1)
             if pin not in ("clk", "scan_en"):
                 data_pins.append(pin)
-        if re.match(r"^\s*timing\(\) \{$", line):
+        if timing is None and table is None and re.match(r"^\s*timing\(\) \{$", line):
             timing = {"type": None, "early": False, "related": None}
         elif timing is not None and table is None:
             match = re.match(r"^\s*timing_type : (\w+);$", line)
@@ -103,29 +159,37 @@ def rewrite(lines, corner, arrival, rows, top, margin_max, margin_min, credit):
                 timing["related"] = match.group(1)
             if re.match(r"^\s*sdf_cond :", line):
                 timing["early"] = True
-            match = re.match(r"^\s*(\w+)\((\w+)\) \{$", line)
-            if match and match.group(1) in TABLES:
-                table = {"value": None, "pick": None}
+            match = re.match(r"^\s*(\w+)\((\w*)\) \{$", line)
+            if match:
+                # Every group inside the timing group is a table: the delay and constraint tables that the
+                # budget sets, and the transition tables, which stay as they are.
+                table = {"bound": None, "pick": None, "row": 0}
                 row = budget_of(pin, direction, rows) if pin not in ("clk", "scan_en") else None
-                if row is not None and timing["related"] == "clk":
+                if match.group(1) in TABLES and row is not None and timing["related"] == "clk":
                     wanted = targets(row, corner, arrival, top, margin_max, margin_min, credit)
                     key = (timing["type"], timing["early"])
                     if key in wanted:
-                        table["value"] = wanted[key]
+                        table["bound"] = budget_line(templates.get(match.group(2)), key, wanted[key], number)
                         table["pick"] = min if key == ("rising_edge", True) else max
-                        changed.setdefault(row["ports"], set()).add(pin)
+                        changed.setdefault(row["ports"], set()).add((pin, match.group(1)))
             elif re.match(r"^\s*\}$", line):
                 timing = None
         elif table is not None:
             if re.match(r"^\s*\}$", line):
                 table = None
-            elif table["value"] is not None:
+            elif table["bound"] is not None:
                 if "index_" in line:
                     fail(f"line {number}: a table of pin {pin} has its own index, which is not handled")
-                line = re.sub(r'"[^"]*"', lambda m: '"' + ",".join(
-                    f"{table['pick'](float(value), table['value']):.2f}"
-                    for value in m.group(0).strip('"').split(",")) + '"', line)
+                def bounded(match, table=table):
+                    values = [float(value) for value in match.group(0).strip('"').split(",")]
+                    row = table["row"]
+                    table["row"] += 1
+                    return '"' + ",".join(f"{table['pick'](value, table['bound'](row, column)):.2f}"
+                                          for column, value in enumerate(values)) + '"'
+                line = re.sub(r'"[^"]*"', bounded, line)
         out.append(line)
+    if timing is not None or table is not None:
+        fail("the view ends inside a timing group")
     return out, changed, data_pins
 
 
@@ -152,10 +216,15 @@ def main():
                   budget_of(pin, "output", rows) is None]
     if unbudgeted:
         fail(f"{len(unbudgeted)} lane pins have no functional-mode budget: {' '.join(unbudgeted[:8])}")
-    written = set().union(*changed.values()) if changed else set()
-    missed = [pin for pin in data_pins if pin not in written]
+    # Each pin must have both edges of its arc set: a table left out is not held to the budget.
+    written = {}
+    for pairs in changed.values():
+        for pin, name in pairs:
+            written.setdefault(pin, set()).add(name)
+    missed = [pin for pin in data_pins if not ({"cell_rise", "cell_fall"} <= written.get(pin, set()) or
+                                               {"rise_constraint", "fall_constraint"} <= written.get(pin, set()))]
     if missed:
-        fail(f"{len(missed)} lane pins have no arc to set at {args.corner}: {' '.join(missed[:8])}")
+        fail(f"{len(missed)} lane pins lack a rising or a falling arc to set at {args.corner}: {' '.join(missed[:8])}")
     out.insert(1, f"  /* Budget view written by scripts/lane_budget_views.py from {args.lib}, for the top's flow only. */")
     pathlib.Path(args.out).write_text("\n".join(out) + "\n")
     for row in rows:
@@ -163,7 +232,8 @@ def main():
             wanted = targets(row, args.corner, arrival, top, args.margin_max, args.margin_min, args.credit)
             (kind, early), value = next(iter(wanted.items()))
             print(f"lane_budget_views: {args.corner} {row['ports']}: {kind}{' (early)' if early else ''} "
-                  f"{'at most' if early else 'at least'} {value:.2f} ps on {len(changed[row['ports']])} pins")
+                  f"{'at most' if early else 'at least'} {value:.2f} ps on {len({pin for pin, _ in changed[row['ports']]})} pins, "
+                  f"{len(changed[row['ports']])} tables")
     print(f"lane_budget_views: mean register arrival {arrival:.2f} ps, wrote {args.out}")
 
 

@@ -1,4 +1,4 @@
-# Port budgets against the flat design
+# Port budgets of the lanes and the top ports, against the routed design of both levels
 
 set failures 0
 proc verdict {ok what} {
@@ -54,15 +54,50 @@ proc pin_value {pin property pick} {
   return [tcl::mathfunc::$pick {*}$values]
 }
 
-# Measure the lane's ports at one corner. Inputs are the arrival at the lane pin after the lane's mean
-# register arrival. Outputs are the time outside the lane, from the pin's required time, as the lane's
-# output delay counts it. Uncertainty is left out, because the lane's own constraints add it.
-proc measure_lanes {mode corner results} {
+# Read the times at the lane pins of one mode at one corner, in the top timed against the lane's views.
+# There each lane pin is a pin of its own with its own times. In the flat design a lane pin lies inside a
+# net, and the timer gives it the times of the net's driver, which for a lane output is the lane's last
+# cell: the lane's wire from that cell to its pin would be counted as the top's, and for a lane input the
+# top's wire up to the pin would be left out. Inputs give the late and early arrival, outputs the late and
+# early required time. Uncertainty is left out, because the lane's own constraints add it. Returns a dict
+# of group ports to a list of {pin late early}, and the number of pins without timing by group.
+proc lane_pin_times {mode corner} {
   set_clock_uncertainty 0 [all_clocks]
-  set clock [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]
-  set period [get_property [get_clocks $clock] period]
+  set times {}
+  foreach {ports direction budget_max budget_min group_mode} $::lane_groups {
+    if {$group_mode ne $mode} {
+      continue
+    }
+    set found {}
+    set missing 0
+    foreach lane $::lanes {
+      foreach pattern $ports {
+        foreach pin [get_pins -quiet $lane/$pattern] {
+          if {$direction eq "input"} {
+            set late [pin_value $pin arrival_max max]
+            set early [pin_value $pin arrival_min min]
+          } else {
+            set late [pin_value $pin required_max min]
+            set early [pin_value $pin required_min max]
+          }
+          if {$late eq "" || $early eq ""} {
+            incr missing
+            continue
+          }
+          lappend found [list [get_full_name $pin] $late $early]
+        }
+      }
+    }
+    dict set times $ports [list $found $missing]
+  }
+  return $times
+}
 
-  # Find each lane's mean register arrival, midway between early and late, where its budgets count from.
+# Find each lane's mean register arrival in the flat design, midway between early and late, where its
+# budgets count from.
+proc lane_means {mode corner} {
+  set clock [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]
+  set means {}
   foreach lane $::lanes {
     set sum 0.0
     set count 0
@@ -82,53 +117,44 @@ proc measure_lanes {mode corner results} {
     if {$count == 0} {
       error "no register clock pin of $lane on $clock"
     }
-    set mean($lane) [expr {$sum / $count}]
+    dict set means $lane [expr {$sum / $count}]
     puts [format "budgets: %s %s %s mean register arrival %.1f ps over %d registers" $mode $corner $lane \
-      $mean($lane) $count]
+      [dict get $means $lane] $count]
   }
+  return $means
+}
 
+# Measure the lane's ports at one corner from the pin times and the mean register arrivals. Inputs are the
+# arrival at the lane pin after the lane's mean register arrival. Outputs are the time outside the lane,
+# from the pin's required time, as the lane's output delay counts it.
+proc measure_lanes {mode corner times means period results} {
   foreach {ports direction budget_max budget_min group_mode} $::lane_groups {
     if {$group_mode ne $mode} {
       continue
     }
+    if {![dict exists $times $ports]} {
+      error "the lane group $ports has no pin times at $corner"
+    }
+    lassign [dict get $times $ports] found missing
     set worst ""
     set best ""
     set measured 0
-    set missing 0
-    foreach lane $::lanes {
-      foreach pattern $ports {
-        foreach pin [get_pins -quiet $lane/$pattern] {
-          if {$direction eq "input"} {
-            set late [pin_value $pin arrival_max max]
-            set early [pin_value $pin arrival_min min]
-            if {$late ne ""} {
-              set late [expr {$late - $mean($lane)}]
-            }
-            if {$early ne ""} {
-              set early [expr {$early - $mean($lane)}]
-            }
-          } else {
-            set late [pin_value $pin required_max min]
-            set early [pin_value $pin required_min max]
-            if {$late ne ""} {
-              set late [expr {$period + $mean($lane) - $late}]
-            }
-            if {$early ne ""} {
-              set early [expr {$mean($lane) - $early}]
-            }
-          }
-          if {$late eq "" || $early eq ""} {
-            incr missing
-            continue
-          }
-          incr measured
-          if {$worst eq "" || $late > [lindex $worst 0]} {
-            set worst [list $late [get_full_name $pin]]
-          }
-          if {$best eq "" || $early < [lindex $best 0]} {
-            set best [list $early [get_full_name $pin]]
-          }
-        }
+    foreach entry $found {
+      lassign $entry name late early
+      set mean [dict get $means [lindex [split $name /] 0]]
+      if {$direction eq "input"} {
+        set late [expr {$late - $mean}]
+        set early [expr {$early - $mean}]
+      } else {
+        set late [expr {$period + $mean - $late}]
+        set early [expr {$mean - $early}]
+      }
+      incr measured
+      if {$worst eq "" || $late > [lindex $worst 0]} {
+        set worst [list $late $name]
+      }
+      if {$best eq "" || $early < [lindex $best 0]} {
+        set best [list $early $name]
       }
     }
     if {$measured == 0} {
@@ -248,16 +274,21 @@ proc port_budgets {} {
     close $results
     return
   }
+  # the lane pins in the top against the lane's views, then the mean register arrivals and the top's
+  # ports in both levels flat
+  set level top
   source [file dirname [info script]]/flat_design.tcl
+  set clock [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]
+  set period [get_property [get_clocks $clock] period]
+  set times [lane_pin_times $mode $corner]
+  set level flat
+  source [file dirname [info script]]/flat_design.tcl
+  set means [lane_means $mode $corner]
   set results [open $::env(FLAT_BUILD)/port_budgets_${mode}_$corner.txt w]
-  # Measure the top first, and then read the constraints again, so that the lanes see the top's port
-  # delays as sign-off sets them.
   if {$mode eq "func"} {
     measure_top $corner $results
-    read_sdc $::env(FLAT_SDC)
-    set_propagated_clock [all_clocks]
   }
-  measure_lanes $mode $corner $results
+  measure_lanes $mode $corner $times $means $period $results
   close $results
 }
 

@@ -281,7 +281,7 @@ A lane runs on the core clock alone. Every lane input is captured directly in a 
      - in
      - 1
      -
-     - synchronous reset from the top's core reset pipeline, already synchronized
+     - synchronous reset from the top's core reset pipeline, already synchronized, at least one ``clk`` cycle low
    * - ``scan_en``
      - in
      - 1
@@ -484,7 +484,7 @@ Returns and credits
 
 The L2 returns one beat a cycle at most, with ``l2_rsp_valid`` high and the beat on ``l2_rsp_data``. Responses come back in request order, and the beats of one response come in consecutive cycles.
 
-The L2 sends a beat only against a credit. In each cycle in which ``l2_rsp_credit`` is high the block grants one beat. When the L2 has the data, the beat for a credit granted in cycle ``t`` arrives in a cycle from ``t+2`` (the shortest credit latency) to ``t+6`` (the longest). The L2 may hold credits while it has no data and send the beats later. The block grants credits only for beats of requests that the L2 has already accepted, in beat order, so the credits granted never exceed the beats requested. The block sustains its full rate at any credit latency from 2 to 6.
+The L2 sends a beat only against a credit. In each cycle in which ``l2_rsp_credit`` is high the block grants one beat. When the L2 has the data, the beat for a credit granted in cycle ``t`` arrives in a cycle from ``t+2`` (the shortest credit latency) to ``t+6`` (the longest). For a two-beat response the L2 may hold the first beat until it has the second credit, and the latency then counts from the second credit. The L2 may hold credits while it has no data and send the beats later. The block grants credits only for beats of requests that the L2 has already accepted, in beat order, so the credits granted never exceed the beats requested. The block sustains its full rate at any credit latency from 2 to 6.
 
 Slot rule
 ~~~~~~~~~
@@ -522,7 +522,7 @@ Each request gives four 256-bit words on its lane's texel port, in this order:
    * - 3
      - subblock ``2p+1`` pixel ``8+n``
 
-A word is taken on an edge at which ``tex_valid`` and ``tex_ready`` are both high. ``tex_data`` holds while ``tex_valid`` is high and ``tex_ready`` is low, and ``tex_valid`` never falls before its word is taken. ``tex_valid`` may rise whether or not ``tex_ready`` is high. A lane delivers one word a cycle at most, and sustains ``LANE_TEXELS`` (8) texels a cycle when its bodies arrive fast enough.
+A word is taken on an edge at which ``tex_valid`` and ``tex_ready`` are both high. ``tex_data`` holds while ``tex_valid`` is high and ``tex_ready`` is low, and ``tex_valid`` never falls before its word is taken. ``tex_valid`` may rise whether or not ``tex_ready`` is high. A lane delivers one word a cycle at most, and sustains ``LANE_TEXELS`` (8) texels a cycle when its bodies arrive fast enough. Throughput scales with ``LANE_TEXELS`` up to 8. Above 8, the 256-bit texel port and the link hold a lane to 8 texels a cycle.
 
 Registers
 ---------
@@ -660,7 +660,7 @@ A reset of one domain alone has these effects:
      - The PLL words return to 55 and 6, and the PLL relocks if they change.
      - The core is held in reset until the reference side is out of reset and the PLL word update that follows has ended. A PLL word write in progress ends with ``apb_pslverr`` unless the reference side acknowledged first, and the words are 55 and 6 afterwards either way. ``STATUS.REF_READY`` reads 0.
 
-The master may end the transfer at any edge after ``presetn`` falls. A write whose access phase (``apb_psel`` and ``apb_penable`` high at an edge) is not sampled before the APB logic is in reset changes nothing. One whose access phase is sampled reaches the PLL. A reset that meets a PLL word write gives these outcomes, taking the write's APB cycles in order:
+The master may end the transfer at any edge after ``presetn`` falls. A write whose access phase (``apb_psel`` and ``apb_penable`` high at an edge) is not sampled before the APB logic is in reset changes nothing. One whose access phase is sampled reaches the PLL, unless another word already waits (below). A reset that meets a PLL word write gives these outcomes, taking the write's APB cycles in order:
 
 .. list-table::
    :header-rows: 1

@@ -63,7 +63,7 @@ Levels and names
 
 The lane is hardened once and placed four times. Lanes 0 and 1 are placed R0 and lanes 2 and 3 MY, so that the link pins of every lane face the centre. The sign-off configurations are ``signoff/txd_lane.toml`` and ``signoff/txd_top.toml``. The cell limits locked there are twice the planned counts, and the project tracks its own counts against the planned ones in the run table.
 
-The sizing parameter ``LANE_TEXELS`` in ``txd_pkg`` sets the texels that a lane rebuilds a cycle. It is 8, and the accepted range is 4 to 16. Throughput scales with it, and the rate target needs at least 8. It is set once, after the first synthesis, to the value whose lane comes nearest 24,000 cells.
+The sizing parameter ``LANE_TEXELS`` in ``txd_pkg`` sets the texels that a lane rebuilds a cycle. It is 8, and the accepted range is 4 to 16. Throughput scales with it up to 8. Above 8, the 256-bit texel port and the link hold a lane to 8 texels a cycle. The rate target needs at least 8. It is set once, after the first synthesis, to the value whose lane comes nearest 24,000 cells.
 
 Clocks and modes
 ----------------
@@ -311,7 +311,7 @@ The top holds the budgets because its own flow times the lanes on budget views (
 
 Each group is set in the mode in which it is live. The link, reset and texel ports are set in the functional mode and keep the same budgets in the shift mode. The scan ports are set in the shift mode, against the shift clock of 10 ns, where they carry the tester's 3 ns at the west edge and the strip's wire. No top path reaches them in the functional mode, because the chains start at the top's scan ports, which that mode leaves unconstrained. There the lane still times its scan flops' scan inputs and its last scan flop's output, so it holds the scan ports to the link figures at the max side and to the shift mode's budgets at the min side.
 
-The budgets were set from run r47, in which the top was built on budget views of the lane at the previous budgets, and moved out where the top built on them (run r48, and run r50 for ``tex_ready`` and ``tex_data``) kept less than its margin.
+The budgets were set from run r47, in which the top was built on budget views of the lane at the previous budgets, and moved where the top built on them (run r48) kept less than its margin. At run r50 the top kept 20.0 ps of the ``tex_ready`` and 16.3 ps of the ``tex_data*`` max budget, so neither max budget moved.
 
 .. list-table:: Lane port budgets and the top's figures that set them (ps)
    :header-rows: 1
@@ -356,8 +356,8 @@ The budgets were set from run r47, in which the top was built on budget views of
      - func
      - 497.8 / 6.8, -5.1
      - r48 503.5 / 21.6, 2.6, r50 500.0 / 13.4, 0.1
-     - 525 / -30
-     - min at r48 (53 ps of hold buffers in the top's path), max at r50
+     - 520 / -30
+     - min at r48 (53 ps of hold buffers in the top's path)
    * - ``tex_valid``
      - output delay
      - func
@@ -370,8 +370,8 @@ The budgets were set from run r47, in which the top was built on budget views of
      - func
      - 457.2 / 1.2, 15.0
      - r48 484.1 / 11.6, 15.8, r50 463.7 / -12.1, 4.3
-     - 485 / -20
-     - min at r48 (a 43 ps hold buffer in the top's path), max at r50
+     - 480 / -20
+     - min at r48 (a 43 ps hold buffer in the top's path)
    * - ``scan_in*``
      - input delay
      - shift

@@ -9,8 +9,29 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Replace every flop by its scan twin.
 replace_scan_flops
 
-# Place once without the chains, so that they can be stitched by location.
+# Place once without the chains, so that they can be stitched by location. The strip of rows under the
+# lanes is kept for the texel ports' buffers, which the placement stage inserts, so no cell of this stage
+# is placed there. Without the blockage this placement put the fetch unit's pending table and about 500
+# cells of its logic into the strip under lane 1, which its wires crowded past what routing can fill
+# (run r77).
+set block [ord::get_db_block]
+set um [$block getDbUnitsPerMicron]
+set strip_top ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "txd_lane"} {
+    set y [[$inst getBBox] yMin]
+    if {$strip_top eq "" || $y < $strip_top} {
+      set strip_top $y
+    }
+  }
+}
+if {$strip_top eq ""} {
+  error "scan: no lane placed"
+}
+set strip [create_blockage -region [list 0 0 [expr {[[$block getDieArea] xMax] / double($um)}] \
+  [expr {$strip_top / double($um)}]]]
 global_placement -density 0.6 -skip_io
+odb::dbBlockage_destroy $strip
 
 
 # Sort the scan flops by clock domain.

@@ -1,5 +1,10 @@
 # Shared top scan chain procedures
 
+# The kit's repeaters, which buffering and repair put on a chain's way: buffers, hold buffers, inverters
+# and clock inverters. Repair took a CKINVDCx20 for a data path's repeater on the way to scan_out[19] in
+# run r77, where a walk that knew only BUF and INV lost the chain.
+set ::repeater_masters {^(BUF|HB|INV|CKINV)}
+
 # Return the clock domain of a register: the port or PLL pin that its clock net leads back to, through
 # clock gates and buffers.
 proc clock_domain {inst} {
@@ -28,7 +33,7 @@ proc clock_domain {inst} {
       return core_clk
     } elseif {[string match ICG* $master]} {
       set net [[$cell findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp $::repeater_masters $master]} {
       set net [[$cell findITerm A] getNet]
     } else {
       return none
@@ -90,7 +95,7 @@ proc stitch_chain {order port_index} {
 proc repeater_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp $::repeater_masters [[[$iterm getInst] getMaster] getName]]} {
       lappend found $iterm
     }
   }
@@ -141,7 +146,7 @@ proc chain_tail {port_index} {
     if {[string match SDFH* $master]} {
       return $load
     }
-    if {![regexp {^(BUF|INV)} $master]} {
+    if {![regexp $::repeater_masters $master]} {
       break
     }
     # Stop where the way meets the last flop's functional loads. A repeater whose output also drives
@@ -240,7 +245,7 @@ proc restitch_by_leaf {domain port_indices} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      if {![regexp $::repeater_masters [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]

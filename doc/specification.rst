@@ -307,7 +307,7 @@ The budgets are set from the built top, and each boundary path's flat slack is s
 * In every build the top must keep at least 15 ps at the max side at SS and 10 ps at the min side at FF, and must keep the budget at the other corner. The 5 ps between the 20 ps of the derivation and the 15 ps that every build must keep absorb the change of the top's figures from one build to the next.
 * The top is built again on the budgets. Where it then keeps less than its margin at one end, that end is set again by the same rule from the new build's figure. Where the miss at the max side comes from hold buffers that the top's path carries for its min side, the min budget moves down instead, as far as the lane keeps at least 20 ps of hold slack, rounded to 5 ps. The scan inputs' min budget was moved the same way, although the cause of their miss at the max side was not read. That is well clear of the 8 ps that the lane's own hold repair aims at, so the lane's layout does not change with it.
 
-The top holds the budgets because its own flow times the lanes on budget views (``make lane-budget-views``, written by ``scripts/lane_budget_views.py`` from the lane's extracted timing models). In these views each lane input's setup or hold check, and each output's late or early clock to output, at the rising and at the falling edge, is what the budget leaves the top less its margin, wherever that is stricter than the extracted model. A clock to output set so keeps a slope of 0.01 ps/fF over the load, because the timer takes a driver's resistance from that slope and, with none, drops the delay of the wire behind the lane pin. The top's placement, clock tree, routing and repair stages then repair a boundary path that breaks a budget, even where flat timing would still close it. The top's checks count from the late or early arrival at a lane's clock pin, while the budgets count from the mean between them, so each check gets a credit of 10 ps at SS and 15 ps at FF back. At FF this leaves the flow about 5 ps stricter than flat timing on the lane inputs (run r50). Sign-off, flat timing and the hand-off views time the lanes on their extracted models.
+The top holds the budgets because its own flow times the lanes on budget views (``make lane-budget-views``, written by ``scripts/lane_budget_views.py`` from the lane's extracted timing models). In these views each lane input's setup or hold check, and each output's late or early clock to output, at the rising and at the falling edge, is what the budget leaves the top less its margin, wherever that is stricter than the extracted model. Each group takes the budget of the mode in which it is live, with that mode's clock period, so that the scan ports hold their shift-mode budgets against the 10 ns shift clock. The functional mode times no path to or from the lanes' scan ports by the clock. A clock to output set so keeps a slope of 0.01 ps/fF over the load, because the timer takes a driver's resistance from that slope and, with none, drops the delay of the wire behind the lane pin. The top's placement, clock tree, routing and repair stages then repair a boundary path that breaks a budget, even where flat timing would still close it. The top's checks count from the late or early arrival at a lane's clock pin, while the budgets count from the mean between them, so each check gets a credit of 10 ps at SS and 15 ps at FF back. At FF this leaves the flow about 5 ps stricter than flat timing on the lane inputs (run r50). Sign-off, flat timing and the hand-off views time the lanes on their extracted models.
 
 Each group is set in the mode in which it is live. The link, reset and texel ports are set in the functional mode and keep the same budgets in the shift mode. The scan ports are set in the shift mode, against the shift clock of 10 ns, where they carry the tester's 3 ns at the west edge and the strip's wire. No top path reaches them in the functional mode, because the chains start at the top's scan ports, which that mode leaves unconstrained. There the lane still times its scan flops' scan inputs and its last scan flop's output, so it holds the scan ports to the link figures at the max side and to the shift mode's budgets at the min side.
 

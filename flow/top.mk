@@ -27,8 +27,9 @@ LANE_VIEW_STAGE := $(if $(filter $(LANE_EARLY_VIEWS),$(TOP_LANE_VIEWS)),lane-vie
 # The top's own flow times the lanes on budget views (scripts/lane_budget_views.py): each lane port's check
 # or clock-to-output, at the rising and the falling edge, is what the lane's port budget leaves the top, less
 # the top's margin, wherever that is stricter than the lane's extracted model, so that the top's repair keeps
-# the budgets. A clock-to-output keeps a small slope over the load, so that the timer still sees a driver
-# and counts the wire behind the lane pin. The margins are the
+# the budgets. Each group takes the budget of the mode in which it is live, with that mode's clock period,
+# so the scan ports hold their shift-mode budgets. A clock-to-output keeps a small slope over the load, so
+# that the timer still sees a driver and counts the wire behind the lane pin. The margins are the
 # specification's. The top's checks count from the late or early arrival at a lane's clock pin, where the
 # flat measurement counts from the mean between them, so each check gets a credit. With these credits the
 # flow stayed a few ps stricter than flat timing at the lane inputs' min side (run r50). Sign-off, flat
@@ -41,7 +42,8 @@ TOP_BUDGET_CREDIT_ff ?= 15
 LANE_LIB ?= $(LANE_BUDGET_VIEWS)/txd_lane_ss.lib
 LANE_FAST_LIB ?= $(LANE_BUDGET_VIEWS)/txd_lane_ff.lib
 lane_budget_view = python3 scripts/lane_budget_views.py --corner $(1) --lib $(TOP_LANE_VIEWS)/txd_lane_$(1).lib \
-  --arrival $(TOP_LANE_VIEWS)/txd_lane_$(1).arrival --sdc $(TOP_FUNC_SDC) --margin-max $(TOP_BUDGET_MARGIN_MAX) \
+  --arrival $(TOP_LANE_VIEWS)/txd_lane_$(1).arrival --sdc $(TOP_FUNC_SDC) --shift-sdc $(TOP_SHIFT_SDC) \
+  --margin-max $(TOP_BUDGET_MARGIN_MAX) \
   --margin-min $(TOP_BUDGET_MARGIN_MIN) --credit $(TOP_BUDGET_CREDIT_$(1)) --out $(LANE_BUDGET_VIEWS)/txd_lane_$(1).lib
 
 TOP_MACROS := fakeram_256x128 fakeram7_256x34
@@ -74,7 +76,10 @@ else \
 fi
 endef
 
-TOP_FLOW_COMMON := flow/top/setup.tcl $(LAYOUT_HOOK) flow/common/spares.tcl $(wildcard flow/spares/*.tsv)
+# Every stage reads the setup, the hook, the spare tables and the macros' and lanes' Liberty, the budget views
+# among them, so a change of any of these redoes it.
+TOP_FLOW_COMMON := flow/top/setup.tcl $(LAYOUT_HOOK) flow/common/spares.tcl $(wildcard flow/spares/*.tsv) \
+  $(TOP_MACRO_LIB_FILES)
 
 # early lane views: an abstract and one Liberty a corner, each corner in a session of its own
 lane-views-early: place-lane
@@ -85,7 +90,7 @@ lane-views-early: place-lane
 
 lane-budget-views: $(LANE_VIEW_STAGE)
 	$(call top_stage,lane_budget,$(foreach c,ss ff,$(TOP_LANE_VIEWS)/txd_lane_$(c).lib $(TOP_LANE_VIEWS)/txd_lane_$(c).arrival) \
-	    $(TOP_FUNC_SDC) constraints/txd_lane.budgets.tsv scripts/lane_budget_views.py scripts/lane_budgets.py,\
+	    $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) constraints/txd_lane.budgets.tsv scripts/lane_budget_views.py scripts/lane_budgets.py,\
 	  $(LANE_LIB) $(LANE_FAST_LIB),$(TOP_BUDGET_MARGIN_MAX) $(TOP_BUDGET_MARGIN_MIN) $(TOP_BUDGET_CREDIT_ss) $(TOP_BUDGET_CREDIT_ff),\
 	  mkdir -p $(LANE_BUDGET_VIEWS) && $(call lane_budget_view,ss) > $(LANE_BUDGET_VIEWS)/ss.log && \
 	    $(call lane_budget_view,ff) > $(LANE_BUDGET_VIEWS)/ff.log && cat $(LANE_BUDGET_VIEWS)/ss.log $(LANE_BUDGET_VIEWS)/ff.log)

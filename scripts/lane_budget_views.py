@@ -24,10 +24,11 @@ def one(pattern, text, what):
     return float(found[0])
 
 
-def top_constraints(path):
+def top_constraints(path, clock):
+    """The period of the clock that times the lanes in one mode, the uncertainty and the cell derates."""
     text = pathlib.Path(path).read_text()
     return {
-        "period": one(r"^create_clock -name core_clk -period (\S+) ", text, "core clock period"),
+        "period": one(rf"^create_clock -name {clock} -period (\S+) ", text, f"{clock} period"),
         "setup": one(r"^set_clock_uncertainty -setup (\S+) \[all_clocks\]$", text, "setup uncertainty"),
         "hold": one(r"^set_clock_uncertainty -hold (\S+) \[all_clocks\]$", text, "hold uncertainty"),
         "late": one(r"^set_timing_derate -late (\S+) -cell_delay$", text, "late cell derate"),
@@ -46,19 +47,23 @@ def read_arrival(path):
 
 
 def budget_of(pin, direction, rows):
-    """The functional-mode budget row whose ports match the pin, or None."""
-    found = [row for row in rows if "func" in row["modes"] and row["direction"] == direction and
+    """The budget row whose ports match the pin in the mode in which the group is live, or None. The scan
+    ports are live in the shift mode, the others in the functional mode."""
+    found = [row for row in rows if row["live"] != "-" and row["direction"] == direction and
              any(fnmatch.fnmatchcase(pin, pattern) for pattern in row["ports"].split())]
     if len(found) > 1:
         fail(f"pin {pin} matches {len(found)} budget rows")
     return found[0] if found else None
 
 
-def targets(row, corner, arrival, top, margin_max, margin_min, credit):
+def targets(row, corner, arrival, modes, margin_max, margin_min, credit):
     """The values to write for one port: {(timing_type, early arc): value}."""
+    top = modes[row["live"]]
     # Count from the lane's clock pin, as the model does. The budgets count from the mean register
     # arrival behind it, and the top's constraints add uncertainty and derate the lane's arcs, so take
-    # both back out. Each port takes its functional-mode budget, whose period the top's checks use.
+    # both back out. Each port takes the budget of the mode in which it is live, with that mode's clock
+    # period: the scan ports hold their shift-mode budgets against the 10 ns shift clock. The top's
+    # functional mode times no path to or from them by the clock, so their values bind in the shift mode.
     # The top times a lane pin from the late or early arrival at the lane's clock pin, where the flat
     # measurement counts from the mean register arrival midway between them, so each check gets about
     # half of that clock path's derate spread back as a credit.
@@ -129,7 +134,7 @@ def budget_line(template, key, target, number):
     return lambda row, column: target + LOAD_SLOPE * (loads[column] - loads[0])
 
 
-def rewrite(lines, corner, arrival, rows, top, margin_max, margin_min, credit):
+def rewrite(lines, corner, arrival, rows, modes, margin_max, margin_min, credit):
     read_units(lines)
     templates = read_templates(lines)
     out = []
@@ -166,7 +171,7 @@ def rewrite(lines, corner, arrival, rows, top, margin_max, margin_min, credit):
                 table = {"bound": None, "pick": None, "row": 0}
                 row = budget_of(pin, direction, rows) if pin not in ("clk", "scan_en") else None
                 if match.group(1) in TABLES and row is not None and timing["related"] == "clk":
-                    wanted = targets(row, corner, arrival, top, margin_max, margin_min, credit)
+                    wanted = targets(row, corner, arrival, modes, margin_max, margin_min, credit)
                     key = (timing["type"], timing["early"])
                     if key in wanted:
                         table["bound"] = budget_line(templates.get(match.group(2)), key, wanted[key], number)
@@ -199,6 +204,7 @@ def main():
     parser.add_argument("--lib", required=True, help="the lane's extracted timing model at that corner")
     parser.add_argument("--arrival", required=True, help="the lane's mean register arrival at that corner")
     parser.add_argument("--sdc", required=True, help="the top's functional-mode constraints")
+    parser.add_argument("--shift-sdc", required=True, help="the top's shift-mode constraints")
     parser.add_argument("--margin-max", type=float, required=True)
     parser.add_argument("--margin-min", type=float, required=True)
     parser.add_argument("--credit", type=float, required=True, help="ps given back to each check at this corner")
@@ -206,16 +212,16 @@ def main():
     args = parser.parse_args()
 
     rows = lane_budgets.read_table()
-    top = top_constraints(args.sdc)
+    modes = {"func": top_constraints(args.sdc, "core_clk"), "shift": top_constraints(args.shift_sdc, "scan_clk")}
     arrival = read_arrival(args.arrival)
     lines = pathlib.Path(args.lib).read_text().splitlines()
-    out, changed, data_pins = rewrite(lines, args.corner, arrival, rows, top, args.margin_max, args.margin_min,
+    out, changed, data_pins = rewrite(lines, args.corner, arrival, rows, modes, args.margin_max, args.margin_min,
                                       args.credit)
 
     unbudgeted = [pin for pin in data_pins if budget_of(pin, "input", rows) is None and
                   budget_of(pin, "output", rows) is None]
     if unbudgeted:
-        fail(f"{len(unbudgeted)} lane pins have no functional-mode budget: {' '.join(unbudgeted[:8])}")
+        fail(f"{len(unbudgeted)} lane pins have no budget in a live mode: {' '.join(unbudgeted[:8])}")
     # Each pin must have both edges of its arc set: a table left out is not held to the budget.
     written = {}
     for pairs in changed.values():
@@ -228,10 +234,10 @@ def main():
     out.insert(1, f"  /* Budget view written by scripts/lane_budget_views.py from {args.lib}, for the top's flow only. */")
     pathlib.Path(args.out).write_text("\n".join(out) + "\n")
     for row in rows:
-        if row["ports"] in changed and "func" in row["modes"]:
-            wanted = targets(row, args.corner, arrival, top, args.margin_max, args.margin_min, args.credit)
+        if row["ports"] in changed and row["live"] != "-":
+            wanted = targets(row, args.corner, arrival, modes, args.margin_max, args.margin_min, args.credit)
             (kind, early), value = next(iter(wanted.items()))
-            print(f"lane_budget_views: {args.corner} {row['ports']}: {kind}{' (early)' if early else ''} "
+            print(f"lane_budget_views: {args.corner} {row['ports']} ({row['live']}): {kind}{' (early)' if early else ''} "
                   f"{'at most' if early else 'at least'} {value:.2f} ps on {len({pin for pin, _ in changed[row['ports']]})} pins, "
                   f"{len(changed[row['ports']])} tables")
     print(f"lane_budget_views: mean register arrival {arrival:.2f} ps, wrote {args.out}")

@@ -44,7 +44,7 @@ Make targets
    * - ``make lane-budget-views``
      - the budget views of the lane that the top's own stages time against, in ``build/top/lane_budget/``
    * - ``make port-budgets``
-     - each lane port group measured on the flat design and judged at both ends, and the top's port budgets (part of ``make flat-timing``)
+     - each lane port group measured at the lane pins and judged at both ends, and the top's port budgets on the flat design (part of ``make flat-timing``)
    * - ``make checks``
      - scan shift through every chain of the lane, unknown states after reset, latency and the SLVT share of the whole design
    * - ``make flat-timing clock-check pll-check``

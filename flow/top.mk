@@ -70,7 +70,7 @@ if [ -f $(TOP_BUILD)/$(1).stamp ] && [ "$$(cat $(TOP_BUILD)/$(1).stamp)" = "$$su
 else \
   rm -f $(TOP_BUILD)/$(1).stamp; \
   echo "top $(1): running"; start=$$(date +%s); \
-  $(5); \
+  ( $(5) ) || exit 1; \
   echo "$$sum" > $(TOP_BUILD)/$(1).stamp; \
   echo "top $(1): done in $$(( $$(date +%s) - start )) s"; \
 fi

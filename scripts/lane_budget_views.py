@@ -124,9 +124,12 @@ def budget_line(template, key, target, number):
     sloped over the load so that the table keeps a driver resistance. Constraint tables take the target."""
     if key[0] != "rising_edge":
         return lambda row, column: target
-    if template is None or template["variables"] != ["input_net_transition", "total_output_net_capacitance"]:
-        fail(f"line {number}: a clock-to-output table whose template is not input transition by load")
-    loads = template["indexes"][1]
+    # The load is the table's last variable: by input transition and load in the routed lane's views, by
+    # load alone in the placed lane's early views. Each quoted row of values then runs over the loads.
+    if template is None or template["variables"] not in (["input_net_transition", "total_output_net_capacitance"],
+                                                          ["total_output_net_capacitance"]):
+        fail(f"line {number}: a clock-to-output table whose template is neither load nor input transition by load")
+    loads = template["indexes"][-1]
     if key[1]:
         # early: at most the target at the largest load, falling towards the smaller ones
         return lambda row, column: target - LOAD_SLOPE * (loads[-1] - loads[column])

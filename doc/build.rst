@@ -38,7 +38,7 @@ Make targets
    * - ``make top``
      - the top on the lane's views, from synthesis to the merged GDS
    * - ``make signoff``
-     - every level from a clean checkout to GDS, then the sign-off of the lane and the top and the project's own checks, the pin and spare cell checks and the ``saturate`` run included (``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``). Run r75 took 111 minutes.
+     - every level from a clean checkout to GDS, then the sign-off of the lane and the top and the project's own checks, the pin and spare cell checks and the ``saturate`` run included (``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``). Run r83 took 109 minutes.
    * - ``make lane-budgets check-lane-budgets``
      - writes the lane's port budgets from ``constraints/txd_lane.budgets.tsv`` into both modes' lane constraints and ``signoff/txd_lane.budgets.toml``, and checks that they match
    * - ``make lane-budget-views``

@@ -306,12 +306,12 @@ The block makes its own core clock from ``ref_clk`` (38.4 MHz) in its PLL, and f
      - FF
      - source
    * - core clock arrival at ``core_clk_out`` from the PLL pin, early to late
-     - 473 to 541 ps
-     - 309 to 352 ps
-     - flat timing with extracted parasitics, one corner a session (``make port-budgets``, run r69)
+     - 462 to 528 ps
+     - 301 to 342 ps
+     - flat timing with extracted parasitics, one corner a session (``make port-budgets``, run r83)
    * - mean register arrival in each lane, lane 0 to lane 3
-     - 498.2, 499.0, 498.4 and 497.5 ps
-     - 330.0, 328.1, 330.6 and 328.8 ps
+     - 494.0, 493.5, 492.0 and 496.8 ps
+     - 327.5, 328.1, 327.2 and 328.0 ps
      - the same sessions
    * - core clock period
      - 943 ps
@@ -321,7 +321,7 @@ The block makes its own core clock from ``ref_clk`` (38.4 MHz) in its PLL, and f
 Port budgets
 ------------
 
-Your side of each port path may take the specification's budget from the edge of ``core_clk_out`` at its pin: 420 ps on the north edge and 380 ps on the south edge, and 5 ns on APB from ``pclk``. The built top leaves these margins (run r69, flat timing with extracted parasitics, ``make port-budgets``):
+Your side of each port path may take the specification's budget from the edge of ``core_clk_out`` at its pin: 420 ps on the north edge and 380 ps on the south edge, and 5 ns on APB from ``pclk``. The built top leaves these margins (run r83, flat timing with extracted parasitics, ``make port-budgets``):
 
 .. list-table::
    :header-rows: 1
@@ -333,33 +333,33 @@ Your side of each port path may take the specification's budget from the edge of
      - state
    * - north inputs
      - 420 / 0
-     - 49.7 / 31.7
-     - 220.2 / 17.0
+     - 66.3 / 25.7
+     - 259.4 / 10.1
      - met
    * - north outputs
      - 420 / 0
-     - 62.0 / 95.5
-     - 282.5 / 35.7
+     - 107.2 / 121.2
+     - 283.5 / 42.2
      - met
    * - south inputs
      - 380 / 0
-     - 83.5 / 88.6
-     - 277.8 / 32.4
+     - 78.1 / 118.3
+     - 282.8 / 44.0
      - met
    * - south outputs
      - 380 / 0
-     - 28.4 / 93.7
-     - 254.3 / 34.4
+     - 20.3 / 103.6
+     - 253.1 / 42.6
      - met
    * - APB inputs
      - 5000 / 0
-     - 4372.3 / 42.1
-     - 4686.6 / 14.1
+     - 4354.3 / 50.1
+     - 4674.4 / 18.1
      - met
    * - APB outputs
      - 5000 / 0
-     - 4795.3 / 118.7
-     - 4889.1 / 53.3
+     - 4791.4 / 121.5
+     - 4890.3 / 53.3
      - met
 
 Every budget is met. The lanes' own budgets and what the top leaves them are in the specification, section "Lane port budgets".
@@ -389,7 +389,7 @@ The PLL has its own 0.7 V supply, ``VDD_PLL``, fed from two dedicated bumps shar
 
 They reach the PLL's M7 pins over M8 and M9. With the datasheet's 3 mW as the only load, the static drop from the two bumps to the PLL is 2.62 mV, 0.374% of 0.7 V, against the top's share of 1.5% (``scripts/pll_check.tcl``, run r69). The sign-off's own analysis of the rail, with the PLL's supply points, reads 0.45% (run r69). The drop limit of 2% on every rail is shared as 0.5% in each lane and 1.5% at the top.
 
-The block draws about 196 mW at TT and 183 mW at SS in the testbench's sustained workload (run r69, estimate, because the SRAM views are typical only). The run record of the power analysis gives the split.
+The block draws about 198 mW at TT and 185 mW at SS in the testbench's sustained workload (run r83, estimate, because the SRAM views are typical only). The run record of the power analysis gives the split.
 
 PLL
 ---
@@ -476,6 +476,11 @@ Registers
 
 The APB registers and their rules are given in the interface document, section "Registers". The read-only counter ``BEAT_COUNT`` at address 0x1C counts the beats that the block takes from the L2, header fills and bodies alike, so the bytes returned are 64 times the count. It came in release 1.3 as an ECO on release 1.2's routed top and is in the RTL from release 1.4. It adds no port. In release 1.2 and earlier, an access to 0x1C ends with ``apb_pslverr``.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 keeps release 1.6's RTL, lane, ports, pins and constraints, and changes nothing for the driver or the system. Its top is a new layout, so its GDS, the top's timing models and parasitics are new; use release 1.7's views together. The margins above are its own (run r83).
+
 Release 1.6
 ~~~~~~~~~~~
 
@@ -532,7 +537,7 @@ To place the block, read the kit's technology LEF, ``txd_top.lef`` and the timin
 
 The model's arcs of the APB and reference ports are tables of slew and load. The tool that writes the model knows only clocks that enter at a port, so the arcs of the 1,644 core ports against ``core_clk_out`` (run r69) are added by ``flow/top/views.tcl``. They are single values, taken at the constraints' port load of 5 fF and the timer's own input slews, each port's worst path launched or captured at the clock's arrival on ``core_clk_out``. The model carries the 5% derates and leaves uncertainty to you. ``l2_req_data[47:42]`` are constant and have no arc. To time across the boundary with the block's own wires, read ``txd_top.v`` and ``txd_lane.v`` with the kit's cells and both levels' parasitics, each lane's under its instance.
 
-The readback of run r69 loaded every view and passed: each netlist with its parasitics and both modes' constraints at SS, TT and FF, the lanes' abstract and timing models under the top's netlist, the top's abstract and timing models in a wrapper with every core port timed against ``core_clk_out``, and both layouts, whose outlines match their abstracts.
+The readback of run r83 loaded every view and passed: each netlist with its parasitics and both modes' constraints at SS, TT and FF, the lanes' abstract and timing models under the top's netlist, the top's abstract and timing models in a wrapper with every core port timed against ``core_clk_out``, and both layouts, whose outlines match their abstracts.
 
 What was not checked
 --------------------
@@ -540,6 +545,6 @@ What was not checked
 * No capture cycle and no ATPG pattern was run. Scan is checked by shifting patterns through every chain of the placed lane and of the routed top with its four lanes (``make scan-flat``), and by shift-mode timing.
 * The SRAM views exist at the typical corner only. Their timing at SS and FF is the typical view with a 10% derate, and every power figure that includes them is an estimate.
 * The flow's ``make lvs`` was not used, because it fails as installed. Layout against netlist is checked by the sign-off command alone, which reports no short at either level (run r69).
-* Both levels give SIGNOFF PASS (run r69). The thinnest margin of the block is its hold at FF, +7.1 ps in flat timing across both levels and +8.3 ps in the top's sign-off.
+* Both levels give SIGNOFF PASS (run r83). The thinnest margins of the block are its setup at SS, +6.8 ps in flat timing across both levels, and its hold at FF, +9.3 ps flat and +8.4 ps in the lane's sign-off.
 * The core ports' arcs in the top's timing model are single values and do not follow your load or slew.
-* Flat timing compares every lane pin of the top against the lane's timing models, which agree within 2.0 ps (run r69). Earlier models, written before the lane's extracted wires were read, had a clock tree about 56 ps short at SS.
+* Flat timing compares every lane pin of the top against the lane's timing models, which agree within 2.1 ps (run r83). Earlier models, written before the lane's extracted wires were read, had a clock tree about 56 ps short at SS.

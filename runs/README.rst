@@ -81,16 +81,29 @@ Each row is one run of the flow or of the sign-off. The commit is the one the ru
    r73, both, 2da70ef, make signoff from a clean clone, "-0.81 (lane timing ECO stage)", -, -, -, -, -, "the routed lane of the frozen RTL read -10.0 ps before the SLVT swaps; eight rounds, 750 swaps, and the eighth still gained; every later target failed for want of the lane (release-1.6.rst)"
    r74, top, "2da70ef to fa293a6, development build on release 1.4's lane abstract", "make top, flat timing", "-28.2 (ECO stage, budget views), +7.4 (flat)", -, "+9.8 (flat, FF)", 0 edges short, "0 (router)", -, "port budgets: top keeps 1.1 ps at scan_in* and 4.5 ps at scan_out*; ECO stage trials (scan buffers BUFx6f or SLVT, tex_ready buffers one threshold faster) fixed those and moved tex_data*/tex_valid to 8.2/12.1 and -0.8/3.0 ps; none kept; a second shift-mode hold repair changed nothing (release-1.6.rst)"
    r75, both, fa293a6, make signoff from a clean clone, "lane +12.2, top +4.9, flat +6.8", 0, "lane +8.4, top +12.0, flat +9.3 (FF)", 0 edges short, "0 (sign-off)", "lane 3,740, top 5,777", "release 1.6; lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed; every project check passes but the port budgets (top keeps 5.8 ps at tex_data*); lane timing ECO 16 rounds, 790 swaps; recorded in signoff.csv, excerpt in r75-signoff-excerpt.txt; 111 minutes (release-1.6.rst)"
+   r76, both, 336185d, "make signoff from a clean clone, stopped in the lane's routing", -, -, -, -, -, -, "the first commit with the budget views mended; stopped once run r77 showed its top would stop at the tree stage (release-1.7.rst)"
+   r77, top, "336185d, development build on release 1.6's lane", clock tree, -, -, -, "GRT-0116, 236% at (290.7, 3.4) um", -, -, "18,660 cells after synthesis (18,628 at r75); the first placement put u_fetch's pending table and about 500 cells into the texel strip under lane 1 (release-1.7.rst)"
+   r78, top, "336185d with the scan stage's first placement counting the ports", clock tree, -, -, -, "GRT-0116", -, -, "u_fetch still in the strip; taken back"
+   r79, top, "336185d with the strip blocked in the scan stage's first placement", clock tree, -, -, -, -, -, -, "u_fetch in the band as at r75; the tree stage lost scan_out[19]'s chain at a CKINVDCx20 that repair had put on its way"
+   r80, top, "336185d with the strip blockage and the repeater pattern of 7baa80b", "make top, flat timing", "-7.9 (ECO stage, budget views), +4.7 (flat)", -, "+7.6 (flat, FF)", 0 edges short, "29 after routing, 28 after the ECO stage", -, "port budgets FAIL: the top's part of scan_in* 4378.1 ps against 4320, because the views held the scan ports to their functional-mode budgets"
+   r81, top, "e88335b, development build on release 1.6's lane", "make top, flat timing, clock, PLL and spare checks", "-13.8 (ECO stage, budget views: tex_ready[0] behind two hold buffers), +6.8 (flat)", -, "+9.3 (flat, FF)", 0 edges short, "0 (router)", -, "port budgets PASS, least top margin 21.9 ps max (tex_ready), 23.2 ps min (link_cmd_*); scan_in* 3967.9 ps; skew 71.4 ps SS, 45.9 ps FF; insertion 558.5 ps SS"
+   r82, both, e88335b, "make signoff from a clean clone, stopped in the lane's routing", -, -, -, -, -, -, "stopped when CI at that commit failed its early top flow (the early views' tables by load alone); release 1.7 is run r83 at d391a39"
+   r83, both, d391a39, make signoff from a clean clone, "lane +12.2, top +32.0, flat +6.8", 0, "lane +8.4, top +13.5, flat +9.3 (FF)", 0 edges short, "0 (sign-off)", "lane 3,740, top 5,739", "release 1.7; lane SIGNOFF PASS, 28 passed, release 1.6's lane; top SIGNOFF PASS, 29 passed, routed database equal to run r81's; every project check passes, port budgets at the lane pins (least top margin 21.9 ps max, 23.2 ps min); recorded in signoff.csv, excerpt in r83-signoff-excerpt.txt; 109 minutes (release-1.7.rst)"
 
 Releases
 --------
 
 Releases are named by commit. The RTL in ``rtl/`` and ``models/`` was frozen at commit ``2be477d`` up to release 1.3, whose beat counter ECO carried its RTL changes as a patch, at commit ``9f8165c`` for releases 1.4 and 1.5, and is frozen at commit ``358fe80`` from release 1.6 on (the specification, section "RTL freeze"). To build an old release, check out its commit in a clean clone and run the make line that the README gives for it.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 is commit ``d391a39``, and its record is run r83 (``release-1.7.rst``, ``r83-signoff-excerpt.txt``): ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit, which gave SIGNOFF PASS for the lane (28 checks) and the top (29), passed every project check and wrote ``signoff.csv``. The RTL, the lane, the pins, the pin tables, the constraints, the floorplan and the spare groups are release 1.6's. The top is a new layout on mended budget views, and the port budget check reads the lane pins in the top timed against the lane's extracted models. The commits after ``d391a39`` change records and documents.
+
 Release 1.6
 ~~~~~~~~~~~
 
-Release 1.6 is commit ``fa293a6``, and its record is run r75 (``release-1.6.rst``, ``r75-signoff-excerpt.txt``): ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit. It is a new layout of both levels from the RTL frozen at ``358fe80``, which holds release 1.5's counter saturation and mends the PLL word write that ``presetn`` cuts and the lane that a malformed body stopped. The run gave SIGNOFF PASS for the lane (28 checks) and the top (29) and passed every project check but the port budget check, which finds the top keeping 5.8 ps of the ``tex_data*`` budget where it must keep 15 ps. The pins, the pin tables, the constraints, the floorplan and the spare groups are release 1.4's. Release 1.5's layout ECO is no longer built; its files stay in the tree and run at ``92f7cc2``. The commits after ``fa293a6`` change records and documents.
+Release 1.6 is commit ``fa293a6``, and its record is run r75 (``release-1.6.rst``, ``r75-signoff-excerpt.txt``): ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit. It is a new layout of both levels from the RTL frozen at ``358fe80``, which holds release 1.5's counter saturation and mends the PLL word write that ``presetn`` cuts and the lane that a malformed body stopped. The run gave SIGNOFF PASS for the lane (28 checks) and the top (29) and passed every project check but the port budget check, which found the top keeping 5.8 ps of the ``tex_data*`` budget where it must keep 15 ps, so release 1.6 is not signed off. That check counted the lane's own wire from its last cell to its pin as the top's; read at the lane pins, the same layout keeps 41.1 ps (``release-1.7.rst``). The pins, the pin tables, the constraints, the floorplan and the spare groups are release 1.4's. Release 1.5's layout ECO is no longer built; its files stay in the tree and run at ``92f7cc2``. The commits after ``fa293a6`` change records and documents.
 
 Release 1.5
 ~~~~~~~~~~~
@@ -154,19 +167,21 @@ Release 1.0 is commit ``26bdafd`` (run r37, ``r37-signoff-excerpt.txt``). The la
 Weak points
 -----------
 
-These pass their checks but leave little margin, or rest on reasoning rather than a check. Each is true at release 1.6 (run r75).
+These pass their checks but leave little margin, or rest on reasoning rather than a check. Each is true at release 1.7 (run r83).
 
 * The lane routes at the mouth of its east SRAM channel only with cells held to half density there. Without that limit, five placements of the same netlist stalled in detailed routing or overflowed in global routing (runs r59 to r63, ``spare-cells.rst``).
 * The lane meets setup only after its timing ECO stage swaps 790 cells of the last failing paths to SLVT in 16 rounds. The router's own repair ended 10.0 ps short, on the alignment's header path (``release-1.6.rst``).
-* The lane's texel output path keeps 6.4 ps of setup against its budget (14.7 ps in release 1.4), and the top keeps 5.8 ps at the max side of ``tex_data*``, which misses the 15 ps asked (``release-1.6.rst``).
-* The top's worst setup path in sign-off is the ``l2_req_ready`` input into ``u_fetch.pending_sent[6]`` at +4.9 ps.
-* The top's own flow, which times the lanes on budget views, reads ``tex_ready`` about 40 ps below the flat margin. The reasons are known and were left in place, and the flat check judges the budget (``tex-ready-budget-view.rst``).
+* The lane's texel output path keeps 6.4 ps of setup against its budget (14.7 ps in release 1.4). The top keeps 21.9 ps of the ``tex_ready`` budget at SS, the least of any group, 6.9 ps above the 15 ps asked.
+* The flat design's worst setup path is +6.8 ps at SS. The clock skew over both levels is 71.4 ps at SS against the 100 ps limit (48.5 ps in release 1.6), and the skew at the top's port registers 25.6 ps against 47.2 ps.
+* The top's first placement keeps out of the texel strip only through a blockage that the scan stage sets; one netlist put about 500 cells of the fetch unit into the strip without it (run r77, ``release-1.7.rst``). The later placement is not held out of the strip, and no check counts the strip's cells.
+* The top's own flow, which times the lanes on budget views, ends its ECO stage with ``u_lane0/tex_ready`` at -13.7 ps at SS, about 35 ps below the margin that the port budget check finds. The reasons are known and were left in place, and the port budget check judges the budget (``tex-ready-budget-view.rst``).
 * Some top spare groups stand up to 200 um from the registers they serve, because the band, the strip and the lane channels are kept free of them (``spare-cells.rst``).
 * The ``saturate`` bench run, the only test that reaches all ones, runs on the RTL alone, through a deposit that the sign-off's bench may not make. On the netlists saturation rests on the sign-off's equivalence proof; no gate-level simulation reaches all ones.
 * Only one PLL word waits behind an outstanding request. A third write that starts while a word waits, which needs two APB resets in a row, is taken only once that word has gone, and a ``presetn`` before then gives no write. No test drives it.
 * The counter select is now taken at the access phase, but no test at the ports can see the difference, because an answer after an APB reset is dropped anyway.
 * The top bench's ``malformed`` run takes the place of ``random +seed=2`` in the sign-off's list of twelve runs.
-* The top bench's task that writes the malformed superblocks repeats the declarations and the header writing of the task that writes the good ones, which the duplicates tool found after run r75. It is left as it is, so that the bench stays the one that run r75 signed off.
-* The flow's budget views carry one set of checks for both modes, and the scan ports' functional-mode budgets are not measured on the built design, because no functional top path reaches them (``lane-budgets.rst``).
+* The top bench's task that writes the malformed superblocks repeats the declarations and the header writing of the task that writes the good ones, which the duplicates tool found after run r75. It is left as it is, so that the bench stays the one that runs r75 and r83 signed off.
+* The flow's budget views carry one set of checks for both modes. Each group holds the budget of the mode in which it is live, so the scan ports hold their shift-mode budgets, and their functional-mode budgets bind only in the lane, because no functional top path reaches them (``lane-budgets.rst``).
+* The port budget check takes the times at the lane pins from the top timed against the lane's extracted models. Flat timing compares the two levels' boundary paths and finds them at most 2.1 ps apart (run r83), which bounds the models' error on these paths.
 * The mutants check leaves four survivors at the top and three in the lane. The testbench notes (section "Surviving mutants") explain each as a change that no test at the ports can see, by reasoning that was not proved formally.
 * The clock tree stage's alignment rests on a correlation of the clock layers' values measured on one tree, and the tree stage does not check it (``top-clock-alignment.rst``).

@@ -14,19 +14,19 @@ txd_lane,timed_endpoints,17566
 txd_lane,wire_length_um,350316
 txd_top,bench_beat_to_texel_cycles,13
 txd_top,bench_texels_per_cycle,32
-txd_top,cell_area_um2,5776.57
+txd_top,cell_area_um2,5738.6
 txd_top,core_area_um2,88125.6
 txd_top,die_area_um2,88125.6
 txd_top,excepted_endpoints,534
 txd_top,exceptions,35
-txd_top,hold_slack_ns,0.012003
+txd_top,hold_slack_ns,0.013465
 txd_top,max_delays_ns,10.943
 txd_top,period_ns,26.042
-txd_top,power_mw,274.958
-txd_top,setup_slack_ns,0.004865
-txd_top,synth_cells,18628
+txd_top,power_mw,274.707
+txd_top,setup_slack_ns,0.03199
+txd_top,synth_cells,18660
 txd_top,timed_endpoints,40560
-txd_top,wire_length_um,422675
+txd_top,wire_length_um,424247
 txd_top_eco,bench_beat_to_texel_cycles,13
 txd_top_eco,bench_texels_per_cycle,32
 txd_top_eco,cell_area_um2,5726.25

@@ -182,6 +182,6 @@ These pass their checks but leave little margin, or rest on reasoning rather tha
 * The top bench's ``malformed`` run takes the place of ``random +seed=2`` in the sign-off's list of twelve runs.
 * The top bench's task that writes the malformed superblocks repeats the declarations and the header writing of the task that writes the good ones, which the duplicates tool found after run r75. It is left as it is, so that the bench stays the one that runs r75 and r83 signed off.
 * The flow's budget views carry one set of checks for both modes. Each group holds the budget of the mode in which it is live, so the scan ports hold their shift-mode budgets, and their functional-mode budgets bind only in the lane, because no functional top path reaches them (``lane-budgets.rst``).
-* The port budget check takes the times at the lane pins from the top timed against the lane's extracted models. Flat timing compares the two levels' boundary paths and finds them at most 2.1 ps apart (run r83), which bounds the models' error on these paths.
+* The port budget check takes the times at the lane pins from the top timed against the lane's extracted models. Flat timing compares the two levels' boundary paths and finds their slacks at most 2.1 ps apart (run r83), which bounds the models' error on these paths' slacks.
 * The mutants check leaves four survivors at the top and three in the lane. The testbench notes (section "Surviving mutants") explain each as a change that no test at the ports can see, by reasoning that was not proved formally.
 * The clock tree stage's alignment rests on a correlation of the clock layers' values measured on one tree, and the tree stage does not check it (``top-clock-alignment.rst``).
